@@ -1,0 +1,312 @@
+Floorplan and clocking of the lane partition
+============================================
+
+``ifec_lane`` is a rectangle about twice as wide as tall, one of eight in a row under the top's
+north spine. The soft symbols enter on the west part of the north edge and the decoded output
+leaves on its east part, so the data makes a U-turn: down from the input pins to the memory row
+along the south edge, and back up to the output pins.
+
+.. list-table:: Regions
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - North-west, behind the ``rx_*`` pins
+     - Input register and aligner
+   * - Centre, above the memory row
+     - Codeword gearbox and the two Chase decoders
+   * - North-east, under the ``rsd_*`` pins
+     - Output gearbox, path select, FIFO control and the output register
+   * - South, one row of macros
+     - 3 bypass RAMs, 9 deinterleaver RAMs, then the 4 FIFO RAMs stacked two high
+   * - Channels between facing RAMs
+     - Read registers, address drivers and hold buffers of the pair
+
+The flow (``flow/ifec_lane``) derives every size below at each run from the synthesised
+netlist, finds the macros and ports by query, and writes the figures to
+``build/ifec_lane/VARIANT/reports/floorplan.txt``. The figures here are those of the run
+recorded in ``runs/``.
+
+Core size
+---------
+
+We size the core from the measured standard-cell area so that cells fill 50 % of the free area
+(the core less the macros). The scan swap comes first, because scan flops are larger than the
+plain flops that synthesis maps, and the taps count as cells.
+
+.. list-table:: Derivation, run ``lane-base-4``
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Source
+   * - Cells after synthesis
+     - 29,108 (4,640 um2)
+     - Yosys ``stat`` at SS, LVT
+   * - Flops swapped to ``SDFHx1``
+     - 10,272
+     - Floorplan script
+   * - Standard cells with scan
+     - 5,390.8 um2
+     - Measured in the database
+   * - Taps and end caps
+     - 2,862 cells, 83.5 um2
+     - Estimated from rows and tap pitch
+   * - Free area at 50 %
+     - 10,959.9 um2
+     - Twice the cells, after rounding
+   * - Macros
+     - 3,779.3 um2
+     - 12 x 8.36 x 33.6 and 4 x 6.08 x 16.8 um
+   * - Core
+     - 171.666 x 85.860 um
+     - Width ``sqrt(2 x core area)``, at least the macro row
+   * - Die
+     - 173.826 x 88.020 um
+     - Core and a margin of 1.08 um (4 rows)
+
+The first estimate of the plan (5,000 um2 of cells, a core of 166 x 83 um) was close: the
+measured area is 8 % higher, all of it scan, and the core is set by the macro row's width.
+
+Macro row and channels
+----------------------
+
+Each RAM has all its pins on one 33.6 um (or 16.8 um) edge on M4, so RAMs stand in facing pairs:
+the west RAM mirrored (``MY``, pins east), the east one upright (``R0``, pins west), with one
+channel between them. Pairs stand back to back. The four FIFO RAMs form one such pair of columns,
+two high, which is exactly as tall as a 128x64.
+
+A channel holds its pair's read registers (up to 128), the address and enable drivers, and the
+hold buffers that the RAMs' 50 ps hold needs, about five per switching input. We size channels so
+that this content fills at most 55 %, which gives 8 um for a 128x64 pair and 10 um for the FIFO
+stack. The row is then ``12 x 8.36 + 2 x 6.08 + 6 x 8 + 10 = 170.48 um``. Width beyond that goes
+evenly to the seven channels (0.17 um each in the recorded run).
+
+- Macros keep a halo of 1.08 um at the sides and 0.54 um above and below. Rows are cut there.
+- During global placement each channel carries a partial blockage at 55 %. The detailed placer
+  treats partial blockages as full ones, so they are removed before legalisation.
+- The row sits on the core's west and east edges, so no short row is left beside it.
+
+Strip revision
+--------------
+
+The strip revision gives up a full-width strip at the south edge whose area is 9 % of the free
+area: ``0.09 x 10,959.9 / 171.666 = 5.75 um``, or 21 rows of 0.27 um (5.67 um, 8.9 %), the
+nearest whole number of rows. The macro row's lower edge is exactly that strip height above the
+core's south edge, so that in the strip revision the macros keep their places and sit on the new
+south edge. The flow never places them lower than 20 rows.
+
+The strip revision's outline runs from 5.67 um to the die's top at 88.02 um, so its midpoint is at
+46.85 um in the base's frame. The lowest east pin is 6 um above that (52.85 um), which keeps every
+east pin in the northern half of both revisions.
+
+Pins
+----
+
+The pin order is one list, ``flow/pin_order.tcl``, that both levels read: the top places
+``eqN_soft`` above lane ``N`` in the same order and takes ``rsd_*`` into the spine in it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports, in order
+     - Layer
+     - Place
+   * - North, west part
+     - ``rx_soft[0]`` to ``rx_soft[575]``, ``rx_valid``
+     - M5
+     - From 4 % of the width, every third track (0.144 um)
+   * - North
+     - ``clk_lane``
+     - M5
+     - Midway between the two groups
+   * - North, east part
+     - ``rsd_data[0]`` to ``rsd_data[179]``, ``rsd_valid``, ``rsd_cw_start``, ``rsd_marker``
+     - M5
+     - From 68 % of the width, every fourth track (0.192 um)
+   * - East, from the north
+     - ``seq_cmd_*``, ``dsk_rd_en``, ``rst_lane_n``, ``seq_mk_*``, ``dsk_locked``, ``dsk_marker``
+     - M4
+     - 0.384 um apart, the lowest 6 um above the strip outline's midpoint
+   * - South, from the west
+     - ``scan_in[i]`` and ``scan_out[i]`` of chains 0 to 7, ``cfg_*``, ``sts_*``, ``scan_en``,
+       ``test_mode``, chains 8 to 15
+     - M5
+     - Evenly over 96 % of the width
+
+Each chain's two pins sit under the stripe of flops that it stitches, chain 0 in the west. North
+and east pins keep their coordinates in the strip revision; south pins move up with the edge.
+
+Power grid
+----------
+
+- M1 and M2 rails on every row.
+- M5 straps (0.12 um, VDD and VSS 0.072 um apart, pairs every 5.4 um) and M6 straps (0.288 um,
+  pairs every 5.4 um) over the whole core, M6 extended to the die edge. The M6 straps are the
+  partition's supply pins, which the top joins from M7.
+- Each RAM's M4 supply bars take vias from the M5 straps that cross it. The flow fails if a RAM has
+  no via on either supply, or if any supply pin is left unconnected.
+
+Signal routing uses M2 to M6, clocks M4 to M6. The partition's share of the static IR drop is
+0.75 %. Sign-off feeds each supply at the M6 pins, where the top joins them, so the lane needs no
+power sources of its own. The RAMs count with the specification's power for each size.
+
+Clocks, scan and threshold voltage
+----------------------------------
+
+``clk_lane`` enters at its north pin between the two pin groups, and the partition builds its own
+tree from there. The tree estimate uses M5's resistance, not the platform's 51 ohm/um. The RAM
+clock pins are taken off the tree before clock tree synthesis, to avoid a separate macro tree that
+arrives far from the flops. Afterwards each RAM gets a ``BUFx12f`` of its own beside its clock pins,
+driven from the net three levels above the register leaf nearest to it. The RAMs hold their inputs
+for 50 ps and their two clock pins load 50 fF, so they are clocked about 20 ps ahead of the flops that
+feed them, and their read path gains the same time. Taken from the leaf itself, the RAMs arrived
+up to 45 ps after those flops and needed about five hold buffers on every input. Timing is repaired
+after the tree, setup first, then hold with a 10 ps margin, which the flat top's hold needs.
+
+Clock gates are the kit's ``ICGx2`` cell behind the ``clock_gate`` wrapper, with the test enable
+from ``scan_en`` or ``test_mode``.
+
+Synthesis maps every flop to ``DFFHQNx1`` or ``x2`` (``DFFHQx4`` is barred, since it has no scan
+twin). At the floorplan the flow swaps each to ``SDFHx1`` or ``x2`` under the same name and ties
+``SE`` to ``scan_en``. The kit's scan flops have only ``QN``, so chains invert. There are 16 chains,
+stitched twice:
+
+- After global placement the flops are grouped by clock domain (the clock gate or port that their
+  clock comes from), the domains taken from west to east. Each domain is cut into vertical stripes,
+  one for each chain that it fills, and runs north through the west half of a stripe and back south
+  through the east half. The whole order is then cut into 16 chains of equal length. Each
+  ``scan_out`` port leaves its constant driver from synthesis, tie cell and buffer included.
+- After the clock tree the chains are stitched again, in the same way but with clock leaves (the
+  flops of one leaf buffer) in place of flops. Within each chain the leaves, and the flops within a
+  leaf, follow each other by falling clock arrival, so that a shift hop never launches earlier than
+  it captures. Port buffers stay, and buffers that served shift inputs alone are removed.
+
+A chain never ends on a synchroniser's first stage.
+
+Synthesis and placement use LVT only. RVT and SLVT are loaded and kept for the Vt swap of timing
+repair after the tree, where SLVT is capped at 32 % of cells.
+
+Constraints
+-----------
+
+``clk_lane`` is 846.2 ps in ``func`` and 10 ns in ``shift``, with 25 ps setup and 8 ps hold
+uncertainty. Cells and nets take 5 % early and late derates, and the register files, which have only
+a typical view, 10 %. In ``func``, ``scan_en`` and ``test_mode`` are held at 0, in ``shift`` at 1.
+The flow itself leaves both free, so that the QN to SI paths get hold repair, and cuts the paths
+from the two ports, which sign-off holds constant in every mode.
+
+Port delays count from the mean clock arrival at the registers. Each budget leaves the partition
+what the top does not use of the 821.2 ps that remain of the period after uncertainty.
+
+.. list-table:: Port budgets in ``func``
+   :header-rows: 1
+
+   * - Ports
+     - Outside
+     - Left inside
+     - Reason
+   * - ``rx_*`` in
+     - 420 ps
+     - 401 ps
+     - The top has no flop on the equalizer bus: its 300 ps input budget, the top's port buffer and
+       about 90 um of spine wire
+   * - ``rsd_*`` out
+     - 500 ps
+     - 321 ps
+     - The top's first spine stage is just above the partition; the output register sits at the
+       pins
+   * - ``seq_cmd_*``, ``dsk_rd_en``, ``rst_lane_n`` in
+     - 500 ps
+     - 321 ps
+     - Registered broadcasts from the spine's centre, about 730 um in 350 ps, and at most one gate
+       before the first flop in the lane
+   * - ``seq_mk_*``, ``dsk_locked``, ``dsk_marker`` out
+     - 450 ps
+     - 371 ps
+     - About 700 um to the sequencer and deskew controller and their setup
+   * - ``cfg_*`` in
+     - 200 ps
+     - 621 ps
+     - ``cfg_lane_id`` is tied at the top, and ``cfg_groups`` leaves a register of the south
+       channel's pipeline beside the lane
+   * - ``sts_*``, ``scan_out*`` out
+     - 450 ps
+     - 371 ps
+     - A register of the south channel's pipeline beside the lane
+   * - ``scan_in*``, ``scan_en``, ``test_mode`` in
+     - 500 ps
+     - 321 ps
+     - From the top's test ports or the neighbouring lane
+
+In ``shift`` every port gets 4 ns of the 10 ns, as at the top. Every input is driven by a
+``BUFx4`` and every output loads 4 fF. The minimum delays are 0, which is the most pessimistic
+case for hold.
+
+``cfg_*`` first had 500 ps like the other inputs. The lane compares ``cfg_lane_id`` with the voted
+lane field without a register, and that path missed by 139 ps at placement. 200 ps is what the top
+needs for a register beside the lane, so the budget was set there and the path closes.
+
+Routing and hand-off views
+--------------------------
+
+Each stage after the tree is one script with its own database, rerun by a content key as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Database
+     - Notes
+   * - Global route
+     - ``6_grt.odb``
+     - Layer adjustment 0.20 on M2 to M6, repair of slew, setup (5 ps margin) and hold (10 ps),
+       incremental routes; fails on any overflow
+   * - Detailed route
+     - ``7_drt.odb``
+     - 8 threads, fixed, since the result depends on the count; fails on any violation
+   * - Fill
+     - ``8_fill.odb``
+     - ``FILLER`` and ``FILLERxp5`` of all three Vt flavours, no decap
+   * - ECO
+     - ``9_eco.odb``
+     - By hand after a sign-off run: repair against sign-off's extraction, touched nets rerouted
+   * - Final
+     - ``final.odb``
+     - From the ECO database where one exists, with ``views/final.v``, the SDC as read and one
+       SPEF for each corner role
+
+The placement keeps its adjustment of 0.30, which it reads for routability. At global routing
+0.30 left six overflows on M5 over the east FIFO RAMs.
+
+The GDS is streamed from ``final.def`` with the platform's KLayout layer map, the LEFs given by
+absolute path, and the kit's cell layouts of all three flavours. The register files have no
+layout and stay empty. Port shapes come out of the DEF on the pin datatype only, so they are copied
+to the drawn datatype of their metal.
+
+The top reads these views from ``build/ifec_lane/VARIANT/views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Written by
+   * - ``ifec_lane.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - ``ifec_lane_slow.lib``, ``ifec_lane_typical.lib``, ``ifec_lane_fast.lib``
+     - ``write_timing_model``, one session for each, with only that corner's Liberty loaded
+   * - ``ifec_lane_slow.spef`` and the others
+     - OpenRCX on ``final.odb``; the kit has one rule set, so all three are equal
+   * - ``final.v``, ``ifec_lane.sdc``
+     - ``write_verilog`` and ``write_sdc`` in the final stage
+
+The Liberty sessions read ``func.sdc`` without its ``set_driving_cell``, because the timing model
+would count the port's driver into every arc from an input and so hide hold at the top.
+
+What was run
+------------
+
+The flow has been run at full size from synthesis to the final database and its views, and judged
+by a whole sign-off run (see ``runs/``). Every figure on a path through a RAM rests on the register
+files' typical-only view and is an estimate.
