@@ -1,0 +1,222 @@
+LANE_DIR := build/ifec_lane/$(VARIANT)
+LANE_KEYS := $(LANE_DIR)/keys
+LANE_RTL = rtl/ifec_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/lane/*.sv))
+LANE_OPENROAD = VARIANT=$(VARIANT) openroad -no_init -no_splash -exit
+STAMP = flow/common/stamp.sh
+LANE_COMMON = flow/common/kit.tcl flow/common/views.tcl
+
+# A stage's key holds the hash of its inputs and of its part of config.tcl, and is rewritten
+# only when that changes, so a stage reruns when its inputs changed in content.
+lane_settings = awk -v keep='|$(1)|' '/^\# [A-Z ]+$$/ { section = substr($$0, 3) } section == "" || index(keep, "|" section "|")' flow/ifec_lane/config.tcl
+
+.PHONY: lane lane-macro-libs lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-grt lane-drt lane-fill lane-eco lane-final lane-gds \
+	lane-views lane-route-probe ci-lane-place check-floorplan-lane check-floorplan-lane-bad signoff-early-lane \
+	lane-clean FORCE
+
+# Everything the top and sign-off read: the final database, its GDS and the hand-off views.
+lane: $(LANE_DIR)/final.gds $(LANE_DIR)/views/ifec_lane.lef $(LANE_DIR)/views/ifec_lane_slow.lib \
+	$(LANE_DIR)/views/ifec_lane_fast.lib $(LANE_DIR)/final.png lane-macro-libs
+
+# The register files' Liberty without its placeholder power, for sign-off, which adds the
+# specification's power of each register file to what Liberty states.
+LANE_KIT = build/ifec_lane/kit
+lane-macro-libs: $(LANE_KIT)/fakeregfile_128x64.lib $(LANE_KIT)/fakeregfile_32x46.lib
+
+$(LANE_KIT)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib flow/common/macro_power_free.py
+	@mkdir -p $(@D)
+	$${PYTHON_EXE:-python3} flow/common/macro_power_free.py $< $@
+
+lane-synth: $(LANE_DIR)/synth.v
+lane-floorplan: $(LANE_DIR)/2_floorplan.odb
+lane-pdn: $(LANE_DIR)/3_pdn.odb
+lane-place: $(LANE_DIR)/4_place.odb $(LANE_DIR)/4_place.png
+
+# SYNTHESIS
+$(LANE_KEYS)/synth: FORCE
+	@$(call lane_settings,SYNTHESIS) | $(STAMP) $@ - $(LANE_RTL) flow/ifec_lane/synth.tcl flow/common/kit.tcl
+
+$(LANE_DIR)/synth.v: $(LANE_KEYS)/synth
+	@mkdir -p $(LANE_DIR)/logs $(LANE_DIR)/reports
+	VARIANT=$(VARIANT) yosys -c flow/ifec_lane/synth.tcl > $(LANE_DIR)/logs/synth.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/logs/synth.log; exit 1; }
+	@grep -E '^ +[0-9]+ .* cells$$' $(LANE_DIR)/reports/synth_stat.txt
+
+# FLOORPLAN
+$(LANE_KEYS)/floorplan: $(LANE_DIR)/synth.v FORCE
+	@$(call lane_settings,SYNTHESIS|SCAN|FLOORPLAN|PINS) | $(STAMP) $@ - $(LANE_DIR)/synth.v \
+	  flow/ifec_lane/floorplan.tcl flow/pin_order.tcl flow/common/scan.tcl $(LANE_COMMON)
+
+$(LANE_DIR)/2_floorplan.odb: $(LANE_KEYS)/floorplan
+	$(LANE_OPENROAD) flow/ifec_lane/floorplan.tcl > $(LANE_DIR)/logs/floorplan.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/logs/floorplan.log; exit 1; }
+	@cat $(LANE_DIR)/reports/floorplan.txt
+
+# POWER GRID
+$(LANE_KEYS)/pdn: $(LANE_DIR)/2_floorplan.odb FORCE
+	@$(call lane_settings,SYNTHESIS|FLOORPLAN|POWER GRID) | $(STAMP) $@ - $(LANE_DIR)/2_floorplan.odb \
+	  flow/ifec_lane/pdn.tcl $(LANE_COMMON)
+
+$(LANE_DIR)/3_pdn.odb: $(LANE_KEYS)/pdn
+	$(LANE_OPENROAD) flow/ifec_lane/pdn.tcl > $(LANE_DIR)/logs/pdn.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/logs/pdn.log; exit 1; }
+
+# PLACEMENT
+$(LANE_KEYS)/place: $(LANE_DIR)/3_pdn.odb FORCE
+	@$(call lane_settings,SYNTHESIS|SCAN|PLACEMENT) | $(STAMP) $@ - $(LANE_DIR)/3_pdn.odb \
+	  flow/ifec_lane/place.tcl flow/ifec_lane/func.sdc flow/common/scan.tcl $(LANE_COMMON)
+
+$(LANE_DIR)/4_place.odb: $(LANE_KEYS)/place
+	$(LANE_OPENROAD) flow/ifec_lane/place.tcl > $(LANE_DIR)/logs/place.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/logs/place.log; exit 1; }
+	@cat $(LANE_DIR)/reports/place.txt
+
+# CLOCK TREE
+lane-cts: $(LANE_DIR)/5_cts.odb
+
+$(LANE_KEYS)/cts: $(LANE_DIR)/4_place.odb FORCE
+	@$(call lane_settings,SYNTHESIS|SCAN|PLACEMENT|CLOCK TREE) | $(STAMP) $@ - $(LANE_DIR)/4_place.odb \
+	  flow/ifec_lane/cts.tcl flow/ifec_lane/func.sdc flow/common/scan.tcl $(LANE_COMMON)
+
+$(LANE_DIR)/5_cts.odb: $(LANE_KEYS)/cts
+	$(LANE_OPENROAD) flow/ifec_lane/cts.tcl > $(LANE_DIR)/logs/cts.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/logs/cts.log; exit 1; }
+	@cat $(LANE_DIR)/reports/cts.txt
+
+# GLOBAL ROUTE
+lane-grt: $(LANE_DIR)/6_grt.odb $(LANE_DIR)/6_grt_congestion.png
+
+$(LANE_KEYS)/grt: $(LANE_DIR)/5_cts.odb FORCE
+	@$(call lane_settings,SYNTHESIS|PLACEMENT|CLOCK TREE|GLOBAL ROUTE) | $(STAMP) $@ - $(LANE_DIR)/5_cts.odb \
+	  flow/ifec_lane/grt.tcl flow/ifec_lane/func.sdc $(LANE_COMMON)
+
+$(LANE_DIR)/6_grt.odb: $(LANE_KEYS)/grt
+	$(LANE_OPENROAD) flow/ifec_lane/grt.tcl > $(LANE_DIR)/logs/grt.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/logs/grt.log; exit 1; }
+	@grep -A14 'Final congestion report' $(LANE_DIR)/logs/grt.log | tail -15 > $(LANE_DIR)/reports/grt_congestion.txt
+	@cat $(LANE_DIR)/reports/grt_congestion.txt $(LANE_DIR)/reports/grt.txt
+
+# Picture of the routing grid's usage over the placed cells.
+$(LANE_DIR)/6_grt_congestion.png: $(LANE_DIR)/6_grt.odb flow/ifec_lane/congestion.tcl flow/common/congestion_image.py
+	$(LANE_OPENROAD) flow/ifec_lane/congestion.tcl > $(LANE_DIR)/logs/congestion.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/logs/congestion.log; exit 1; }
+	$${PYTHON_EXE:-python3} flow/common/congestion_image.py $(LANE_DIR)/reports/grt_usage.csv $(LANE_DIR)/6_grt.def \
+	  $@ $(LANE_CELL_LEFS)
+
+# DETAILED ROUTE
+lane-drt: $(LANE_DIR)/7_drt.odb
+
+$(LANE_KEYS)/drt: $(LANE_DIR)/6_grt.odb FORCE
+	@$(call lane_settings,PLACEMENT|DETAILED ROUTE) | $(STAMP) $@ - $(LANE_DIR)/6_grt.odb \
+	  flow/ifec_lane/drt.tcl $(LANE_COMMON)
+
+$(LANE_DIR)/7_drt.odb: $(LANE_KEYS)/drt
+	$(LANE_OPENROAD) flow/ifec_lane/drt.tcl > $(LANE_DIR)/logs/drt.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/logs/drt.log; exit 1; }
+	@cat $(LANE_DIR)/reports/drt.txt
+
+# FILL
+lane-fill: $(LANE_DIR)/8_fill.odb
+
+$(LANE_KEYS)/fill: $(LANE_DIR)/7_drt.odb FORCE
+	@$(call lane_settings,FILL) | $(STAMP) $@ - $(LANE_DIR)/7_drt.odb flow/ifec_lane/fill.tcl $(LANE_COMMON)
+
+$(LANE_DIR)/8_fill.odb: $(LANE_KEYS)/fill
+	$(LANE_OPENROAD) flow/ifec_lane/fill.tcl > $(LANE_DIR)/logs/fill.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/logs/fill.log; exit 1; }
+	@cat $(LANE_DIR)/reports/fill.txt
+
+# ECO
+# Repair on the filled database against sign-off's extraction of it, rerouting only the touched
+# nets. Run by hand after a sign-off run; final.odb then comes from its result.
+lane-eco: $(LANE_DIR)/9_eco.odb
+LANE_ECO_SPEF = $(wildcard build/signoff/ifec_lane-$(VARIANT)/parasitics/*.spef)
+
+$(LANE_KEYS)/eco: $(LANE_DIR)/8_fill.odb FORCE
+	@$(call lane_settings,SYNTHESIS|PLACEMENT|DETAILED ROUTE|FILL|ECO) | $(STAMP) $@ - $(LANE_DIR)/8_fill.odb \
+	  flow/ifec_lane/eco.tcl flow/ifec_lane/func.sdc $(LANE_ECO_SPEF) $(LANE_COMMON)
+
+$(LANE_DIR)/9_eco.odb: $(LANE_KEYS)/eco
+	$(LANE_OPENROAD) flow/ifec_lane/eco.tcl > $(LANE_DIR)/logs/eco.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/logs/eco.log; exit 1; }
+	@cat $(LANE_DIR)/reports/eco.txt
+
+# FINAL DATABASE
+# final.odb and the netlist, SDC and SPEF views. An ECO database, where one exists, replaces the
+# filled one.
+lane-final: $(LANE_DIR)/final.odb
+LANE_FINAL_SOURCE = $(if $(wildcard $(LANE_DIR)/9_eco.odb),$(LANE_DIR)/9_eco.odb,$(LANE_DIR)/8_fill.odb)
+
+$(LANE_KEYS)/final: $(LANE_FINAL_SOURCE) FORCE
+	@$(call lane_settings,SYNTHESIS) | $(STAMP) $@ - $(LANE_FINAL_SOURCE) flow/ifec_lane/final.tcl \
+	  flow/ifec_lane/func.sdc $(LANE_COMMON)
+
+$(LANE_DIR)/final.odb: $(LANE_KEYS)/final
+	$(LANE_OPENROAD) flow/ifec_lane/final.tcl > $(LANE_DIR)/logs/final.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/logs/final.log; exit 1; }
+	@cat $(LANE_DIR)/reports/final.txt
+
+# GDS
+# Streamed with the platform's layer map and its cell layouts. The register files have no layout.
+lane-gds: $(LANE_DIR)/final.gds
+KIT_GDS = $(FLOW_HOME)/platforms/asap7/gds
+
+$(LANE_DIR)/final.gds: $(LANE_DIR)/final.odb flow/common/stream_gds.py
+	$${PYTHON_EXE:-python3} flow/common/stream_gds.py --def $(LANE_DIR)/final.def --top ifec_lane \
+	  --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --lef $(LANE_CELL_LEFS) \
+	  --gds $(foreach vt,L R SL,$(KIT_GDS)/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --allow-empty "$$(sed -n 's/^set gds_allow_empty {\(.*\)}/\1/p' flow/ifec_lane/config.tcl)" \
+	  --out $@ > $(LANE_DIR)/logs/gds.log 2>&1 || { tail -20 $(LANE_DIR)/logs/gds.log; rm -f $@; exit 1; }
+	@tail -2 $(LANE_DIR)/logs/gds.log
+
+$(LANE_DIR)/final.png: $(LANE_DIR)/final.odb flow/common/layout_image.py
+	$${PYTHON_EXE:-python3} flow/common/layout_image.py $(LANE_DIR)/final.def $@ $(LANE_CELL_LEFS)
+
+# VIEWS
+# Each corner's Liberty in a session of its own, from func.sdc without its driving cell. The
+# typical session also writes the abstract.
+lane-views: $(LANE_DIR)/views/ifec_lane.lef $(LANE_DIR)/views/ifec_lane_slow.lib $(LANE_DIR)/views/ifec_lane_fast.lib
+
+$(LANE_DIR)/views/views.sdc: flow/ifec_lane/func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(LANE_DIR)/views/ifec_lane_%.lib: $(LANE_DIR)/final.odb $(LANE_DIR)/views/views.sdc flow/ifec_lane/views.tcl
+	VIEW_ROLE=$* $(LANE_OPENROAD) flow/ifec_lane/views.tcl > $(LANE_DIR)/logs/views_$*.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/logs/views_$*.log; exit 1; }
+
+$(LANE_DIR)/views/ifec_lane.lef: $(LANE_DIR)/views/ifec_lane_typical.lib
+
+KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
+LANE_CELL_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(KIT_LEF)/fakeregfile_128x64.lef $(KIT_LEF)/fakeregfile_32x46.lef
+$(LANE_DIR)/4_place.png: $(LANE_DIR)/4_place.odb flow/common/layout_image.py
+	$${PYTHON_EXE:-python3} flow/common/layout_image.py $(LANE_DIR)/4_place.def $@ $(LANE_CELL_LEFS)
+
+# CHECKS
+# Global routing of the placed database, outside the flow, for the overflow of the run table.
+lane-route-probe: $(LANE_DIR)/4_place.odb
+	$(LANE_OPENROAD) flow/ifec_lane/route_probe.tcl > $(LANE_DIR)/logs/route_probe.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/logs/route_probe.log; exit 1; }
+	@grep -A12 'Final congestion report' $(LANE_DIR)/logs/route_probe.log
+
+check-floorplan-lane: $(LANE_DIR)/4_place.odb
+	set -o pipefail; $(LANE_OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LANE_DIR)/logs/check_floorplan.log | grep -E '^(PASS|FAIL|check)'
+
+# The same check on a copy with one macro turned and one east pin moved below the strip outline's
+# midpoint must fail.
+check-floorplan-lane-bad: $(LANE_DIR)/4_place.odb
+	CHECK_DAMAGE=1 $(LANE_OPENROAD) scripts/check_floorplan.tcl > $(LANE_DIR)/logs/check_floorplan_bad.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|check)' $(LANE_DIR)/logs/check_floorplan_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "the check passed a damaged floorplan"; exit 1; fi
+
+signoff-early-lane: $(LANE_DIR)/4_place.odb
+	signoff run signoff/ifec_lane.toml -j 4 -D variant=$(VARIANT) --early $(LANE_DIR)/4_place.odb \
+	  --out build/signoff-early-lane
+
+ci-lane-place: $(LANE_DIR)/4_place.odb check-floorplan-lane check-floorplan-lane-bad signoff-early-lane
+
+lane-clean:
+	rm -rf $(LANE_DIR)
+
+FORCE:

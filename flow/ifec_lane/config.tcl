@@ -1,0 +1,84 @@
+set design ifec_lane
+set variant [expr {[info exists ::env(VARIANT)] ? $::env(VARIANT) : "base"}]
+set build_dir build/ifec_lane/$variant
+set threads 8
+
+# SYNTHESIS
+set rtl_files [expr {[info exists ::env(RTL_FILES)] ? $::env(RTL_FILES) : [concat rtl/ifec_pkg.sv [lsort [glob rtl/lib/*.sv]] [lsort [glob rtl/lane/*.sv]]]}]
+set macro_names {fakeregfile_128x64 fakeregfile_32x46}
+set synth_vt L
+set other_vt {R SL}
+set period_ps 846.2
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*}
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+
+# SCAN
+set scan_swap {
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+set scan_chains 16
+
+# FLOORPLAN
+set utilisation [expr {[info exists ::env(UTILISATION)] ? $::env(UTILISATION) : 0.50}]
+set aspect 2.0                         ;# width over height
+set core_margin 1.08                   ;# core to die, each side
+set strip_share 0.09                   ;# free area that the strip revision gives up
+set strip_rows_min 20
+set pair_channel 8.0                   ;# between the pins of a facing 128x64 pair
+set stack_channel 10.0                 ;# between the two columns of the FIFO stack
+set channel_density 55                 ;# percent, partial blockage over channels
+set macro_halo {1.08 0.54}             ;# x y
+set bypass_rams {*bypass*}              ;# the other 128x64 belong to the deinterleaver
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# PINS
+set pin_layer_ns M5
+set pin_layer_ew M4
+set pin_depth 0.240
+set rx_span {0.04 0.62}                ;# share of the north edge, west to east
+set rsd_span {0.68 0.92}
+set east_pitch 0.384
+set east_above_mid 6.0                 ;# lowest east pin over the strip outline's midpoint
+
+# POWER GRID
+set grid_pin_layer M6
+set m5_strap {0.120 0.072 5.400 0.300}  ;# width spacing pitch offset
+set m6_strap {0.288 0.096 5.400 0.513}
+
+# PLACEMENT
+set min_layer M2
+set max_layer M6
+set clock_min_layer M4
+set place_density 0.62
+set routing_adjustment 0.30
+
+# CLOCK TREE
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set hold_margin 10                     ;# ps, for the flat top's worse hold
+set ram_clock_lift 3                   ;# tree levels above the nearest register leaf
+set ram_clock_buffer BUFx12f_ASAP7_75t_L
+
+# GLOBAL ROUTE
+set grt_adjustment 0.20                ;# 0.30 left 6 overflows on M5 over the east FIFO RAMs
+set grt_setup_margin 5                 ;# ps, against the router's later detours
+
+# DETAILED ROUTE
+set drt_end_iteration 64
+
+# FILL
+set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# VIEWS
+set gds_allow_empty {fakeregfile_.*}
+
+# ECO
+set eco_setup_margin 5                 ;# ps
+set eco_hold_margin 5                  ;# ps
+set eco_clock_slew_share 0.95
+set eco_leaf_buffer BUFx12f_ASAP7_75t_L
+set eco_reroute_um 2.0                 ;# around each changed cell

@@ -1,0 +1,185 @@
+source flow/common/views.tcl
+source flow/common/scan.tcl
+source flow/ifec_lane/config.tcl
+set_thread_count $threads
+set report $build_dir/reports/cts.txt
+file delete $report
+
+read_db $build_dir/4_place.odb
+read_kit_libs [concat $synth_vt $other_vt] $macro_names
+set block [ord::get_db_block]
+
+# CONSTRAINTS
+# As at placement: scan_en and test_mode free, their own paths cut. OpenSTA's exception commands
+# fail inside a procedure, so these lines stand twice.
+read_sdc flow/ifec_lane/func.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_false_path -from [get_ports {scan_en test_mode}]
+set_dont_use $dont_use
+foreach vt $other_vt {
+  set_dont_use [get_lib_cells */*_ASAP7_75t_$vt]
+}
+kit_rc
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+
+# RAM CLOCK PINS
+# The tree builder would give the RAMs a tree of their own, which arrives far from the flops'.
+# Their clock pins leave the net now and join the register tree afterwards.
+set ram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {rclk wclk}} {
+      lappend ram_clocks [list $iterm [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+}
+
+# TREE
+# Dummy loads are left out, since the tree builder finds no layout for its inverter (CTS-0118).
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
+  -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+
+# Leaves are the nets of the tree that clock flops, found through every buffer below the RAM's
+# old net, with the place of their driver.
+proc clock_leaves {net} {
+  set leaves {}
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[$iterm getInst] getLocation]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+          lappend leaves {*}[clock_leaves [$pin getNet]]
+        }
+      }
+    } elseif {[string match SDF* $master] && $driver ne ""} {
+      set leaf [list $net {*}$driver]
+    }
+  }
+  if {[info exists leaf]} {
+    lappend leaves $leaf
+  }
+  return $leaves
+}
+
+# Each RAM takes its clock from higher up the tree than the flops that feed it, because it holds its
+# inputs for 50 ps, through a buffer of its own beside its pins, because its two clock pins load
+# 50 fF. Its read path gains the same time.
+set rams {}
+foreach entry $ram_clocks {
+  lassign $entry iterm name
+  dict lappend rams [[$iterm getInst] getName] $entry
+}
+set joined 0
+dict for {ram entries} $rams {
+  lassign [lindex $entries 0] iterm name
+  set pin [$iterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set best ""
+  set best_distance 1e18
+  foreach leaf [clock_leaves [$block findNet $name]] {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no register leaf under $ram clock net $name"
+  }
+  for {set level 0} {$level < $ram_clock_lift} {incr level} {
+    set driver ""
+    foreach driver_pin [$best getITerms] {
+      if {[$driver_pin isOutputSignal]} {
+        set driver [$driver_pin getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set best [[$driver findITerm A] getNet]
+  }
+
+  # insert_buffer crashes on this flat netlist while naming the buffer, so it is made in the database.
+  set outline [[$block findInst $ram] getBBox]
+  set side [expr {abs($x - [$outline xMax]) < abs($x - [$outline xMin]) ? 1 : -1}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $ram_clock_buffer] "clkbuf_ram_$joined"]
+  set net [odb::dbNet_create $block "clk_ram_$joined"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {$x + $side * [ord::microns_to_dbu 1.5]}] $y
+  $buffer setPlacementStatus PLACED
+  foreach entry $entries {
+    [lindex $entry 0] connect $net
+  }
+  incr joined
+}
+stage_report $report "RAM clock buffers, $ram_clock_lift levels above the nearest register leaf: $joined"
+
+# TIMING REPAIR
+# Budgets now count from the registers' mean clock arrival, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc flow/ifec_lane/func.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_false_path -from [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
+estimate_parasitics -placement
+
+# SCAN CHAINS
+set lengths [scan_restitch $block $scan_chains {scan_in[%d]} {scan_out[%d]}]
+stage_report $report "scan chains by clock leaf: [llength $lengths], lengths $lengths"
+estimate_parasitics -placement
+repair_design
+estimate_parasitics -placement
+
+foreach vt $other_vt {
+  unset_dont_use [get_lib_cells */*_ASAP7_75t_$vt]
+}
+set_dont_use $dont_use
+repair_timing -setup -setup_margin 0
+# Shift paths join flops of differently gated trees, so hold takes more buffers than the default
+# cap of 20 % of the instances allows.
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+detailed_placement
+check_placement -verbose
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL $master]} {
+    incr slvt
+  }
+}
+stage_report $report \
+  "setup WNS (ps): [sta::format_time [sta::worst_slack_cmd max] 1]" \
+  "setup TNS (ps): [sta::format_time [sta::total_negative_slack_cmd max] 1]" \
+  "hold WNS (ps): [sta::format_time [sta::worst_slack_cmd min] 1]" \
+  "hold TNS (ps): [sta::format_time [sta::total_negative_slack_cmd min] 1]" \
+  "cells: $cells" \
+  [format "SLVT: %d cells, %.1f %%" $slvt [expr {100.0 * $slvt / $cells}]]
+report_clock_skew -digits 1
+report_checks -path_delay max -group_path_count 5 -digits 1 > $build_dir/reports/cts_paths.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $build_dir/reports/cts_paths.txt
+
+write_db $build_dir/5_cts.odb
+write_def $build_dir/5_cts.def

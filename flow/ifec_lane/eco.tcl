@@ -1,0 +1,146 @@
+source flow/common/views.tcl
+source flow/ifec_lane/config.tcl
+set_thread_count $threads
+set report $build_dir/reports/eco.txt
+file delete $report
+
+read_db $build_dir/8_fill.odb
+read_kit_libs [concat $synth_vt $other_vt] $macro_names
+set block [ord::get_db_block]
+
+# CONSTRAINTS
+# As in the flow: scan_en and test_mode free, their own paths cut.
+set ::clock_tree_built 1
+read_sdc flow/ifec_lane/func.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_false_path -from [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+kit_rc
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+
+# PARASITICS
+# Sign-off's extraction of this database. Extracting here would drop the router's patches from
+# the database that is written at the end.
+set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : "build/signoff/$design-$variant/parasitics"}]
+read_spef -corner ss [lindex [glob $spef_dir/*SS*.spef] 0]
+read_spef -corner ff [lindex [glob $spef_dir/*FF*.spef] 0]
+stage_report $report \
+  "before: setup WNS ss [sta::format_time [sta::worst_slack_scene [sta::find_scene ss] max] 1] ps, hold WNS ff [sta::format_time [sta::worst_slack_scene [sta::find_scene ff] min] 1] ps"
+
+# Cells as they stand, to find what the repair adds, moves or resizes
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# REPAIR
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
+
+# CLOCK LEAVES
+# Sign-off bounds the clock slew at the registers at TT, which this session does not load. Leaf
+# buffers whose worst sink slew lies within a share of the worst clock pin's are upsized.
+set leaves {}
+set worst 0.0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] eq "NULL"} continue
+  set clock [[$inst findITerm CLK] getNet]
+  set slew [get_property [get_pins "[$inst getName]/CLK"] slew_max]
+  set worst [expr {max($worst, $slew)}]
+  if {![dict exists $leaves $clock] || [dict get $leaves $clock] < $slew} {
+    dict set leaves $clock $slew
+  }
+}
+set upsized 0
+dict for {net slew} $leaves {
+  if {$slew < $eco_clock_slew_share * $worst} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {[[$driver getMaster] getName] ne $eco_leaf_buffer && [string match BUF* [[$driver getMaster] getName]]} {
+      $driver swapMaster [[ord::get_db] findMaster $eco_leaf_buffer]
+      incr upsized
+    }
+  }
+}
+stage_report $report [format "clock leaf buffers upsized: %d, worst clock pin slew %.1f ps" $upsized $worst]
+
+# Unchanged cells stay where they are, so that only new and resized ones move.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# Wires of every net on a changed cell, and on the cells around it, are routed again: a new cell
+# can take the access point of a neighbour's pin, whose old wire then stops the router (DRT-1231).
+set reach [ord::microns_to_dbu $eco_reroute_um]
+set boxes {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+}
+set nets {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set near 0
+  foreach area $boxes {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+      set near 1
+      break
+    }
+  }
+  if {!$near || [[$inst getMaster] isBlock]} continue
+  set own [expr {$inst in $changed}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && ($own || [$net getSigType] ne "CLOCK")} {
+      dict set nets $net 1
+    }
+  }
+}
+foreach net [dict keys $nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+stage_report $report "changed cells: [llength $changed], nets routed again: [dict size $nets]"
+global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
+
+# ROUTING AND FILL
+detailed_route -output_drc $build_dir/reports/eco_violations.rpt \
+  -droute_end_iter $drt_end_iteration -verbose 1
+set violations 0
+if {[file exists $build_dir/reports/eco_violations.rpt]} {
+  set channel [open $build_dir/reports/eco_violations.rpt]
+  set violations [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+stage_report $report "router violations: $violations"
+if {$violations} {
+  write_db $build_dir/9_eco-failed.odb
+  error "$violations router violations remain"
+}
+
+write_db $build_dir/9_eco.odb

@@ -1,0 +1,45 @@
+# CLOCK
+create_clock -name clk_lane -period 846.2 [get_ports clk_lane]
+set_clock_uncertainty -setup 25 [get_clocks clk_lane]
+set_clock_uncertainty -hold 8 [get_clocks clk_lane]
+
+# MODE
+# Functional mode: scan shift off and every clock gate under its own enable.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# The register files have only a typical view, so they get twice the derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_32x46}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_32x46}]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_lane]
+
+# NORTH
+set_input_delay {*}$outside -max 420 [get_ports {rx_soft* rx_valid}]
+set_input_delay {*}$outside -min 0 [get_ports {rx_soft* rx_valid}]
+set_output_delay {*}$outside -max 500 [get_ports rsd_*]
+set_output_delay {*}$outside -min 0 [get_ports rsd_*]
+
+# EAST
+set_input_delay {*}$outside -max 500 [get_ports {seq_cmd_* dsk_rd_en rst_lane_n}]
+set_input_delay {*}$outside -min 0 [get_ports {seq_cmd_* dsk_rd_en rst_lane_n}]
+set_output_delay {*}$outside -max 450 [get_ports {seq_mk_* dsk_locked dsk_marker}]
+set_output_delay {*}$outside -min 0 [get_ports {seq_mk_* dsk_locked dsk_marker}]
+
+# SOUTH
+set_input_delay {*}$outside -max 200 [get_ports cfg_*]
+set_input_delay {*}$outside -min 0 [get_ports cfg_*]
+set_input_delay {*}$outside -max 500 [get_ports {scan_in* scan_en test_mode}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_en test_mode}]
+set_output_delay {*}$outside -max 450 [get_ports {sts_* scan_out*}]
+set_output_delay {*}$outside -min 0 [get_ports {sts_* scan_out*}]

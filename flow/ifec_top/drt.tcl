@@ -1,0 +1,36 @@
+source flow/common/views.tcl
+source flow/ifec_top/config.tcl
+set_thread_count $threads
+set report $build_dir/reports/drt.txt
+file delete $report
+
+read_db $build_dir/6_grt.odb
+
+# DETAILED ROUTE
+# The thread count is fixed, since the router's result depends on it.
+detailed_route -output_drc $build_dir/reports/drt_violations.rpt -output_maze $build_dir/logs/drt_maze.log \
+  -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
+  -droute_end_iter $drt_end_iteration -drc_report_iter_step 10 -verbose 1
+
+# CHECKS
+set violations 0
+if {[file exists $build_dir/reports/drt_violations.rpt]} {
+  set channel [open $build_dir/reports/drt_violations.rpt]
+  set violations [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+}
+set wire_length 0
+foreach net [[ord::get_db_block] getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set wire_length [expr {$wire_length + [$wire getLength]}]
+  }
+}
+stage_report $report "router violations: $violations" \
+  [format "signal wire length: %.0f um" [ord::dbu_to_microns $wire_length]]
+if {$violations} {
+  write_db $build_dir/7_drt-failed.odb
+  error "$violations router violations remain"
+}
+
+write_db $build_dir/7_drt.odb

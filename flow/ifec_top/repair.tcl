@@ -1,0 +1,71 @@
+source flow/common/views.tcl
+source flow/ifec_top/config.tcl
+source flow/ifec_top/timing.tcl
+set_thread_count $threads
+set report $build_dir/reports/repair.txt
+file delete $report
+
+read_db $build_dir/5_cts.odb
+set block [ord::get_db_block]
+read_top_views
+set ::clock_tree_built 1
+source flow/ifec_top/flow_sdc.tcl
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+stage_report $report "before repair:" {*}[slack_report]
+
+# SLEW AND LOAD
+repair_design -max_wire_length $max_wire_length
+estimate_parasitics -placement
+
+# USEFUL SKEW
+# A flop that misses setup at D while every path it starts has time to spare takes a later clock,
+# through a chain of balance buffers between its leaf and its clock pin. These are mostly flops at
+# the centre that take a far partition's outputs over 700 um of wire. Flops on port paths keep
+# their clock, since port budgets count from the mean arrival.
+set skewed {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] eq "NULL" || [on_port_path $inst]} continue
+  set name [$inst getName]
+  set capture [get_property [get_pins $name/D] slack_max]
+  if {$capture >= 0} continue
+  set launch [get_property [get_pins $name/QN] slack_max]
+  set count [expr {int(min($skew_margin - $capture, $launch - $skew_margin) / $balance_step)}]
+  if {$count > 0} {
+    lappend skewed [list $inst $count]
+  }
+}
+foreach entry $skewed {
+  lassign $entry inst count
+  set clock [$inst findITerm CLK]
+  delay_chain [$clock getNet] [list $clock] $count clk_skew
+}
+stage_report $report "flops with a later clock: [llength $skewed], $::delay_cells buffers"
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+
+# SETUP AND HOLD
+repair_timing -setup -setup_margin $setup_margin
+# The kit's delay cells are barred with every *xp* cell, but hold on the equalizer inputs, which
+# run straight into the partitions, takes one a bit.
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_cells
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+check_placement -verbose
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+stage_report $report "after repair:" {*}[slack_report]
+foreach corner {ss ff} {
+  report_checks -corner $corner -path_delay max -group_path_count 5 -digits 1 > $build_dir/reports/repair_setup_$corner.txt
+  report_checks -corner $corner -path_delay min -group_path_count 5 -digits 1 > $build_dir/reports/repair_hold_$corner.txt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/repair_electrical.txt
+
+write_db $build_dir/5_repair.odb

@@ -1,0 +1,26 @@
+kind = "block"
+kit = "asap7"
+cells = 52000
+
+[limits]
+ir_drop_pct = 0.75
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeregfile_128x64 = 1.5
+macro_mw.fakeregfile_32x46 = 0.6
+
+[[timing.clock]]
+name = "clk_lane"
+modes = ["func"]
+period_ns = 0.8462
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "clk_lane"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
