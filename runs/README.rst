@@ -1,0 +1,108 @@
+Runs
+====
+
+Each row is one run of the flow from synthesis. Setup and hold are at SS with 5 % derates and
+25 ps setup uncertainty, on placement parasitics, with ideal clocks before the tree and propagated
+clocks after it. Overflow is that of a global route of the placed database
+(``make lane-route-probe``), which is not part of the flow. No run has reached detailed routing, so
+no DRC count exists yet. Area is the standard-cell area after the last stage, with the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - Cells
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+   * - ``lane-base-1``
+     - first complete lane, before ``LRP_COUNT`` 1
+     - placement
+     - 44,168
+     - -139.3 ps
+     - -282.2 ns
+     - -14.4 ps
+     - not run
+     - not run
+     - 7,019 um2 in 186.4 x 93.2 um
+   * - ``lane-base-2``
+     - decoder under rework
+     - placement
+     - 38,315
+     - +65.2 ps
+     - 0
+     - -14.1 ps
+     - 0
+     - not run
+     - 6,268 um2 in 177.1 x 88.6 um
+   * - ``lane-base-3``
+     - ``LRP_COUNT`` 1, decoder not yet committed
+     - placement
+     - 34,206
+     - +75.7 ps
+     - 0
+     - -14.4 ps
+     - 1 (M4)
+     - not run
+     - 5,788 um2 in 171.7 x 85.9 um
+   * - ``lane-base-4``
+     - commit ``2e0d1f9``
+     - placement
+     - 34,220
+     - +67.7 ps
+     - 0
+     - -14.3 ps
+     - 0
+     - not run
+     - 5,787 um2 in 171.7 x 85.9 um
+   * - ``lane-base-4``
+     - commit ``2e0d1f9``
+     - clock tree, hold repaired
+     - 40,209
+     - +17.8 ps
+     - 0
+     - +3.2 ps
+     - not run
+     - not run
+     - 5.6 % more than at placement
+   * - ``top-base-2``
+     - top ``59e06f6``; lane as a scratch model
+     - placement
+     - 32,978
+     - -786.2 ps
+     - -135.8 ns
+     - +16.1 ps
+     - not run
+     - not run
+     - 5,579 um2 in 1516.8 x 191.2 um
+   * - ``top-base-6``
+     - top ``481497c`` and later uncommitted sequencer changes; lane as a scratch model
+     - placement
+     - 31,219
+     - -92.1 ps
+     - -16.7 ns
+     - +16.1 ps
+     - not run
+     - not run
+     - 4,788 um2 in 1516.8 x 191.2 um
+   * - ``top-base-7``
+     - top ``a642f78``; lane as a scratch model
+     - placement, clock tree
+     - 31,884 placed, 38,326 after the tree
+     - -37.7 ps placed, -73.9 ps after the tree
+     - -0.13 ns placed, -0.24 ns after the tree
+     - +9.5 ps at FF after the tree
+     - not run
+     - not run
+     - 4,896 um2 placed, in 1516.8 x 191.2 um
+
+Hold before the tree is taken against ideal clocks and is repaired only after clock tree
+synthesis. Every figure rests on the register files' typical-only view, so figures on paths through
+a RAM are estimates.
+
+Records: :doc:`lane-base-1`, :doc:`lane-base-4`, :doc:`top-base-6`, :doc:`top-base-7`.
