@@ -210,7 +210,7 @@ check-floorplan-lane-bad: $(LANE_DIR)/4_place.odb
 	  status=$$?; grep -E '^(PASS|FAIL|check)' $(LANE_DIR)/logs/check_floorplan_bad.log; \
 	  if [ $$status -eq 0 ]; then echo "the check passed a damaged floorplan"; exit 1; fi
 
-signoff-early-lane: $(LANE_DIR)/4_place.odb
+signoff-early-lane: $(LANE_DIR)/4_place.odb lane-macro-libs
 	signoff run signoff/ifec_lane.toml -j 4 -D variant=$(VARIANT) --early $(LANE_DIR)/4_place.odb \
 	  --out build/signoff-early-lane
 
