@@ -2,7 +2,7 @@ MAINLAND-IFEC plan
 ==================
 
 MAINLAND-IFEC is the receive-side inner-FEC subsystem of a 1.6T-DR8 optical DSP, built in ASAP7 at
-1.1818 GHz. One lane partition, ``ifec_lane``, is hardened once and placed eight times in a row
+1.1816 GHz. One lane partition, ``ifec_lane``, is hardened once and placed eight times in a row
 under the top, ``ifec_top``. Each lane takes 96 PAM4 symbols a cycle from the equalizer as 192 soft
 bits and returns eighteen 10-bit RS(544,514) symbols a cycle to the host's RS decoder. In FEC mode
 the stream is deinterleaved and decoded by two Chase decoders for extended Hamming(128,120). In

@@ -262,11 +262,17 @@ layouts, each partition's cell then replaced by the lane's own ``final.gds``.
 Partition views
 ---------------
 
-The top reads from the lane flow its abstract, its slow and fast timing models and its GDS. In
+The top's layout stages read an early abstract and early slow and fast timing models of the
+partition, which ``make top-lane-abstract`` writes with ``flow/ifec_lane/abstract_early.tcl`` from
+the lane's global-routed database (``6_grt.odb``): propagated clocks, the global route redone for
+its parasitics, one corner a session, the constraints of ``func.sdc`` without their driving cell.
+The top can so be laid out while the partition is in detailed routing. Pins, outline and
+obstructions are fixed at the partition's floorplan and do not change after global routing; its
+timing does, by the detailed routes and extraction, so the top's own timing figures are estimates
+against the early model. Sign-off reads the lane's final views (``views/``) and its GDS. In
 the abstract the supply pins ``VDD`` and ``VSS`` must be the lane's M6 straps, each over its full
-length, because the top's M7 straps land on them at every crossing. The lane's database has only
-stubs at its die edge, so its flow has to give the straps to the pins before it writes the
-abstract. The obstructions may cover M1 to M6 and nothing above. Every pin must lie on the top's
+length, because the top's M7 straps land on them at every crossing; the lane's power grid makes
+its M6 straps the block's pins. The obstructions may cover M1 to M6 and nothing above. Every pin must lie on the top's
 tracks once the row is placed, which the floorplan checks for the north (M5) and east (M4) pins
 and corrects by moving the row.
 

@@ -1,9 +1,11 @@
 TOP_DIR := build/ifec_top/$(VARIANT)
 TOP_KEYS := $(TOP_DIR)/keys
 TOP_RTL = rtl/ifec_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) rtl/lane/ifec_lane.sv $(sort $(wildcard rtl/top/*.sv))
-# Until the lane flow has written its views, the top reads the scratch abstract and model under
-# its own build folder (see doc/top_floorplan.rst).
-LANE_VIEWS ?= $(if $(wildcard build/ifec_lane/$(VARIANT)/views/ifec_lane.lef),build/ifec_lane/$(VARIANT)/views,$(TOP_DIR)/lane_abstract)
+# The top is laid out against the partition's early abstract and timing model, written from the
+# partition's global-routed database, so that it need not wait for the partition's detailed route
+# (see doc/top_floorplan.rst). Sign-off reads the partition's final views.
+LANE_VIEWS ?= $(TOP_DIR)/lane_abstract
+LANE_GRT = build/ifec_lane/$(VARIANT)/6_grt.odb
 LANE_LEF ?= $(LANE_VIEWS)/ifec_lane.lef
 LANE_LIB_SLOW ?= $(LANE_VIEWS)/ifec_lane_slow.lib
 LANE_LIB_FAST ?= $(LANE_VIEWS)/ifec_lane_fast.lib
@@ -16,7 +18,7 @@ TOP_COMMON = flow/common/kit.tcl flow/common/views.tcl flow/ifec_top/anchors.tcl
 # and not of the whole file, so that a later stage's setting reruns that stage alone.
 top_settings = awk -v keep='|$(1)|' '/^\# [A-Z ]+$$/ { section = substr($$0, 3) } section == "" || index(keep, "|" section "|")' flow/ifec_top/config.tcl
 
-.PHONY: top top-synth top-floorplan top-pdn top-place top-cts top-repair top-grt top-drt top-fill top-final \
+.PHONY: top top-synth top-lane-abstract top-floorplan top-pdn top-place top-cts top-repair top-grt top-drt top-fill top-final \
 	top-gds top-bumps flat-timing-top flat-timing-top-bad check-channels-top check-channels-top-bad signoff-early-top ci-top-place FORCE
 
 # Everything sign-off and the flat timing check read: the final database, its GDS with the lanes
@@ -24,6 +26,20 @@ top_settings = awk -v keep='|$(1)|' '/^\# [A-Z ]+$$/ { section = substr($$0, 3) 
 top: $(TOP_DIR)/final.gds $(TOP_DIR)/final.odb $(TOP_DIR)/final.png $(TOP_DIR)/6_grt_congestion.png top-bumps
 
 top-synth: $(TOP_DIR)/synth.v
+top-lane-abstract: $(TOP_DIR)/lane_abstract/ifec_lane.lef $(TOP_DIR)/lane_abstract/ifec_lane_fast.lib
+
+# EARLY PARTITION VIEWS
+$(TOP_DIR)/lane_abstract/views.sdc: flow/ifec_lane/func.sdc
+	@mkdir -p $(@D) $(TOP_DIR)/logs
+	grep -v '^set_driving_cell' $< > $@
+
+$(TOP_DIR)/lane_abstract/ifec_lane_%.lib: $(LANE_GRT) $(TOP_DIR)/lane_abstract/views.sdc flow/ifec_lane/abstract_early.tcl
+	VARIANT=$(VARIANT) VIEW_ROLE=$* ABSTRACT_DIR=$(TOP_DIR)/lane_abstract openroad -no_init -no_splash -exit \
+	  flow/ifec_lane/abstract_early.tcl > $(TOP_DIR)/logs/lane_abstract_$*.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/lane_abstract_$*.log; exit 1; }
+	@grep '^early abstract' $(TOP_DIR)/logs/lane_abstract_$*.log
+
+$(TOP_DIR)/lane_abstract/ifec_lane.lef: $(TOP_DIR)/lane_abstract/ifec_lane_slow.lib
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-pdn: $(TOP_DIR)/3_pdn.odb
 top-place: $(TOP_DIR)/4_place.odb $(TOP_DIR)/4_place.png
@@ -40,7 +56,7 @@ $(TOP_DIR)/synth.v: $(TOP_KEYS)/synth
 	@cat $(TOP_DIR)/reports/synth_count.txt
 
 # FLOORPLAN
-$(TOP_KEYS)/floorplan: $(TOP_DIR)/synth.v FORCE
+$(TOP_KEYS)/floorplan: $(TOP_DIR)/synth.v $(LANE_LEF) FORCE
 	@$(call top_settings,LANE PARTITION|SYNTHESIS|SCAN|FLOORPLAN|PINS) | $(STAMP) $@ - $(TOP_DIR)/synth.v $(LANE_LEF) \
 	  flow/ifec_top/floorplan.tcl flow/pin_order.tcl flow/common/scan.tcl $(TOP_COMMON)
 
@@ -59,9 +75,9 @@ $(TOP_DIR)/3_pdn.odb: $(TOP_KEYS)/pdn
 	  || { tail -20 $(TOP_DIR)/logs/pdn.log; exit 1; }
 
 # PLACEMENT
-$(TOP_KEYS)/place: $(TOP_DIR)/3_pdn.odb FORCE
+$(TOP_KEYS)/place: $(TOP_DIR)/3_pdn.odb $(LANE_LIB_SLOW) $(LANE_LIB_FAST) FORCE
 	@$(call top_settings,LANE PARTITION|SYNTHESIS|SCAN|POWER GRID|PLACEMENT) | $(STAMP) $@ - $(TOP_DIR)/3_pdn.odb \
-	  $(wildcard $(LANE_LIB_SLOW) $(LANE_LIB_FAST)) flow/ifec_top/place.tcl \
+	  $(LANE_LIB_SLOW) $(LANE_LIB_FAST) flow/ifec_top/place.tcl \
 	  flow/ifec_top/func.sdc flow/ifec_top/scan_chains.tcl flow/common/scan.tcl $(TOP_COMMON)
 
 $(TOP_DIR)/4_place.odb: $(TOP_KEYS)/place

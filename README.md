@@ -1,7 +1,7 @@
 # MAINLAND-IFEC
 
 MAINLAND-IFEC is the receive-side inner-FEC bypass subsystem of a 1.6T-DR8 optical DSP, in ASAP7 at
-1.1818 GHz. The lane partition `ifec_lane` takes 96 PAM4 soft symbols a cycle, aligns to the far
+1.1816 GHz (a 0.8462 ns clock). The lane partition `ifec_lane` takes 96 PAM4 soft symbols a cycle, aligns to the far
 end's markers, deinterleaves and Chase-decodes extended Hamming(128,120), or in plain mode passes
 the hard decisions through a bypass of equal latency, and delivers eighteen RS(544,514) symbols a
 cycle through a deskew FIFO. It is hardened once and placed eight times under the top, `ifec_top`,
