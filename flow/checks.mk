@@ -7,7 +7,7 @@ LANE_CHECK_DB = $(or $(DB),$(call latest_db,ifec_lane),build/ifec_lane/$(VARIANT
 TOP_CHECK_DB = $(or $(DB),$(call latest_db,ifec_top),build/ifec_top/$(VARIANT)/4_place.odb)
 TOP_LANE_DB = $(or $(LANE_DB),$(call latest_db,ifec_lane),build/ifec_lane/$(VARIANT)/4_place.odb)
 
-.PHONY: scan-shift-lane scan-shift-lane-bad vt-share-lane vt-share-lane-bad scan-shift-top vt-share-top
+.PHONY: scan-shift-lane scan-shift-lane-bad vt-share-lane vt-share-lane-bad scan-shift-top vt-share-top xcheck-reset xcheck-reset-bad
 
 # SCAN SHIFT
 scan-shift-lane:
@@ -42,3 +42,13 @@ vt-share-lane-bad:
 
 vt-share-top:
 	VT_DB=$(TOP_CHECK_DB) $(CHECKS_OPENROAD) scripts/vt_share.tcl
+
+# FOUR-STATE RESET
+xcheck-reset:
+	bash scripts/xcheck_reset.sh
+
+# With the lane reset held off in the bench, the lanes' control outputs stay unknown, which must fail.
+xcheck-reset-bad:
+	@if bash scripts/xcheck_reset.sh -DSKIP_LANE_RESET > build/xcheck_bad.log 2>&1; then \
+	  tail -3 build/xcheck_bad.log; echo "the four-state check passed without a lane reset"; exit 1; \
+	fi; tail -2 build/xcheck_bad.log
