@@ -5,12 +5,15 @@ set report $build_dir/reports/drt.txt
 file delete $report
 
 read_db $build_dir/6_grt.odb
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
 # DETAILED ROUTE
 # The thread count is fixed, since the router's result depends on it.
 detailed_route -output_drc $build_dir/reports/drt_violations.rpt -output_maze $build_dir/logs/drt_maze.log \
-  -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
   -droute_end_iter $drt_end_iteration -drc_report_iter_step 10 -verbose 1
+
+# The routed database is saved before anything else can stop the session.
+write_db $build_dir/7_drt-unchecked.odb
 
 # CHECKS
 set violations 0
@@ -29,8 +32,8 @@ foreach net [[ord::get_db_block] getNets] {
 stage_report $report "router violations: $violations" \
   [format "signal wire length: %.0f um" [ord::dbu_to_microns $wire_length]]
 if {$violations} {
-  write_db $build_dir/7_drt-failed.odb
+  file rename -force $build_dir/7_drt-unchecked.odb $build_dir/7_drt-failed.odb
   error "$violations router violations remain"
 }
 
-write_db $build_dir/7_drt.odb
+file rename -force $build_dir/7_drt-unchecked.odb $build_dir/7_drt.odb
