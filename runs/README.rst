@@ -51,7 +51,7 @@ no DRC count exists yet. Area is the standard-cell area after the last stage, wi
      - not run
      - 5,788 um2 in 171.7 x 85.9 um
    * - ``lane-base-4``
-     - commit ``2e0d1f9``
+     - earlier tree, ``LRP_COUNT`` 1
      - placement
      - 34,220
      - +67.7 ps
@@ -61,7 +61,7 @@ no DRC count exists yet. Area is the standard-cell area after the last stage, wi
      - not run
      - 5,787 um2 in 171.7 x 85.9 um
    * - ``lane-base-4``
-     - commit ``2e0d1f9``
+     - earlier tree, ``LRP_COUNT`` 1
      - clock tree, hold repaired
      - 40,209
      - +17.8 ps
@@ -71,7 +71,7 @@ no DRC count exists yet. Area is the standard-cell area after the last stage, wi
      - not run
      - 5.6 % more than at placement
    * - ``top-base-2``
-     - top ``59e06f6``; lane as a scratch model
+     - earlier top; lane as a scratch model
      - placement
      - 32,978
      - -786.2 ps
@@ -81,7 +81,7 @@ no DRC count exists yet. Area is the standard-cell area after the last stage, wi
      - not run
      - 5,579 um2 in 1516.8 x 191.2 um
    * - ``top-base-6``
-     - top ``481497c`` and later uncommitted sequencer changes; lane as a scratch model
+     - earlier top with the read-chain row stages; lane as a scratch model
      - placement
      - 31,219
      - -92.1 ps
@@ -91,7 +91,7 @@ no DRC count exists yet. Area is the standard-cell area after the last stage, wi
      - not run
      - 4,788 um2 in 1516.8 x 191.2 um
    * - ``top-base-7``
-     - top ``a642f78``; lane as a scratch model
+     - earlier top with pipelined counters; lane as a scratch model
      - placement, clock tree
      - 31,884 placed, 38,326 after the tree
      - -37.7 ps placed, -73.9 ps after the tree

@@ -2,8 +2,7 @@ lane-base-4: reference placement at the committed RTL
 =====================================================
 
 The flow from synthesis to placement, and a first clock tree, on the RTL as committed with
-``LRP_COUNT`` 1 (commit ``2e0d1f9``), built from a clean export of that commit so that the run can
-be repeated, with the clock tree stage as committed after it. This run sets the figures in the floorplan and clocking section of the
+``LRP_COUNT`` 1, built from a clean export of an earlier working tree, with the clock tree stage as committed after it. This run sets the figures in the floorplan and clocking section of the
 specification.
 
 .. image:: lane-base-4.png

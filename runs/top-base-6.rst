@@ -2,8 +2,8 @@ top-base-6: first placements of the top
 =======================================
 
 Six runs of the top flow from synthesis to placement (``make top-place``). Runs 1 and 2 read the
-top RTL of commit ``59e06f6``. Runs 3 to 6 read the working tree of the following hour, which
-brought the row stages of the register read chain and was committed in part as ``481497c``; run 6
+top RTL of an earlier working tree. Runs 3 to 6 read that tree an hour later, with the row stages
+of the register read chain; run 6
 had 12,434 cells after synthesis. The lane flow writes no views yet, so every run used an
 abstract and a timing model of the lane written in a scratch folder from the lane's placed
 database of run ``lane-base-2`` (179.226 x 90.720 um, ideal clock, placement parasitics). All

@@ -2,7 +2,7 @@ top-base-7: top placement after the counter and read-chain pipelining
 =====================================================================
 
 The top flow from synthesis through placement and a first clock tree, on ``rtl/top`` as committed
-in ``a642f78`` (counters and register read chain pipelined, sequencer to the current plan). The lane
+in an earlier working tree (counters and register read chain pipelined, sequencer to the current plan). The lane
 is the stand-in abstract and timing model that the top flow writes from the lane's placed database,
 so every figure below is an estimate. Reports are in ``build/ifec_top/base/reports``
 (``place_summary.txt``, ``place_setup.txt``, ``repair.txt``).

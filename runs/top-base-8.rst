@@ -2,7 +2,7 @@ top-base-8: the top from placement to a routed layout
 =====================================================
 
 Runs of the top flow past placement (``make top VARIANT=base``), on the top RTL of commit
-``a642f78``, the same netlist as in ``top-base-7``. The lane flow wrote no views during these
+an earlier working tree, the same netlist as in ``top-base-7``. The lane flow wrote no views during these
 runs, so every run used the scratch abstract and timing model of the placed lane described in the
 record of ``top-base-6``. Every timing
 figure here rests on that model, whose clock-tree arcs were taken out, so the partitions'
