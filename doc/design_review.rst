@@ -82,8 +82,9 @@ commands that the plan now describes. Rows M1 to M8 are counterexamples of the m
      - The latest lane's deskew occupancy is the control loop, not zero, so the latency figure
        overran 127 cycles with a 27-cycle decoder.
      - minor
-     - Loop counted in the budget, spine cut to two stages, total 118, decoder limit 25.
-     - ``latency_cycles`` of ``workload``: 117 cycles
+     - Loop counted in the budget, spine cut to two stages, total 119 with the broadcast stage,
+       decoder limit 24.
+     - ``latency_cycles`` of ``workload``: 118 cycles
    * - R10
      - Four spine stages and the port buffers alone took the top near its cell estimate.
      - serious

@@ -220,7 +220,8 @@ what the top does not use of the 821.2 ps that remain of the period after uncert
    * - ``seq_cmd_*``, ``dsk_rd_en``, ``rst_lane_n`` in
      - 500 ps
      - 321 ps
-     - Registered broadcasts from the spine's centre, about 730 um in 350 ps, and at most one gate
+     - Registered broadcasts from a stage halfway between the spine's centre and the lane, about
+       365 um, and at most one gate
        before the first flop in the lane
    * - ``seq_mk_*``, ``dsk_locked``, ``dsk_marker`` out
      - 450 ps

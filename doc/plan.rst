@@ -302,8 +302,9 @@ index, which is exact while it is locked.
   forgotten in any other round, after the line mode has been updated, and when no round starts for
   one and a half periods. That silence also makes the line mode unknown again.
 
-A round with a good report issues its commands as registered broadcasts, each reaching all eight
-lanes in the same cycle:
+A round with a good report issues its commands as registered broadcasts. Each passes one register
+stage on its way to every lane, halfway between the centre and the lane, so it reaches all eight
+lanes in the same cycle, one cycle after the sequencer's own register:
 
 1. countdown 2 holds: switch at ``k + 2`` to the pending mode that holds, and remember it; in the
    next cycle, a hold command for ``k + 1`` with the line mode, if it is known;
@@ -320,7 +321,7 @@ Only a majority of the good lanes moves a lane's path, never the lane's own read
 is never guessed, so after reset or a long silence no lane delivers data until a current mode has
 held in a round.
 
-The command reaches the lanes about 40 cycles after the marker left their aligners, and the marker
+The command reaches the lanes about 41 cycles after the marker left their aligners, and the marker
 reaches the path select about 107 cycles after it left the aligner, so a command is always in the
 table before its marker arrives, and a switch at ``M`` is applied on the marker block ``M`` in every
 lane.
@@ -329,8 +330,8 @@ Deskew controller
 ~~~~~~~~~~~~~~~~~
 
 The controller opens a 24-cycle window at the first ``dsk_marker`` report. If all eight lanes report
-inside it, it raises ``dsk_rd_en``, a registered broadcast, so every lane reads its marker entry in
-the same cycle. Otherwise it discards the reports and tries again at the next marker, so reports
+inside it, it raises ``dsk_rd_en``, a registered broadcast through the same stage as the
+sequencer's commands, so every lane reads its marker entry in the same cycle. Otherwise it discards the reports and tries again at the next marker, so reports
 from two periods are never paired. ``dsk_rd_en`` falls when any lane loses lock, since the RS
 codewords are striped across all eight lanes. Up to 24 cycles of lane skew are covered: 32 entries
 less the control loop and a margin.
@@ -365,13 +366,13 @@ Latency
      - 1 + 16 + 2
    * - Path select
      - 1
-   * - Deskew FIFO and control loop of the latest lane
-     - 3 + 4
+   * - Deskew FIFO and control loop of the latest lane, with the broadcast stage
+     - 3 + 5
    * - Output register, spine
      - 1 + 2
    * - Total
-     - 118
+     - 119
 
 The limit is 127 cycles, measured from the top input pins to the top output pins in either mode,
 with the deskew occupancy of the latest lane, which is the control loop only. The decoder may
-therefore grow to 25 cycles.
+therefore grow to 24 cycles. The bench measures 118 cycles.

@@ -101,8 +101,12 @@ Centre, west end and south channel
 
 - The mode sequencer, the deskew controller, the marker-report stages (``u_east_lane*``), the
   lane side of the register port and the register file are anchored in the lowest band of the
-  spine, 60 um wide, centred on the channel between lanes 3 and 4. Each broadcast then spans at
-  most about 750 um each way. The register read chain starts and ends there too.
+  spine, 60 um wide, centred on the channel between lanes 3 and 4. The register read chain
+  starts and ends there too.
+- Each lane's stage of the sequencer and deskew broadcasts (``u_bcast_laneN``) is anchored in the
+  same band halfway between the centre and the lane's command pins, so each half of a broadcast
+  spans at most about 365 um. The marker reports run the whole way, about 750 um, into the
+  report stages at the centre.
 - The ``clk_reg`` half of the register port and the register reset synchroniser sit at the west
   end of the same band, next to the ``reg_*`` pins. Only ``clk_reg`` registers and the held
   buses' source registers go there.

@@ -229,6 +229,22 @@ set register [cells_matching $block $register_cells]
 pack_cells $register [expr {$core_margin + 2.0}] [expr {$spine_bottom + $band_height}] $band_rows $anchor_pitch
 stage_report $report "anchored flops: [llength $centre] at the centre, [llength $register] at the register port"
 
+# BROADCAST STAGES
+# Each lane's stage of the sequencer and deskew broadcasts sits halfway between the centre and the
+# lane's command pins, so that neither half of the run is longer than about 365 um.
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+  set cells [cells_matching $block [list u_bcast_lane$lane.*]]
+  if {[llength $cells] == 0} {
+    error "u_bcast_lane$lane: no stage flops"
+  }
+  set box [[[$block findInst u_lane$lane] findITerm seq_cmd_valid] getBBox]
+  set pin_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set x [expr {($centre_x + $pin_x) / 2 - $anchor_pitch}]
+  pack_cells $cells $x [expr {$spine_bottom + $band_height}] $band_rows $anchor_pitch
+  stage_report $report [format "lane %d: %d broadcast stage flops at x %.1f, command pins at x %.1f" \
+    $lane [llength $cells] [expr {$x + $anchor_pitch}] $pin_x]
+}
+
 # SOUTH CHANNEL
 # Each lane's status stages, counters and its stage of the register read chain lie under it, near
 # its south pins, so that a counter's add and saturation and its read stay local.

@@ -116,6 +116,12 @@ module ifec_top
 
   logic [LANES:0][LANE_CHAINS-1:0]   lane_scan;
 
+  logic [LANES-1:0]                  lane_cmd_valid;
+  logic [LANES-1:0][1:0]             lane_cmd_index;
+  logic [LANES-1:0]                  lane_cmd_target;
+  logic [LANES-1:0]                  lane_cmd_hold;
+  logic [LANES-1:0]                  lane_rd_en;
+
   // SHARED CONTROL NETS
   logic                              lane_reset_sync_n;
   logic                              core_reset_n;      // centre logic of the lane domain
@@ -184,6 +190,20 @@ module ifec_top
   assign scan_out[TOP_CHAINS-1:LANE_CHAINS]  = '0;
 
   // LANE 0
+  bcast_stage u_bcast_lane0 (
+    .clk_lane       (clk_lane),
+    .in_cmd_valid   (seq_cmd_valid),
+    .in_cmd_index   (seq_cmd_index),
+    .in_cmd_target  (seq_cmd_target),
+    .in_cmd_hold    (seq_cmd_hold),
+    .in_rd_en       (dsk_rd_en),
+    .out_cmd_valid  (lane_cmd_valid[0]),
+    .out_cmd_index  (lane_cmd_index[0]),
+    .out_cmd_target (lane_cmd_target[0]),
+    .out_cmd_hold   (lane_cmd_hold[0]),
+    .out_rd_en      (lane_rd_en[0])
+  );
+
   ifec_lane u_lane0 (
     .clk_lane          (clk_lane),
     .rst_lane_n        (lane_reset_n[0]),
@@ -199,13 +219,13 @@ module ifec_top
     .seq_mk_mode       (lane_mk_mode[0]),
     .seq_mk_pending    (lane_mk_pending[0]),
     .seq_mk_count      (lane_mk_count[0]),
-    .seq_cmd_valid     (seq_cmd_valid),
-    .seq_cmd_index     (seq_cmd_index),
-    .seq_cmd_target    (seq_cmd_target),
-    .seq_cmd_hold      (seq_cmd_hold),
+    .seq_cmd_valid     (lane_cmd_valid[0]),
+    .seq_cmd_index     (lane_cmd_index[0]),
+    .seq_cmd_target    (lane_cmd_target[0]),
+    .seq_cmd_hold      (lane_cmd_hold[0]),
     .dsk_locked        (lane_dsk_locked[0]),
     .dsk_marker        (lane_dsk_marker[0]),
-    .dsk_rd_en         (dsk_rd_en),
+    .dsk_rd_en         (lane_rd_en[0]),
     .cfg_groups        (lane_groups[0]),
     .cfg_lane_id       (3'd0),
     .sts_locked        (lane_sts_locked[0]),
@@ -325,6 +345,20 @@ module ifec_top
   );
 
   // LANE 1
+  bcast_stage u_bcast_lane1 (
+    .clk_lane       (clk_lane),
+    .in_cmd_valid   (seq_cmd_valid),
+    .in_cmd_index   (seq_cmd_index),
+    .in_cmd_target  (seq_cmd_target),
+    .in_cmd_hold    (seq_cmd_hold),
+    .in_rd_en       (dsk_rd_en),
+    .out_cmd_valid  (lane_cmd_valid[1]),
+    .out_cmd_index  (lane_cmd_index[1]),
+    .out_cmd_target (lane_cmd_target[1]),
+    .out_cmd_hold   (lane_cmd_hold[1]),
+    .out_rd_en      (lane_rd_en[1])
+  );
+
   ifec_lane u_lane1 (
     .clk_lane          (clk_lane),
     .rst_lane_n        (lane_reset_n[1]),
@@ -340,13 +374,13 @@ module ifec_top
     .seq_mk_mode       (lane_mk_mode[1]),
     .seq_mk_pending    (lane_mk_pending[1]),
     .seq_mk_count      (lane_mk_count[1]),
-    .seq_cmd_valid     (seq_cmd_valid),
-    .seq_cmd_index     (seq_cmd_index),
-    .seq_cmd_target    (seq_cmd_target),
-    .seq_cmd_hold      (seq_cmd_hold),
+    .seq_cmd_valid     (lane_cmd_valid[1]),
+    .seq_cmd_index     (lane_cmd_index[1]),
+    .seq_cmd_target    (lane_cmd_target[1]),
+    .seq_cmd_hold      (lane_cmd_hold[1]),
     .dsk_locked        (lane_dsk_locked[1]),
     .dsk_marker        (lane_dsk_marker[1]),
-    .dsk_rd_en         (dsk_rd_en),
+    .dsk_rd_en         (lane_rd_en[1]),
     .cfg_groups        (lane_groups[1]),
     .cfg_lane_id       (3'd1),
     .sts_locked        (lane_sts_locked[1]),
@@ -466,6 +500,20 @@ module ifec_top
   );
 
   // LANE 2
+  bcast_stage u_bcast_lane2 (
+    .clk_lane       (clk_lane),
+    .in_cmd_valid   (seq_cmd_valid),
+    .in_cmd_index   (seq_cmd_index),
+    .in_cmd_target  (seq_cmd_target),
+    .in_cmd_hold    (seq_cmd_hold),
+    .in_rd_en       (dsk_rd_en),
+    .out_cmd_valid  (lane_cmd_valid[2]),
+    .out_cmd_index  (lane_cmd_index[2]),
+    .out_cmd_target (lane_cmd_target[2]),
+    .out_cmd_hold   (lane_cmd_hold[2]),
+    .out_rd_en      (lane_rd_en[2])
+  );
+
   ifec_lane u_lane2 (
     .clk_lane          (clk_lane),
     .rst_lane_n        (lane_reset_n[2]),
@@ -481,13 +529,13 @@ module ifec_top
     .seq_mk_mode       (lane_mk_mode[2]),
     .seq_mk_pending    (lane_mk_pending[2]),
     .seq_mk_count      (lane_mk_count[2]),
-    .seq_cmd_valid     (seq_cmd_valid),
-    .seq_cmd_index     (seq_cmd_index),
-    .seq_cmd_target    (seq_cmd_target),
-    .seq_cmd_hold      (seq_cmd_hold),
+    .seq_cmd_valid     (lane_cmd_valid[2]),
+    .seq_cmd_index     (lane_cmd_index[2]),
+    .seq_cmd_target    (lane_cmd_target[2]),
+    .seq_cmd_hold      (lane_cmd_hold[2]),
     .dsk_locked        (lane_dsk_locked[2]),
     .dsk_marker        (lane_dsk_marker[2]),
-    .dsk_rd_en         (dsk_rd_en),
+    .dsk_rd_en         (lane_rd_en[2]),
     .cfg_groups        (lane_groups[2]),
     .cfg_lane_id       (3'd2),
     .sts_locked        (lane_sts_locked[2]),
@@ -607,6 +655,20 @@ module ifec_top
   );
 
   // LANE 3
+  bcast_stage u_bcast_lane3 (
+    .clk_lane       (clk_lane),
+    .in_cmd_valid   (seq_cmd_valid),
+    .in_cmd_index   (seq_cmd_index),
+    .in_cmd_target  (seq_cmd_target),
+    .in_cmd_hold    (seq_cmd_hold),
+    .in_rd_en       (dsk_rd_en),
+    .out_cmd_valid  (lane_cmd_valid[3]),
+    .out_cmd_index  (lane_cmd_index[3]),
+    .out_cmd_target (lane_cmd_target[3]),
+    .out_cmd_hold   (lane_cmd_hold[3]),
+    .out_rd_en      (lane_rd_en[3])
+  );
+
   ifec_lane u_lane3 (
     .clk_lane          (clk_lane),
     .rst_lane_n        (lane_reset_n[3]),
@@ -622,13 +684,13 @@ module ifec_top
     .seq_mk_mode       (lane_mk_mode[3]),
     .seq_mk_pending    (lane_mk_pending[3]),
     .seq_mk_count      (lane_mk_count[3]),
-    .seq_cmd_valid     (seq_cmd_valid),
-    .seq_cmd_index     (seq_cmd_index),
-    .seq_cmd_target    (seq_cmd_target),
-    .seq_cmd_hold      (seq_cmd_hold),
+    .seq_cmd_valid     (lane_cmd_valid[3]),
+    .seq_cmd_index     (lane_cmd_index[3]),
+    .seq_cmd_target    (lane_cmd_target[3]),
+    .seq_cmd_hold      (lane_cmd_hold[3]),
     .dsk_locked        (lane_dsk_locked[3]),
     .dsk_marker        (lane_dsk_marker[3]),
-    .dsk_rd_en         (dsk_rd_en),
+    .dsk_rd_en         (lane_rd_en[3]),
     .cfg_groups        (lane_groups[3]),
     .cfg_lane_id       (3'd3),
     .sts_locked        (lane_sts_locked[3]),
@@ -748,6 +810,20 @@ module ifec_top
   );
 
   // LANE 4
+  bcast_stage u_bcast_lane4 (
+    .clk_lane       (clk_lane),
+    .in_cmd_valid   (seq_cmd_valid),
+    .in_cmd_index   (seq_cmd_index),
+    .in_cmd_target  (seq_cmd_target),
+    .in_cmd_hold    (seq_cmd_hold),
+    .in_rd_en       (dsk_rd_en),
+    .out_cmd_valid  (lane_cmd_valid[4]),
+    .out_cmd_index  (lane_cmd_index[4]),
+    .out_cmd_target (lane_cmd_target[4]),
+    .out_cmd_hold   (lane_cmd_hold[4]),
+    .out_rd_en      (lane_rd_en[4])
+  );
+
   ifec_lane u_lane4 (
     .clk_lane          (clk_lane),
     .rst_lane_n        (lane_reset_n[4]),
@@ -763,13 +839,13 @@ module ifec_top
     .seq_mk_mode       (lane_mk_mode[4]),
     .seq_mk_pending    (lane_mk_pending[4]),
     .seq_mk_count      (lane_mk_count[4]),
-    .seq_cmd_valid     (seq_cmd_valid),
-    .seq_cmd_index     (seq_cmd_index),
-    .seq_cmd_target    (seq_cmd_target),
-    .seq_cmd_hold      (seq_cmd_hold),
+    .seq_cmd_valid     (lane_cmd_valid[4]),
+    .seq_cmd_index     (lane_cmd_index[4]),
+    .seq_cmd_target    (lane_cmd_target[4]),
+    .seq_cmd_hold      (lane_cmd_hold[4]),
     .dsk_locked        (lane_dsk_locked[4]),
     .dsk_marker        (lane_dsk_marker[4]),
-    .dsk_rd_en         (dsk_rd_en),
+    .dsk_rd_en         (lane_rd_en[4]),
     .cfg_groups        (lane_groups[4]),
     .cfg_lane_id       (3'd4),
     .sts_locked        (lane_sts_locked[4]),
@@ -889,6 +965,20 @@ module ifec_top
   );
 
   // LANE 5
+  bcast_stage u_bcast_lane5 (
+    .clk_lane       (clk_lane),
+    .in_cmd_valid   (seq_cmd_valid),
+    .in_cmd_index   (seq_cmd_index),
+    .in_cmd_target  (seq_cmd_target),
+    .in_cmd_hold    (seq_cmd_hold),
+    .in_rd_en       (dsk_rd_en),
+    .out_cmd_valid  (lane_cmd_valid[5]),
+    .out_cmd_index  (lane_cmd_index[5]),
+    .out_cmd_target (lane_cmd_target[5]),
+    .out_cmd_hold   (lane_cmd_hold[5]),
+    .out_rd_en      (lane_rd_en[5])
+  );
+
   ifec_lane u_lane5 (
     .clk_lane          (clk_lane),
     .rst_lane_n        (lane_reset_n[5]),
@@ -904,13 +994,13 @@ module ifec_top
     .seq_mk_mode       (lane_mk_mode[5]),
     .seq_mk_pending    (lane_mk_pending[5]),
     .seq_mk_count      (lane_mk_count[5]),
-    .seq_cmd_valid     (seq_cmd_valid),
-    .seq_cmd_index     (seq_cmd_index),
-    .seq_cmd_target    (seq_cmd_target),
-    .seq_cmd_hold      (seq_cmd_hold),
+    .seq_cmd_valid     (lane_cmd_valid[5]),
+    .seq_cmd_index     (lane_cmd_index[5]),
+    .seq_cmd_target    (lane_cmd_target[5]),
+    .seq_cmd_hold      (lane_cmd_hold[5]),
     .dsk_locked        (lane_dsk_locked[5]),
     .dsk_marker        (lane_dsk_marker[5]),
-    .dsk_rd_en         (dsk_rd_en),
+    .dsk_rd_en         (lane_rd_en[5]),
     .cfg_groups        (lane_groups[5]),
     .cfg_lane_id       (3'd5),
     .sts_locked        (lane_sts_locked[5]),
@@ -1030,6 +1120,20 @@ module ifec_top
   );
 
   // LANE 6
+  bcast_stage u_bcast_lane6 (
+    .clk_lane       (clk_lane),
+    .in_cmd_valid   (seq_cmd_valid),
+    .in_cmd_index   (seq_cmd_index),
+    .in_cmd_target  (seq_cmd_target),
+    .in_cmd_hold    (seq_cmd_hold),
+    .in_rd_en       (dsk_rd_en),
+    .out_cmd_valid  (lane_cmd_valid[6]),
+    .out_cmd_index  (lane_cmd_index[6]),
+    .out_cmd_target (lane_cmd_target[6]),
+    .out_cmd_hold   (lane_cmd_hold[6]),
+    .out_rd_en      (lane_rd_en[6])
+  );
+
   ifec_lane u_lane6 (
     .clk_lane          (clk_lane),
     .rst_lane_n        (lane_reset_n[6]),
@@ -1045,13 +1149,13 @@ module ifec_top
     .seq_mk_mode       (lane_mk_mode[6]),
     .seq_mk_pending    (lane_mk_pending[6]),
     .seq_mk_count      (lane_mk_count[6]),
-    .seq_cmd_valid     (seq_cmd_valid),
-    .seq_cmd_index     (seq_cmd_index),
-    .seq_cmd_target    (seq_cmd_target),
-    .seq_cmd_hold      (seq_cmd_hold),
+    .seq_cmd_valid     (lane_cmd_valid[6]),
+    .seq_cmd_index     (lane_cmd_index[6]),
+    .seq_cmd_target    (lane_cmd_target[6]),
+    .seq_cmd_hold      (lane_cmd_hold[6]),
     .dsk_locked        (lane_dsk_locked[6]),
     .dsk_marker        (lane_dsk_marker[6]),
-    .dsk_rd_en         (dsk_rd_en),
+    .dsk_rd_en         (lane_rd_en[6]),
     .cfg_groups        (lane_groups[6]),
     .cfg_lane_id       (3'd6),
     .sts_locked        (lane_sts_locked[6]),
@@ -1171,6 +1275,20 @@ module ifec_top
   );
 
   // LANE 7
+  bcast_stage u_bcast_lane7 (
+    .clk_lane       (clk_lane),
+    .in_cmd_valid   (seq_cmd_valid),
+    .in_cmd_index   (seq_cmd_index),
+    .in_cmd_target  (seq_cmd_target),
+    .in_cmd_hold    (seq_cmd_hold),
+    .in_rd_en       (dsk_rd_en),
+    .out_cmd_valid  (lane_cmd_valid[7]),
+    .out_cmd_index  (lane_cmd_index[7]),
+    .out_cmd_target (lane_cmd_target[7]),
+    .out_cmd_hold   (lane_cmd_hold[7]),
+    .out_rd_en      (lane_rd_en[7])
+  );
+
   ifec_lane u_lane7 (
     .clk_lane          (clk_lane),
     .rst_lane_n        (lane_reset_n[7]),
@@ -1186,13 +1304,13 @@ module ifec_top
     .seq_mk_mode       (lane_mk_mode[7]),
     .seq_mk_pending    (lane_mk_pending[7]),
     .seq_mk_count      (lane_mk_count[7]),
-    .seq_cmd_valid     (seq_cmd_valid),
-    .seq_cmd_index     (seq_cmd_index),
-    .seq_cmd_target    (seq_cmd_target),
-    .seq_cmd_hold      (seq_cmd_hold),
+    .seq_cmd_valid     (lane_cmd_valid[7]),
+    .seq_cmd_index     (lane_cmd_index[7]),
+    .seq_cmd_target    (lane_cmd_target[7]),
+    .seq_cmd_hold      (lane_cmd_hold[7]),
     .dsk_locked        (lane_dsk_locked[7]),
     .dsk_marker        (lane_dsk_marker[7]),
-    .dsk_rd_en         (dsk_rd_en),
+    .dsk_rd_en         (lane_rd_en[7]),
     .cfg_groups        (lane_groups[7]),
     .cfg_lane_id       (3'd7),
     .sts_locked        (lane_sts_locked[7]),

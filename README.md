@@ -25,7 +25,7 @@ built. The figures below come from commit `ef61c11` and the runs named in the ta
 | Lane clock, setup at SS 0.63 V 100 C, 5 % OCV, 25 ps uncertainty | 0.8462 ns | lane -29.9 ps after global route; top -37.7 ps placed, -73.9 ps after its clock tree | lane-base-5, top-base-7 | open |
 | Hold at SS and FF, 8 ps uncertainty | no violation | lane +9.4 ps after global route; top +9.5 ps at FF after its clock tree | lane-base-5, top-base-7 | open: not extracted |
 | Throughput, eight lanes | at least 1700 Gb/s | 1700.2 Gb/s | bench `workload` | met in RTL simulation |
-| Lane latency, either mode | at most 127 cycles | 117 cycles | bench `workload` | met in RTL simulation |
+| Lane latency, either mode | at most 127 cycles | 118 cycles | bench `workload` | met in RTL simulation |
 | Lock and switches both ways, all lanes, shortened marker spacing, under 50,000 cycles | pass | pass, 3,139 cycles at G = 1 | bench `switch_back` | met in RTL simulation |
 | Partition cells | about 26,000 | 29,114 after synthesis (`LRP_COUNT` 1) | lane-base-5 | 12 % over the estimate |
 | Top cells | about 13,000 | 13,004 after synthesis; 6,173 port buffers and the repair buffers come on top | top-base-7 | |
