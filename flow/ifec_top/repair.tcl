@@ -46,6 +46,64 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
 
+# The other way round: a flop that misses setup on the paths it starts while its own D has time to
+# spare takes an earlier clock, from a net higher up its own clock branch (a node of the balance
+# chain or of the tree above its leaf), by no more than its D setup slack allows. These are the
+# registered broadcasts at the centre, whose 700 um of wire to the far partitions does not fit
+# after the balanced clock. No cell is added; the hold repair below pads the short paths that the
+# earlier launch opens.
+proc clock_branch {iterm} {
+  set branch {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    set arrival [get_property [get_pins "[$inst getName]/Y"] arrival_max_rise]
+    lappend branch [list $net $arrival]
+    set net [[$inst findITerm A] getNet]
+  }
+  return $branch
+}
+set early {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] eq "NULL" || [on_port_path $inst]} continue
+  set name [$inst getName]
+  set launch [get_property [get_pins $name/QN] slack_max]
+  if {$launch >= 0} continue
+  set capture [get_property [get_pins $name/D] slack_max]
+  set shift [expr {min($skew_margin - $launch, $capture - $skew_margin)}]
+  if {$shift < $balance_step} continue
+  set clock [$inst findITerm CLK]
+  set now [get_property [get_pins $name/CLK] arrival_max_rise]
+  set chosen ""
+  foreach node [clock_branch $clock] {
+    lassign $node net arrival
+    if {$arrival <= $now - $shift + $balance_step / 2} {
+      set chosen [list $net [expr {$now - $arrival}]]
+      break
+    }
+  }
+  if {$chosen ne ""} {
+    lappend early [list $clock {*}$chosen]
+  }
+}
+set moved 0.0
+foreach entry $early {
+  lassign $entry clock net shift
+  $clock disconnect
+  $clock connect $net
+  set moved [expr {max($moved, $shift)}]
+}
+stage_report $report [format "flops with an earlier clock: %d, up to %.1f ps" [llength $early] $moved]
+estimate_parasitics -placement
+
 # SETUP AND HOLD
 repair_timing -setup -setup_margin $setup_margin
 # The kit's delay cells are barred with every *xp* cell, but hold on the equalizer inputs, which
