@@ -25,6 +25,10 @@ close $channel
 read_slang --top $design --blackboxed-module ifec_lane {*}$rtl_files $out/ifec_lane_ports.sv
 hierarchy -check -top $design
 
+# The lanes' broadcast stages are alike, and would otherwise be merged into one.
+yosys proc
+setattr -set keep 1 w:u_bcast_lane*.out_* %ci1 c:* %i
+
 synth -top $design -flatten -noabc
 opt_clean -purge
 
