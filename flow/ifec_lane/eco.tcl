@@ -69,6 +69,92 @@ dict for {net slew} $leaves {
 }
 stage_report $report [format "clock leaf buffers upsized: %d, worst clock pin slew %.1f ps" $upsized $worst]
 
+# PORT REGISTERS
+# Port budgets count from the mean clock arrival of the registers on port paths, and sign-off
+# bounds each one's distance from that mean. A port register beyond the bound is moved to the
+# leaf nearest to it whose arrival lies closest to the mean.
+# Registers whose D, SI or QN reaches a port through buffers and inverters only: the input and
+# output registers and the scan chains' ends.
+proc reaches_port {net depth} {
+  set seen [dict create]
+  set front [list $net]
+  for {set level 0} {$level <= $depth && [llength $front] > 0} {incr level} {
+    set next {}
+    foreach net $front {
+      if {$net eq "NULL" || [dict exists $seen $net]} continue
+      dict set seen $net 1
+      if {[llength [$net getBTerms]] > 0} {
+        return 1
+      }
+      foreach iterm [$net getITerms] {
+        set other [$iterm getInst]
+        if {![regexp {^(BUF|INV|HB)} [[$other getMaster] getName]]} continue
+        foreach far [$other getITerms] {
+          if {$far ne $iterm && [$far getSigType] eq "SIGNAL"} {
+            lappend next [$far getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return 0
+}
+set port_registers {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] eq "NULL"} continue
+  foreach pin {D SI QN} {
+    if {[reaches_port [[$inst findITerm $pin] getNet] 6]} {
+      lappend port_registers $inst
+      break
+    }
+  }
+}
+set arrivals {}
+foreach inst $port_registers {
+  lappend arrivals [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set bound [expr {$eco_port_skew_share * $period_ps * 0.05}]
+set leaf_nets {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] eq "NULL"} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {[dict exists $leaf_nets $net]} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set driver [$iterm getInst]
+      lassign [$driver getLocation] x y
+      dict set leaf_nets $net [list $x $y [get_property [get_pins "[$driver getName]/Y"] arrival_max_rise]]
+    }
+  }
+}
+set reclocked {}
+set reach [ord::microns_to_dbu $eco_leaf_reach_um]
+foreach inst $port_registers arrival $arrivals {
+  if {abs($arrival - $mean) <= $bound} continue
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_error [expr {abs($arrival - $mean)}]
+  dict for {net leaf} $leaf_nets {
+    lassign $leaf leaf_x leaf_y leaf_arrival
+    if {abs($leaf_x - $x) + abs($leaf_y - $y) > $reach} continue
+    set error [expr {abs($leaf_arrival - $mean)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  if {$best ne ""} {
+    set clock [$inst findITerm CLK]
+    $clock disconnect
+    $clock connect $best
+    lappend reclocked $inst
+  }
+}
+stage_report $report [format "port registers: %d, mean clock arrival %.1f ps, %d moved to another leaf" \
+  [llength $port_registers] $mean [llength $reclocked]]
+
 # Unchanged cells stay where they are, so that only new and resized ones move.
 set changed {}
 foreach inst [$block getInsts] {
@@ -86,6 +172,12 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement -verbose
+
+foreach inst $reclocked {
+  if {$inst ni $changed} {
+    lappend changed $inst
+  }
+}
 
 # Wires of every net on a changed cell, and on the cells around it, are routed again: a new cell
 # can take the access point of a neighbour's pin, whose old wire then stops the router (DRT-1231).
