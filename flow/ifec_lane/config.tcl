@@ -84,3 +84,4 @@ set eco_leaf_buffer BUFx12f_ASAP7_75t_L
 set eco_reroute_um 2.0                 ;# around each changed cell
 set eco_port_skew_share 0.8            ;# of the port-register skew bound, 5 % of the period
 set eco_leaf_reach_um 20.0             ;# from a port register to the leaf it may move to
+set eco_route_attempts 4

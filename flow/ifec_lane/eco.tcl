@@ -218,8 +218,40 @@ stage_report $report "changed cells: [llength $changed], nets routed again: [dic
 global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
 
 # ROUTING AND FILL
-detailed_route -output_drc $build_dir/reports/eco_violations.rpt \
-  -droute_end_iter $drt_end_iteration -verbose 1
+# The router can stop on a pin without access point (DRT-1231) on a net that was not touched. The
+# pin is read from this session's log, the wires of every net on its cell are destroyed too, and
+# the route is run again.
+set log_file [expr {[info exists ::env(ECO_LOG)] ? $::env(ECO_LOG) : "$build_dir/logs/eco.log"}]
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $build_dir/reports/eco_violations.rpt \
+      -droute_end_iter $drt_end_iteration -verbose 1} message]} {
+    break
+  }
+  if {$attempt >= $eco_route_attempts || ![string match *DRT-1231* $message]} {
+    error $message
+  }
+  set channel [open $log_file]
+  set text [read $channel]
+  close $channel
+  if {![regexp {.*DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+    error "DRT-1231 without a pin name in $log_file"
+  }
+  set cell_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  set inst [$block findInst $cell_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ ""} $cell_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "DRT-1231 on $pin, whose cell is not in the database"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  stage_report $report "route attempt $attempt stopped on $pin; the wires of its cell are routed again"
+}
 set violations 0
 if {[file exists $build_dir/reports/eco_violations.rpt]} {
   set channel [open $build_dir/reports/eco_violations.rpt]
