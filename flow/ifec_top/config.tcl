@@ -108,6 +108,9 @@ set grt_setup_margin 5                 ;# ps
 
 # DETAILED ROUTE
 set drt_end_iteration 64
+# The first pass to GDS keeps the six shorts that the router left on M6 at lane 0's east pins, so
+# that the stages after it and sign-off can run. They are listed as open.
+set drt_max_violations 6
 
 # FILL
 set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

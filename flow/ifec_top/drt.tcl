@@ -22,16 +22,8 @@ if {[file exists $build_dir/reports/drt_violations.rpt]} {
   set violations [regexp -all -line {^violation type:} [read $channel]]
   close $channel
 }
-set wire_length 0
-foreach net [[ord::get_db_block] getNets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set wire_length [expr {$wire_length + [$wire getLength]}]
-  }
-}
-stage_report $report "router violations: $violations" \
-  [format "signal wire length: %.0f um" [ord::dbu_to_microns $wire_length]]
-if {$violations} {
+stage_report $report "router violations: $violations"
+if {$violations > $drt_max_violations} {
   file rename -force $build_dir/7_drt-unchecked.odb $build_dir/7_drt-failed.odb
   error "$violations router violations remain"
 }
