@@ -1,7 +1,6 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan.
 Each row gives a case that broke the plan, how serious it was, what changed, and the test or run
 that covers it. Rows R1 to R13 come from the first review of the plan. Rows C1 to C5 come from a
 second reading of the plan, which also produced the four-entry command table and the hold
@@ -94,7 +93,8 @@ commands that the plan now describes. Rows M1 to M8 are counterexamples of the m
      - At the partition's power density the top's IR drop exceeded a 2 % share.
      - serious
      - Drop split 0.75 % partition and 2.25 % top; bump pitch derived from measured power.
-     - Sign-off ``ir`` at both levels with the bumps as sources; not run yet
+     - Sign-off ``ir``: the lane's static drop was 1.77 % on VDD and 1.14 % on VSS against
+       0.75 %, worst at the register files' clock buffers (run ``lane-base-6``); open
    * - R12
      - Narrow channels between facing RAMs could not hold their read flops and hold buffers.
      - serious

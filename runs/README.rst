@@ -2,10 +2,13 @@ Runs
 ====
 
 Each row is one run of the flow from synthesis. Setup and hold are at SS with 5 % derates and
-25 ps setup uncertainty, on placement parasitics, with ideal clocks before the tree and propagated
-clocks after it. Overflow is that of a global route of the placed database
-(``make lane-route-probe``), which is not part of the flow. No run has reached detailed routing, so
-no DRC count exists yet. Area is the standard-cell area after the last stage, with the core.
+25 ps setup uncertainty, with ideal clocks before the tree and propagated clocks after it, on
+placement parasitics unless the stage says otherwise. Overflow is that of global routing. The DRC
+count is the detailed router's. Area is the standard-cell area after the last stage, with the
+core. Runs before ``lane-base-6`` were made on working trees whose history was not kept, so they
+name no commit and cannot be rebuilt. Figures of the top rest on an abstract and timing model of
+the partition, and every figure on a path through a RAM rests on the register files'
+typical-only view, so these are estimates.
 
 .. list-table::
    :header-rows: 1

@@ -28,6 +28,19 @@ if {$loose} {
   error "$loose supply pins are unconnected"
 }
 
+# NET NAMES
+# The clock-tree stages name each buffer and its output net alike (clk_trunk_N, clk_balance_N,
+# clk_skew_N), which a Verilog reader takes as one name declared twice. Such nets take a suffix.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_y
+    incr renamed
+  }
+}
+stage_report $report "nets renamed apart from their drivers: $renamed"
+
 # DATABASE AND NETLIST
 # Written before extraction, which drops the router's patches.
 write_db $build_dir/final.odb
