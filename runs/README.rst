@@ -103,9 +103,60 @@ typical-only view, so these are estimates.
      - not run
      - not run
      - 4,896 um2 placed, in 1516.8 x 191.2 um
+   * - ``lane-base-5``
+     - earlier tree, ``LRP_COUNT`` 1
+     - global route
+     - 36,318
+     - -29.9 ps (route parasitics)
+     - -29.9 ps
+     - +9.4 ps
+     - 0
+     - not run
+     - 6,211 um2 in 171.7 x 85.9 um
+   * - ``lane-base-6``
+     - ``e354b64``
+     - GDS, views, sign-off
+     - 36,318
+     - -14.0 ps (extracted, sign-off)
+     - -30.1 ps
+     - +5.2 ps (FF)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 6,211 um2 in 171.7 x 85.9 um
+   * - ``top-base-8``
+     - earlier top; lane as a scratch model
+     - repair after the tree
+     - 40,804
+     - -20.8 ps
+     - -0.05 ns
+     - +10.4 ps
+     - 4 (south channel), fixed
+     - not run
+     - 1516.8 x 191.2 um
+   * - ``top-base-9``
+     - ``a727f7d``; lane's early model
+     - detailed route, stopped
+     - 36,192
+     - -317.6 ps (route parasitics)
+     - -3.81 ns
+     - +2.1 ps (FF)
+     - 0
+     - not reached
+     - 5,466 um2 in 1472.3 x 189.0 um
+   * - ``top-base-10``
+     - ``bbac27c``; lane's early model
+     - GDS, sign-off
+     - 36,385
+     - +0.4 ps (extracted, flow)
+     - 0
+     - -2.6 ps (FF, flow)
+     - 0
+     - 6 (router, M6 shorts at lane 0)
+     - 5,499 um2 in 1472.3 x 189.0 um
 
 Hold before the tree is taken against ideal clocks and is repaired only after clock tree
 synthesis. Every figure rests on the register files' typical-only view, so figures on paths through
 a RAM are estimates.
 
-Records: :doc:`lane-base-1`, :doc:`lane-base-4`, :doc:`top-base-6`, :doc:`top-base-7`.
+Records: :doc:`lane-base-1`, :doc:`lane-base-4`, :doc:`lane-base-5`, :doc:`lane-base-6`, :doc:`top-base-6`,
+:doc:`top-base-7`, :doc:`top-base-8`, :doc:`top-base-9`, :doc:`top-base-10`.
