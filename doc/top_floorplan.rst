@@ -283,14 +283,9 @@ and corrects by moving the row.
 What was run
 ------------
 
-- Synthesis, floorplan, power grid and placement of the top, with ``check_power_grid`` clean on
-  both nets and ``scripts/check_channels.tcl`` (channels, pin sides, north alignment, routing
-  layers).
-- The partition was represented by an abstract and a timing model written in a scratch folder
-  from the lane's placed database (ideal clock, placement parasitics, clock-tree arcs removed),
-  because the lane flow does not write its views yet. Every timing figure at the top is therefore
-  an estimate. The lane's own supply pins are only stubs at its die edge, where no M7 strap
-  lands, so the scratch abstract gave its M6 straps as pins instead.
-- Placed setup at SS misses by 92 ps, on the counters and the register read chain in the south
-  channel and at the far end of two broadcasts, as the run record ``runs/top-base-6.rst`` shows.
-- Not run: clock tree, routing, IR drop, and the top's sign-off beyond the early run.
+- The whole flow to GDS, against the partition's early abstract and timing model (run
+  ``top-base-10``), and a whole sign-off run, whose misses stand in the sign-off pending
+  list. Every timing figure of the flow is an estimate on that model.
+- Run ``top-base-9`` showed the broadcasts from the centre missing setup by 318 ps
+  over 700 um, which brought the broadcast stages above.
+- Not run: an ECO of the top, a run against the partition's final views, and the strip revision.
