@@ -14,3 +14,18 @@ ifec_lane-base,setup_slack_ns,-0.014014
 ifec_lane-base,synth_cells,29098
 ifec_lane-base,timed_endpoints,43912
 ifec_lane-base,wire_length_um,403143
+ifec_top-base,bench_cycles,9639
+ifec_top-base,bench_latency_cycles,118
+ifec_top-base,bench_throughput_gbps,1700.2
+ifec_top-base,cell_area_um2,5498.48
+ifec_top-base,core_area_um2,274673
+ifec_top-base,die_area_um2,278256
+ifec_top-base,excepted_endpoints,288
+ifec_top-base,exceptions,18
+ifec_top-base,hold_slack_ns,-0.029975
+ifec_top-base,max_delays_ns,0.8462
+ifec_top-base,period_ns,0.8462
+ifec_top-base,setup_slack_ns,-0.053494
+ifec_top-base,synth_cells,13095
+ifec_top-base,timed_endpoints,31982
+ifec_top-base,wire_length_um,1.80088e+06

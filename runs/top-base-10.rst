@@ -88,5 +88,35 @@ and its content key renewed, which is what the changed script gives on the same 
 Fill placed 4,722,210 filler cells. The bumps gave 413 VDD and 406 VSS bumps and their feed points
 as the sign-off sources.
 
+Sign-off run
+------------
+
+``signoff run signoff/ifec_top.toml --record`` took 124 minutes at 12 jobs and ended
+``SIGNOFF FAIL ifec_top-base (not signed off): 16 passed``. DRC, grid, equiv, rtl, bench,
+coverage, mutants, parasitics, corners, exceptions, sdc and macros passed. The failures::
+
+   ERROR gatesim      the synth netlist lacks the RTL's ports eq0_soft, eq1_soft, ... and 16 more
+   ERROR power, ir    the final netlist lacks the RTL's ports eq0_soft, ... and 16 more
+   FAIL  structure    24 unread inputs: reg_wdata[10], reg_wdata[11], ...
+   FAIL  crossings    35 crossings with no [[crossing]] entry: scan_in[15] to u_lane0.scan_in[15], ...
+   FAIL  constrained  clk_reg to clk_lane: no bound on the paths to rsd2_data[44]$_DFF_P_/SI, ...
+   FAIL  placement    taps: 49.842 um (at most 30), from wire31220 at (249.858, 9.99); 157 cells
+   FAIL  routing      rules/Short/M6: 6, VSS and net26182 at 186.377 71.888 um, ...
+   FAIL  lvs          shorts: VSS to net26182
+   FAIL  electrical   slew/func/SS: 33 pins over; worst _13879_/C 0.4091 ns (at most 0.32)
+   FAIL  slack        setup/func/SS: -0.053494 ns, eq6_soft[230] to u_lane6/rx_soft[230]; 42 endpoints
+                      hold/func/FF: -0.029975 ns, u_south_b_lane4.out_repair to inward_data[124]/SI; 57 endpoints
+   FAIL  clocks       slew/func/TT: 110.53 ps (at most 60); 75 of 4831 pins over
+   FAIL  levels       ifec_lane: its own run says FAIL
+
+- Top synthesis splits every bus port into bits (``splitnets -ports``), which gate simulation
+  and the power run cannot bind to the RTL's ports.
+- Only bits 7 to 0 of ``reg_wdata`` are written anywhere; the reason is now listed in the top's
+  sign-off configuration.
+- The top's scan chains run from ``clk_reg`` registers into ``clk_lane`` registers, and the scan
+  ports need crossing entries of their own.
+- The setup miss is on the equalizer inputs, which have no top register, into the partition's
+  final views, which the layout did not see.
+
 Not done: the hold repair of the last -2.6 ps, and the six shorts; both wait for an ECO stage of
 the top, which does not exist yet.

@@ -43,7 +43,7 @@ below come from commit `bbac27c` and the runs named in the table (records in `ru
 | Level | Run | Verdict | Missed |
 |---|---|---|---|
 | `ifec_lane` | lane-base-6 | SIGNOFF FAIL, 23 passed | slack, electrical, clocks, ir |
-| `ifec_top` | top-base-10 | run not ended; failed so far | gatesim, power, ir (split bus ports in the top's netlist), structure (unread write-data bits, now listed), crossings and constrained (scan ports, a chain crossing clocks), clocks (clock slew at TT), placement (taps), lvs (one short at lane 0), electrical, slack (setup -53.5 ps, hold -30.0 ps); routing, levels and record had not ended when this README was written |
+| `ifec_top` | top-base-10 | SIGNOFF FAIL, 16 passed | gatesim, power, ir (split bus ports in the top's netlist), structure (unread write-data bits, now listed), crossings and constrained (scan ports, a chain crossing clocks), clocks (clock slew at TT), placement (taps), routing and lvs (six M6 shorts at lane 0), electrical, slack (setup -53.5 ps, hold -30.0 ps), levels (the lane's run fails) |
 
 Own checks on these databases: scan shift through every chain passes at both levels (lane 16
 chains of 706 bits, top 20 chains of 5,200 bits), SLVT share is 0 % at both, and the four-state
