@@ -92,6 +92,7 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set balance_buffer BUFx4_ASAP7_75t_L
 set balance_step 20.0                  ;# ps, first guess of one balance buffer's delay
+set leaf_reach 30.0                    ;# um, from a leaf buffer to the centre of its flops
 
 # REPAIR
 set setup_margin 10                    ;# ps, against routing
@@ -105,11 +106,12 @@ set grt_repair_passes 3                ;# repair on global routes is slow, so it
 set routing_adjustment {M2-M3 0.2 M4-M7 0.1}   ;# layers and the share of their tracks held back
 set spine_adjustment {M2 0.6 M3 0.5}     ;# the same over the spine, to push its long nets up
 set grt_setup_margin 5                 ;# ps
+set m6_edge_bloat 1.0                  ;# um, M6 held back beyond the partitions' side edges
 
 # DETAILED ROUTE
 set drt_end_iteration 64
-# The first pass to GDS keeps the six shorts that the router left on M6 at lane 0's east pins, so
-# that the stages after it and sign-off can run. They are listed as open.
+# Up to six violations are kept, so that the stages after it and sign-off can run, as in run
+# top-base-10, which kept six M6 shorts at lane 0's east pins; sign-off then lists them.
 set drt_max_violations 6
 
 # FILL

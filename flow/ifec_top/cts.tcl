@@ -130,6 +130,39 @@ source flow/ifec_top/flow_sdc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
+
+# LEAVES
+# The builder left some leaf buffers in the spine above the partitions with their flops in the
+# south channel below them, 100 um of wire after the buffer and 110 ps of clock slew at TT (run
+# top-base-10). A leaf buffer further than leaf_reach from the centre of its flops moves there, so
+# that the long wire comes before it.
+set moved 0
+foreach net [$block getNets] {
+  set driver ""
+  set points {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend points [$inst getLocation]
+    } else {
+      set leaf 0
+    }
+  }
+  if {!$leaf || $driver eq "" || [llength $points] == 0} continue
+  if {![string match BUF* [[$driver getMaster] getName]] || [$driver isFixed]} continue
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  lassign [$driver getLocation] driver_x driver_y
+  if {abs($driver_x - $x) + abs($driver_y - $y) > [ord::microns_to_dbu $leaf_reach]} {
+    $driver setLocation $x $y
+    incr moved
+  }
+}
+stage_report $report "leaf buffers moved to their flops: $moved"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -60,8 +60,13 @@ foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $lane_master} continue
   set row_top [expr {max($row_top, [[$inst getBBox] yMax])}]
   $inst swapMaster $route_master
+  # The block reaches past the partition's west and east edges: a guide that changes between M6
+  # and M7 in a global-routing cell astride an edge sent the detailed router's M6 landing into the
+  # partition's obstruction (six shorts at lane 0's east pins, run top-base-10).
   set box [$inst getBBox]
-  lappend m6_blocks [odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set bloat [ord::microns_to_dbu $m6_edge_bloat]
+  lappend m6_blocks [odb::dbObstruction_create $block $m6 [expr {[$box xMin] - $bloat}] [$box yMin] \
+    [expr {[$box xMax] + $bloat}] [$box yMax]]
 }
 
 # GLOBAL ROUTE

@@ -34,15 +34,16 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density -bin_grid_count $place_bins -pad_left 1 -pad_right 1
 
-# Anchored flops may move again for legalisation and repair.
+# Anchored flops may move again for legalisation and repair. Taps stay where tapcell put them:
+# moved by the legaliser, they left rows of the south channel 100 um without one (run top-base-10).
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![string match TAPCELL* [[$inst getMaster] getName]]} {
     $inst setPlacementStatus PLACED
   }
 }
 
 # SCAN CHAINS
-puts "top chain lengths: [stitch_top_chains $block $lane_domain_chains $first_top_chain $scan_out_buffer]"
+puts "top flops a chain, 16 to 18, 0 to 15, 19: [stitch_top_chains $block $first_top_chain $lane_domain_chains $scan_out_buffer]"
 
 # REPAIR AND LEGALISATION
 estimate_parasitics -placement

@@ -1,8 +1,11 @@
-# The top's own chains, kept apart by clock so that no chain needs a lockup: its clk_lane flops
-# are cut into vertical stripes of equal count, west to east, one a chain, and its clk_reg flops
-# make one chain. Each chain runs east through the north half of its stripe and back west through
-# the south half, so that both ends face the west pins. scan_output_net comes from
-# flow/common/scan.tcl, find_port from anchors.tcl.
+# The top's chains, kept apart by clock so that no chain needs a lockup. Its clk_lane flops are
+# cut into level bands of equal count, south to north. The first three bands make chains 16 to 18,
+# each running east through the north half of its band and back west through the south half, so
+# that both ends face the west pins. Each later band lengthens one of the partitions' chains 0 to 15
+# where it leaves lane 7, and runs west along its band to the chain's port: the partitions' chains
+# then end beside their ports, not 1.3 mm away at lane 7, and meet the decoder's output budget in
+# functional mode (the top's func.sdc times every scan port). The clk_reg flops make chain 19.
+# scan_output_net comes from flow/common/scan.tcl, find_port from anchors.tcl.
 proc domain_flops {block clock} {
   set clock_net [$block findNet $clock]
   set flops {}
@@ -79,10 +82,27 @@ proc stitch_chain {block flops chain buffer_name} {
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
     error "stitch_chain: no port for chain $chain"
   }
-  set previous [$scan_in getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in_$chain"]
-    $scan_in connect $previous
+  set port_net [$scan_in getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in_$chain"]
+    $scan_in connect $port_net
+  }
+  # The chain starts behind a port buffer: the one that buffer_ports gave the port, or a new one
+  # where the port was unread then.
+  set previous ""
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+      set previous [[$inst findITerm Y] getNet]
+    }
+  }
+  if {$previous eq "" || $previous eq "NULL"} {
+    set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_name] "scan_in_buffer_$chain"]
+    set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$port_buffer findITerm A] connect $port_net
+    [$port_buffer findITerm Y] connect $previous
+    $port_buffer setLocation {*}[[lindex $order 0 0] getLocation]
+    $port_buffer setPlacementStatus PLACED
   }
   foreach entry $order {
     set inst [lindex $entry 0]
@@ -116,14 +136,72 @@ proc stitch_chain {block flops chain buffer_name} {
   return [llength $order]
 }
 
-proc stitch_top_chains {block lane_chains first_chain buffer_name} {
-  set lengths {}
-  set flops [domain_flops $block clk_lane]
-  set total [llength $flops]
-  for {set index 0} {$index < $lane_chains} {incr index} {
-    set stripe [lrange $flops [expr {$index * $total / $lane_chains}] [expr {($index + 1) * $total / $lane_chains - 1}]]
-    lappend lengths [stitch_chain $block $stripe [expr {$first_chain + $index}] $buffer_name]
+# A partition chain k continues from the last partition's scan_out[k] through the band's flops, east
+# to west, into the port buffer that buffer_ports put before scan_out[k].
+proc stitch_lane_band {block flops chain buffer_name} {
+  set order [lsort -integer -decreasing -index 1 $flops]
+  if {[llength $order] > 1 && [string match *stage1* [[lindex $order end 0] getName]]} {
+    set order [concat [lrange $order 0 end-2] [list [lindex $order end] [lindex $order end-1]]]
   }
-  lappend lengths [stitch_chain $block [domain_flops $block clk_reg] [expr {$first_chain + $lane_chains}] $buffer_name]
+  set scan_out [find_port $block "scan_out\[$chain\]"]
+  if {$scan_out eq "NULL" || [$scan_out getNet] eq "NULL"} {
+    error "stitch_lane_band: no net on scan_out\[$chain\]"
+  }
+  set port_buffer ""
+  foreach iterm [[$scan_out getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set port_buffer [$iterm getInst]
+    }
+  }
+  if {$port_buffer ne "" && [[$port_buffer getMaster] isBlock]} {
+    # No port buffer yet: one is put between the partition's output and the port.
+    set block_net [$scan_out getNet]
+    $scan_out disconnect
+    set port_net [odb::dbNet_create $block "scan_port_$chain"]
+    $scan_out connect $port_net
+    set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_name] "scan_out_buffer_$chain"]
+    [$port_buffer findITerm A] connect $block_net
+    [$port_buffer findITerm Y] connect $port_net
+  }
+  if {$port_buffer eq "" || ![string match BUF* [[$port_buffer getMaster] getName]]} {
+    error "stitch_lane_band: scan_out\[$chain\] has no port buffer"
+  }
+  set previous [[$port_buffer findITerm A] getNet]
+  set from_block 0
+  foreach iterm [$previous getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      set from_block 1
+    }
+  }
+  if {!$from_block} {
+    error "stitch_lane_band: scan_out\[$chain\] is not driven by a partition's chain"
+  }
+  [$port_buffer findITerm A] disconnect
+  foreach entry $order {
+    set inst [lindex $entry 0]
+    [$inst findITerm SI] connect $previous
+    set previous [scan_output_net [$inst findITerm QN] $block]
+  }
+  [$port_buffer findITerm A] connect $previous
+  $port_buffer setLocation {*}[[lindex $order end 0] getLocation]
+  $port_buffer setPlacementStatus PLACED
+  return [llength $order]
+}
+
+# Chain lengths in the order 16 to 18, 0 to 15 (top flops only), 19.
+proc stitch_top_chains {block lane_chains top_chains buffer_name} {
+  set lengths {}
+  set flops [lsort -integer -index 2 [domain_flops $block clk_lane]]
+  set total [llength $flops]
+  set bands [expr {$top_chains + $lane_chains}]
+  for {set band 0} {$band < $bands} {incr band} {
+    set stripe [lrange $flops [expr {$band * $total / $bands}] [expr {($band + 1) * $total / $bands - 1}]]
+    if {$band < $top_chains} {
+      lappend lengths [stitch_chain $block $stripe [expr {$lane_chains + $band}] $buffer_name]
+    } else {
+      lappend lengths [stitch_lane_band $block $stripe [expr {$band - $top_chains}] $buffer_name]
+    }
+  }
+  lappend lengths [stitch_chain $block [domain_flops $block clk_reg] [expr {$lane_chains + $top_chains}] $buffer_name]
   return $lengths
 }

@@ -55,7 +55,6 @@ opt_clean -purge
 # CONSTANTS AND CLEAN-UP
 hilomap -hicell {*}$tie_high -locell {*}$tie_low
 setundef -zero
-splitnets -ports
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 opt_clean -purge
 check -assert
