@@ -58,7 +58,23 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
 # The top's functional mode, with the lane's own derate on its register files, which have only a
 # typical view.
 set ::clock_tree_built 1
+# The top's port budgets count from the mean clock arrival of the top's own registers, as in the
+# top's own analysis, where each partition is a timing model. at_mean_arrival (sourced by the SDC)
+# takes every register of the design, so while the SDC is read the partitions' registers are left
+# out of all_registers.
+rename ::sta::all_registers ::sta::all_registers_flat
+proc ::sta::all_registers {args} {
+  set kept {}
+  foreach object [::sta::all_registers_flat {*}$args] {
+    if {![string match u_lane* [sta::get_full_name $object]]} {
+      lappend kept $object
+    }
+  }
+  return $kept
+}
 read_sdc $sdc
+rename ::sta::all_registers {}
+rename ::sta::all_registers_flat ::sta::all_registers
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_32x46}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_32x46}]
 set_propagated_clock [all_clocks]

@@ -15,7 +15,7 @@ GDS, and each has had a whole `signoff run`. The partition passes 23 of its chec
 setup by 14 ps, clock and signal slew, port-register skew and static IR drop
 (run `lane-base-6`). The top's run is described under Sign-off below; its layout was timed against an early model of
 the partition, and it carries six router shorts at lane 0's east pins. The strip revision has not
-been built. RTL freeze has not been declared. Each miss is listed in `signoff/pending`. The figures
+been built. The RTL is frozen (see RTL freeze). Each miss is listed in `signoff/pending`. The figures
 below come from commit `bbac27c` and the runs named in the table (records in `runs/`).
 
 ## Targets
@@ -37,6 +37,19 @@ below come from commit `bbac27c` and the runs named in the table (records in `ru
 | DRC, LVS | no class of error beyond a stock block's | lane: both pass; top: DRC passes, LVS has one short | lane-base-6, top-base-10 | open at the top |
 | Layers | lane M1-M6, top M7, M8-M9 power | lane routing check passes | lane-base-6 | |
 | Port budgets | 300 ps in, 380 ps out, 4 ns register port | lane: met in sign-off; top: equalizer inputs into the partitions miss by up to 53.5 ps | lane-base-6, top-base-10 | open at the top |
+
+## RTL freeze
+
+The RTL is frozen from commit `5b602b2` on. The partition's standard cells take 5,393.1 um2
+after synthesis and the scan swap (the figure that sizes its floorplan) and 6,211.0 um2 after
+routing (run `lane-base-6`), beside 3,779.3 um2 of register files; 50 % of the free area gives a
+core of 171.666 x 85.860 um and a die of 173.826 x 88.020 um, which stands as the goal on the
+partition's die area. From here, an RTL change needs a reason from a report, the design review
+table or a failing test, written in its commit. Changes since the first full-size RTL:
+
+| Commit | Change | Reason |
+|---|---|---|
+| `2e3362b` | One register stage per lane on the sequencer and deskew broadcasts, anchored halfway to the lane | run `top-base-9` missed setup by 318 ps on those broadcasts |
 
 ## Sign-off
 
@@ -96,7 +109,5 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs
 - Top: the misses of its sign-off run, its six M6 shorts at lane 0's east pins, -2.6 ps of hold at
   FF, an ECO stage of its own, and a run against the partition's final views.
 - Strip revision of both levels, its frozen-netlist equivalence and the pin-coordinate check.
-- RTL freeze with the measured partition area (6,211 um2 of cells, 5,393 um2 at synthesis) and the
-  outline that 50 % of the free area gives (core 171.666 x 85.860 um).
 - The partition is 12 % over its cell estimate: about 8,500 of its cells are the inverters that
   the kit's inverting scan flops need.
