@@ -27,9 +27,14 @@ proc edge_of {box} {
   return inside
 }
 
-# Bus ports are stored with escaped brackets.
+# A port bit by its plain name, as bus ports are stored, else with escaped brackets, as ports
+# that synthesis split into bits are.
 proc find_port {name} {
-  return [[ord::get_db_block] findBTerm [string map {[ \\[ ] \\]} $name]]
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    set bterm [[ord::get_db_block] findBTerm [string map {[ \\[ ] \\]} $name]]
+  }
+  return $bterm
 }
 
 proc pin_box {bterm} {

@@ -124,7 +124,12 @@ proc cells_matching {block patterns} {
   return $found
 }
 
-# Bus ports are stored with escaped brackets.
+# A port bit by its plain name, as bus ports are stored, else with escaped brackets, as ports
+# that synthesis split into bits are.
 proc find_port {block name} {
-  return [$block findBTerm [string map {[ \\[ ] \\]} $name]]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    set bterm [$block findBTerm [string map {[ \\[ ] \\]} $name]]
+  }
+  return $bterm
 }

@@ -166,17 +166,33 @@ proc stitch_lane_band {block flops chain buffer_name} {
   if {$port_buffer eq "" || ![string match BUF* [[$port_buffer getMaster] getName]]} {
     error "stitch_lane_band: scan_out\[$chain\] has no port buffer"
   }
+  # Back from the port buffer through any buffers that synthesis put on the way (insbuf) to the
+  # partition's output; those buffers go.
   set previous [[$port_buffer findITerm A] getNet]
-  set from_block 0
-  foreach iterm [$previous getITerms] {
-    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
-      set from_block 1
+  set between {}
+  for {set step 0} {$step < 8} {incr step} {
+    set driver ""
+    foreach iterm [$previous getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
     }
+    if {$driver eq "" || [[$driver getMaster] isBlock]} break
+    if {![string match BUF* [[$driver getMaster] getName]] || [llength [$previous getITerms]] != 2} {
+      set driver ""
+      break
+    }
+    lappend between $driver $previous
+    set previous [[$driver findITerm A] getNet]
   }
-  if {!$from_block} {
+  if {$driver eq "" || ![[$driver getMaster] isBlock]} {
     error "stitch_lane_band: scan_out\[$chain\] is not driven by a partition's chain"
   }
   [$port_buffer findITerm A] disconnect
+  foreach {inst net} $between {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
   foreach entry $order {
     set inst [lindex $entry 0]
     [$inst findITerm SI] connect $previous
