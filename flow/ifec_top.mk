@@ -77,12 +77,15 @@ $(TOP_DIR)/3_pdn.odb: $(TOP_KEYS)/pdn
 # PLACEMENT
 $(TOP_KEYS)/place: $(TOP_DIR)/3_pdn.odb $(LANE_LIB_SLOW) $(LANE_LIB_FAST) FORCE
 	@$(call top_settings,LANE PARTITION|SYNTHESIS|SCAN|POWER GRID|PLACEMENT) | $(STAMP) $@ - $(TOP_DIR)/3_pdn.odb \
-	  $(LANE_LIB_SLOW) $(LANE_LIB_FAST) flow/ifec_top/place.tcl \
+	  $(LANE_LIB_SLOW) $(LANE_LIB_FAST) flow/ifec_top/place.tcl flow/ifec_top/place_chains.tcl \
 	  flow/ifec_top/func.sdc flow/ifec_top/scan_chains.tcl flow/common/scan.tcl $(TOP_COMMON)
 
+# Global placement, then the chains and repair in a session of their own.
 $(TOP_DIR)/4_place.odb: $(TOP_KEYS)/place
 	$(TOP_OPENROAD) flow/ifec_top/place.tcl > $(TOP_DIR)/logs/place.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/place.log; exit 1; }
+	$(TOP_OPENROAD) flow/ifec_top/place_chains.tcl > $(TOP_DIR)/logs/place_chains.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/place_chains.log; exit 1; }
 	@cat $(TOP_DIR)/reports/place_summary.txt
 
 # CLOCK TREE

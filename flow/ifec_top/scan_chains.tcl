@@ -137,7 +137,7 @@ proc stitch_chain {block flops chain buffer_name} {
 }
 
 # A partition chain k continues from the last partition's scan_out[k] through the band's flops, east
-# to west, into the port buffer that buffer_ports put before scan_out[k].
+# to west, into a new port buffer before scan_out[k].
 proc stitch_lane_band {block flops chain buffer_name} {
   set order [lsort -integer -decreasing -index 1 $flops]
   if {[llength $order] > 1 && [string match *stage1* [[lindex $order end 0] getName]]} {
@@ -147,30 +147,14 @@ proc stitch_lane_band {block flops chain buffer_name} {
   if {$scan_out eq "NULL" || [$scan_out getNet] eq "NULL"} {
     error "stitch_lane_band: no net on scan_out\[$chain\]"
   }
-  set port_buffer ""
-  foreach iterm [[$scan_out getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set port_buffer [$iterm getInst]
-    }
-  }
-  if {$port_buffer ne "" && [[$port_buffer getMaster] isBlock]} {
-    # No port buffer yet: one is put between the partition's output and the port.
-    set block_net [$scan_out getNet]
-    $scan_out disconnect
-    set port_net [odb::dbNet_create $block "scan_port_$chain"]
-    $scan_out connect $port_net
-    set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_name] "scan_out_buffer_$chain"]
-    [$port_buffer findITerm A] connect $block_net
-    [$port_buffer findITerm Y] connect $port_net
-  }
-  if {$port_buffer eq "" || ![string match BUF* [[$port_buffer getMaster] getName]]} {
-    error "stitch_lane_band: scan_out\[$chain\] has no port buffer"
-  }
-  # Back from the port buffer through any buffers that synthesis put on the way (insbuf) to the
-  # partition's output; those buffers go.
-  set previous [[$port_buffer findITerm A] getNet]
-  set between {}
-  for {set step 0} {$step < 8} {incr step} {
+  # Back from the port to the last partition's output, through the buffers and inverters that
+  # synthesis, buffer_ports and timing-driven placement put on the way; all of them go, and a new
+  # port buffer takes the chain's end.
+  set port_net [$scan_out getNet]
+  set previous $port_net
+  set cells {}
+  set nets {}
+  for {set step 0} {$step < 64} {incr step} {
     set driver ""
     foreach iterm [$previous getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -178,21 +162,34 @@ proc stitch_lane_band {block flops chain buffer_name} {
       }
     }
     if {$driver eq "" || [[$driver getMaster] isBlock]} break
-    if {![string match BUF* [[$driver getMaster] getName]] || [llength [$previous getITerms]] != 2} {
-      set driver ""
-      break
+    set master [[$driver getMaster] getName]
+    set loads [expr {[llength [$previous getITerms]] - 1 + [llength [$previous getBTerms]]}]
+    if {!([string match BUF* $master] || [string match INV* $master]) || $loads != 1} {
+      error "stitch_lane_band: scan_out\[$chain\] meets [$driver getName] ($master) driving $loads loads on its way back"
     }
-    lappend between $driver $previous
+    lappend cells $driver
+    if {$previous ne $port_net} {
+      lappend nets $previous
+    }
     set previous [[$driver findITerm A] getNet]
   }
   if {$driver eq "" || ![[$driver getMaster] isBlock]} {
-    error "stitch_lane_band: scan_out\[$chain\] is not driven by a partition's chain"
+    error "stitch_lane_band: scan_out\[$chain\] is not driven through buffers by a partition's chain"
   }
-  [$port_buffer findITerm A] disconnect
-  foreach {inst net} $between {
+  if {$previous eq $port_net} {
+    $scan_out disconnect
+    set port_net [odb::dbNet_create $block "scan_port_$chain"]
+    $scan_out connect $port_net
+  }
+  puts "scan_out\[$chain\]: [llength $cells] buffers and inverters after the partition replaced"
+  foreach inst $cells {
     odb::dbInst_destroy $inst
+  }
+  foreach net $nets {
     odb::dbNet_destroy $net
   }
+  set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_name] "scan_out_buffer_$chain"]
+  [$port_buffer findITerm Y] connect $port_net
   foreach entry $order {
     set inst [lindex $entry 0]
     [$inst findITerm SI] connect $previous
