@@ -42,10 +42,12 @@ Test
 
 - ``test_mode`` opens every clock gate. Scan shift runs with ``scan_en`` and ``test_mode`` high and
   both clocks at 10 ns.
-- Chains 0 to 15 pass through the eight lanes in order and then, from lane 7 back west to their
-  ports, through a level band of the top's ``clk_lane`` registers each; chains 16 to 18 hold the
-  rest of the top's ``clk_lane`` registers and chain 19 its ``clk_reg`` registers. The scan flops of
-  the kit hold their data inverted, so each chain inverts.
+- Chains 0 to 15 pass through the eight lanes in order, chains 16 to 18 hold the top's ``clk_lane``
+  registers and chain 19 its ``clk_reg`` registers. The scan flops of the kit hold their data
+  inverted, so each chain inverts.
+- Scan pins: ``scan_in[i]`` and ``scan_out[i]`` of chains 0 to 15 sit on the south edge straight
+  below lane 0's and lane 7's own scan pins, those of chains 16 to 18 on the south edge at the west
+  end of the chain's stripe of flops, and ``scan_en``, ``test_mode`` and chain 19 on the west edge.
 - In functional mode the scan ports keep their chain's clock and budget: chains 0 to 18 take the
   equalizer's 300 ps and the decoder's 380 ps on ``clk_lane``, chain 19 the register port's 4 ns
   on ``clk_reg``.

@@ -123,8 +123,8 @@ Lane ``N`` runs from 0 in the west to 7 in the east.
      - in
      - 20
      - both
-     - Chains 0 to 15 run through lanes 0 to 7 in turn and back west through a band of the top's
-       ``clk_lane`` flops, 16 to 18 hold the rest of those flops, 19 its ``clk_reg`` flops
+     - Chains 0 to 15 run through lanes 0 to 7 in turn, 16 to 18 are the top's ``clk_lane``
+       flops, 19 its ``clk_reg`` flops
    * - ``scan_out``
      - out
      - 20

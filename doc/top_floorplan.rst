@@ -149,9 +149,17 @@ Pins
      - M4
      - 0.48 um apart from the top of the spine
    * - West, row height
-     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - ``scan_en``, ``test_mode``, ``scan_in[19]``, ``scan_out[19]``
      - M4
      - 0.48 um apart from the top of the row
+   * - South
+     - ``scan_in[0]`` to ``scan_in[15]``, ``scan_out[0]`` to ``scan_out[15]``
+     - M5
+     - Straight below lane 0's scan inputs and lane 7's scan outputs
+   * - South
+     - ``scan_in`` and ``scan_out`` of chains 16 to 18
+     - M5
+     - At the west end of the chain's stripe, set after global placement
 
 Clocking
 --------
@@ -187,7 +195,12 @@ Scan
 Every top flop is swapped for its scan twin at the floorplan. After global placement the
 ``clk_lane`` flops are cut into three stripes of equal count, west to east, as chains 16 to 18,
 and the ``clk_reg`` flops form chain 19. Each chain runs east through the north half of its stripe
-and back west through the south half, so that both ends face the west pins.
+and back west through the south half, so that both ends lie at the stripe's west end, and the
+pins of chains 16 to 18 are then moved to the south edge there. The partitions' chains 0 to 15
+enter below lane 0 and leave below lane 7. With the test pins of run ``top-base-10`` on the west
+edge, a partition chain's end ran 1.3 mm from lane 7 to its port and could not meet the
+decoder's output budget in functional mode, so the functional constraints had cut every scan
+port's paths, which left the scan inputs unbounded into ``clk_lane`` and crossing clocks.
 
 Power grid
 ----------

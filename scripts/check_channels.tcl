@@ -96,7 +96,10 @@ set rules {
   reg_* west
   clk_reg west
   rst_* west
-  scan_* west
+  scan_en west
+  {scan_in\[19\]} west
+  {scan_out\[19\]} west
+  scan_* south
   test_mode west
 }
 set wrong {}

@@ -164,8 +164,9 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
 }
 
 # WEST PINS
-# Clocks, resets and the register port face the spine's west end; test pins sit lower, towards
-# the south channel where the partitions' chain ends are.
+# Clocks, resets and the register port face the spine's west end; the scan enables and chain 19,
+# of the register port's clk_reg flops, sit lower. Chains 16 to 18 wait here until their stripes
+# are known after global placement, when their pins move to the south edge (scan_chains.tcl).
 proc place_west {names y_north} {
   global west_pitch die_height pin_depth
   set y [expr {[snap [expr {$y_north - 0.012}] 0.048] + 0.012}]
@@ -177,9 +178,23 @@ proc place_west {names y_north} {
 }
 set register_pins [concat clk_reg rst_reg_n rst_lane_n reg_req reg_we \
   [bus_bits reg_addr 16] [bus_bits reg_wdata 32] reg_ack [bus_bits reg_rdata 32]]
-set test_pins [concat scan_en test_mode [bus_bits scan_in 20] [bus_bits scan_out 20]]
+set test_pins {scan_en test_mode scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_out[16] scan_out[17]
+  scan_out[18] scan_out[19]}
 place_west $register_pins [expr {$spine_top - 2.0}]
 place_west $test_pins [expr {$lane_y + $lane_height - 2.0}]
+
+# SOUTH PINS
+# The partitions' chains 0 to 15 enter straight below lane 0's scan inputs and leave straight below
+# lane 7's scan outputs, so that their ports are timed in functional mode without a long wire.
+set last_lane [expr {$lane_count - 1}]
+for {set chain 0} {$chain < 16} {incr chain} {
+  foreach {port lane} [list scan_in 0 scan_out $last_lane] {
+    set box [[[$block findInst u_lane$lane] findITerm "$port\[$chain\]"] getBBox]
+    place_pin -pin_name "$port\[$chain\]" -layer $pin_layer_ns \
+      -location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [expr {$pin_depth / 2}]] \
+      -pin_size [list $pin_width $pin_depth] -force_to_die_boundary
+  }
+}
 
 # SPINE STAGES
 # Each lane's two stages are found from its output pins, in pin order, and set down in its band

@@ -24,7 +24,7 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_la
 set_dont_use $dont_use
 
 # SCAN CHAINS
-puts "top flops a chain, 16 to 18, 0 to 15, 19: [stitch_top_chains $block $first_top_chain $lane_domain_chains $scan_out_buffer]"
+puts "top chain lengths, 16 to 19: [stitch_top_chains $block $lane_domain_chains $first_top_chain $scan_out_buffer]"
 
 # REPAIR AND LEGALISATION
 estimate_parasitics -placement

@@ -1,11 +1,10 @@
-# The top's chains, kept apart by clock so that no chain needs a lockup. Its clk_lane flops are
-# cut into level bands of equal count, south to north. The first three bands make chains 16 to 18,
-# each running east through the north half of its band and back west through the south half, so
-# that both ends face the west pins. Each later band lengthens one of the partitions' chains 0 to 15
-# where it leaves lane 7, and runs west along its band to the chain's port: the partitions' chains
-# then end beside their ports, not 1.3 mm away at lane 7, and meet the decoder's output budget in
-# functional mode (the top's func.sdc times every scan port). The clk_reg flops make chain 19.
-# scan_output_net comes from flow/common/scan.tcl, find_port from anchors.tcl.
+# The top's own chains, kept apart by clock so that no chain needs a lockup: its clk_lane flops
+# are cut into vertical stripes of equal count, west to east, one a chain (16 to 18), and its
+# clk_reg flops make chain 19. Each chain runs east through the north half of its stripe and back
+# west through the south half, so that it starts and ends at its stripe's west end, where both its
+# pins are put on the south edge. The partitions' chains 0 to 15 have their pins on the south edge
+# under lane 0 and lane 7 (floorplan.tcl). scan_output_net comes from flow/common/scan.tcl,
+# find_port and snap from anchors.tcl.
 proc domain_flops {block clock} {
   set clock_net [$block findNet $clock]
   set flops {}
@@ -136,85 +135,50 @@ proc stitch_chain {block flops chain buffer_name} {
   return [llength $order]
 }
 
-# A partition chain k continues from the last partition's scan_out[k] through the band's flops, east
-# to west, into a new port buffer before scan_out[k].
-proc stitch_lane_band {block flops chain buffer_name} {
-  set order [lsort -integer -decreasing -index 1 $flops]
-  if {[llength $order] > 1 && [string match *stage1* [[lindex $order end 0] getName]]} {
-    set order [concat [lrange $order 0 end-2] [list [lindex $order end] [lindex $order end-1]]]
+# A free M5 track on the south edge at or east of x (um), so that a moved pin meets no other.
+proc south_free_x {block x} {
+  set x [expr {[snap [expr {$x - 0.012}] 0.048] + 0.012}]
+  set taken {}
+  foreach bterm [$block getBTerms] {
+    set box [$bterm getBBox]
+    if {[$box yMin] == 0} {
+      lappend taken [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
   }
-  set scan_out [find_port $block "scan_out\[$chain\]"]
-  if {$scan_out eq "NULL" || [$scan_out getNet] eq "NULL"} {
-    error "stitch_lane_band: no net on scan_out\[$chain\]"
-  }
-  # Back from the port to the last partition's output, through the buffers and inverters that
-  # synthesis, buffer_ports and timing-driven placement put on the way; all of them go, and a new
-  # port buffer takes the chain's end.
-  set port_net [$scan_out getNet]
-  set previous $port_net
-  set cells {}
-  set nets {}
-  for {set step 0} {$step < 64} {incr step} {
-    set driver ""
-    foreach iterm [$previous getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+  while {1} {
+    set free 1
+    foreach centre $taken {
+      if {abs($centre - [dbu $x]) < [dbu 0.1]} {
+        set free 0
+        break
       }
     }
-    if {$driver eq "" || [[$driver getMaster] isBlock]} break
-    set master [[$driver getMaster] getName]
-    set loads [expr {[llength [$previous getITerms]] - 1 + [llength [$previous getBTerms]]}]
-    if {!([string match BUF* $master] || [string match INV* $master]) || $loads != 1} {
-      error "stitch_lane_band: scan_out\[$chain\] meets [$driver getName] ($master) driving $loads loads on its way back"
+    if {$free} {
+      return $x
     }
-    lappend cells $driver
-    if {$previous ne $port_net} {
-      lappend nets $previous
-    }
-    set previous [[$driver findITerm A] getNet]
+    set x [expr {$x + 0.048}]
   }
-  if {$driver eq "" || ![[$driver getMaster] isBlock]} {
-    error "stitch_lane_band: scan_out\[$chain\] is not driven through buffers by a partition's chain"
-  }
-  if {$previous eq $port_net} {
-    $scan_out disconnect
-    set port_net [odb::dbNet_create $block "scan_port_$chain"]
-    $scan_out connect $port_net
-  }
-  puts "scan_out\[$chain\]: [llength $cells] buffers and inverters after the partition replaced"
-  foreach inst $cells {
-    odb::dbInst_destroy $inst
-  }
-  foreach net $nets {
-    odb::dbNet_destroy $net
-  }
-  set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_name] "scan_out_buffer_$chain"]
-  [$port_buffer findITerm Y] connect $port_net
-  foreach entry $order {
-    set inst [lindex $entry 0]
-    [$inst findITerm SI] connect $previous
-    set previous [scan_output_net [$inst findITerm QN] $block]
-  }
-  [$port_buffer findITerm A] connect $previous
-  $port_buffer setLocation {*}[[lindex $order end 0] getLocation]
-  $port_buffer setPlacementStatus PLACED
-  return [llength $order]
 }
 
-# Chain lengths in the order 16 to 18, 0 to 15 (top flops only), 19.
-proc stitch_top_chains {block lane_chains top_chains buffer_name} {
+proc place_south_pin {name x} {
+  global pin_layer_ns pin_depth
+  place_pin -pin_name $name -layer $pin_layer_ns -location [list $x [expr {$pin_depth / 2}]] \
+    -pin_size [list 0.024 $pin_depth] -force_to_die_boundary
+}
+
+# Chain lengths 16 to 19.
+proc stitch_top_chains {block lane_chains first_chain buffer_name} {
   set lengths {}
-  set flops [lsort -integer -index 2 [domain_flops $block clk_lane]]
+  set flops [domain_flops $block clk_lane]
   set total [llength $flops]
-  set bands [expr {$top_chains + $lane_chains}]
-  for {set band 0} {$band < $bands} {incr band} {
-    set stripe [lrange $flops [expr {$band * $total / $bands}] [expr {($band + 1) * $total / $bands - 1}]]
-    if {$band < $top_chains} {
-      lappend lengths [stitch_chain $block $stripe [expr {$lane_chains + $band}] $buffer_name]
-    } else {
-      lappend lengths [stitch_lane_band $block $stripe [expr {$band - $top_chains}] $buffer_name]
-    }
+  for {set index 0} {$index < $lane_chains} {incr index} {
+    set chain [expr {$first_chain + $index}]
+    set stripe [lrange $flops [expr {$index * $total / $lane_chains}] [expr {($index + 1) * $total / $lane_chains - 1}]]
+    set west [microns [lindex $stripe 0 1]]
+    place_south_pin "scan_in\[$chain\]" [south_free_x $block $west]
+    place_south_pin "scan_out\[$chain\]" [south_free_x $block [expr {$west + 0.48}]]
+    lappend lengths [stitch_chain $block $stripe $chain $buffer_name]
   }
-  lappend lengths [stitch_chain $block [domain_flops $block clk_reg] [expr {$lane_chains + $top_chains}] $buffer_name]
+  lappend lengths [stitch_chain $block [domain_flops $block clk_reg] [expr {$first_chain + $lane_chains}] $buffer_name]
   return $lengths
 }
