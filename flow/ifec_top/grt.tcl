@@ -91,7 +91,9 @@ stage_report $report "before repair:" {*}[slack_report]
 # are repaired once more and the routes of moved cells redone.
 global_route -start_incremental
 repair_design -max_wire_length $max_wire_length
-repair_timing -setup -setup_margin $grt_setup_margin -max_passes $grt_repair_passes
+# Buffers stay: removing three on the 700 um run from lane 7's east pins to the centre took that
+# path from -68.2 to -182.0 ps on global-route parasitics (run top-base-11).
+repair_timing -setup -setup_margin $grt_setup_margin -max_passes $grt_repair_passes -skip_buffer_removal
 # The kit's delay cells are barred with every *xp* cell, but hold on the equalizer inputs, which
 # run straight into the partitions, takes one a bit.
 unset_dont_use $hold_cells
