@@ -123,6 +123,16 @@ typical-only view, so these are estimates.
      - 0
      - 0 (router); sign-off drc passes
      - 6,211 um2 in 171.7 x 85.9 um
+   * - ``lane-base-7``
+     - ``98ddd99`` (branch of the flow); M5 straps at 2.7 um
+     - detailed route, stopped in its fourth round
+     - 37,189
+     - +20.0 ps (route parasitics)
+     - 0
+     - -3.7 ps
+     - 0
+     - 16,228 after three rounds
+     - 6,223 um2 in 171.7 x 85.9 um
    * - ``top-base-8``
      - earlier top; lane as a scratch model
      - repair after the tree
@@ -159,4 +169,4 @@ synthesis. Every figure rests on the register files' typical-only view, so figur
 a RAM are estimates.
 
 Records: :doc:`lane-base-1`, :doc:`lane-base-4`, :doc:`lane-base-5`, :doc:`lane-base-6`, :doc:`top-base-6`,
-:doc:`top-base-7`, :doc:`top-base-8`, :doc:`top-base-9`, :doc:`top-base-10`.
+:doc:`top-base-7`, :doc:`top-base-8`, :doc:`top-base-9`, :doc:`top-base-10`, :doc:`lane-base-7`.
