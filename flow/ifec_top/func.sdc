@@ -68,22 +68,11 @@ set_max_delay 846.2 -ignore_clock_latency -from [get_ports {rst_lane_n rst_reg_n
 set_false_path -hold -from [get_ports {rst_lane_n rst_reg_n}]
 
 # TEST PORTS
-# The chains carry no data in functional mode, but their ports keep a clock and a budget, so that
-# no path through them is left unbounded or crosses clocks. Chains 0 to 18 run on clk_lane (the
-# partitions' 16, which run on through top flops to their ports, and the top's three of
-# lane-domain flops) and take the equalizer's and decoder's budgets; chain 19 holds the clk_reg
-# flops and takes the register port's.
-set lane_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
-  scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]
-  scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18]}]
-set lane_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
-  scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]
-  scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18]}]
-set_input_delay {*}$lane_outside -max 300 $lane_scan_in
-set_input_delay {*}$lane_outside -min 0 $lane_scan_in
-set_output_delay {*}$lane_outside -max 380 $lane_scan_out
-set_output_delay {*}$lane_outside -min 0 $lane_scan_out
-set_input_delay {*}$reg_outside -max 4000 [get_ports {scan_in[19]}]
-set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[19]}]
-set_output_delay {*}$reg_outside -max 4000 [get_ports {scan_out[19]}]
-set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[19]}]
+# The chains carry no data in functional mode: scan_en is held at 0, so every scan flop takes D
+# and the scan inputs reach only SI pins that the flops ignore. The scan ports therefore take no
+# budget here (the specification gives them one only in shift, where shift.sdc times them), and
+# are asynchronous ports with a bound of one lane period and no hold check, as the resets are.
+set_max_delay 846.2 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_max_delay 846.2 -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]

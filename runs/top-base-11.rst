@@ -1,0 +1,95 @@
+top-base-11: the top against the partition's final views, with the fixes from top-base-10
+=========================================================================================
+
+The top flow from synthesis to GDS (``make top-final top-bumps``, then ``make top-gds``) against
+the final views of ``lane-base-6`` (a copy of its LEF and slow and fast Liberty, named by
+``LANE_VIEWS``), on the flow of commit ``0088d4c``. The GDS holds ``lane-base-6``'s own GDS. Each
+change answers a miss of ``top-base-10``'s sign-off run:
+
+- synthesis keeps bus ports whole (``splitnets -ports`` removed): gatesim, power and IR could not
+  bind the split ports;
+- the functional constraints give every scan port its chain's clock and budget, without cutting
+  its paths: the cut scan inputs counted as asynchronous and left ``clk_reg`` to ``clk_lane`` paths
+  unbounded (crossings, constrained);
+- the partitions' chains enter below lane 0 and leave below lane 7 on the south edge, and chains
+  16 to 18 have their pins on the south edge at their stripes' west ends, so that those budgets
+  can be met;
+- each top chain starts behind a port buffer (``scan_in[19]`` met logic without one);
+- taps stay where ``tapcell`` put them: they were LOCKED and the flow unlocked them with the
+  anchored flops, so the legaliser moved them and left rows of the south channel 100 um without
+  one (placement taps, 49.8 um);
+- a leaf clock buffer more than 30 um from the centre of its flops moves there (20 moved): the tree
+  builder had left leaf buffers in the spine above the partitions driving flops in the south
+  channel below them (clock slew 110.5 ps at TT);
+- global routing holds M6 back 1 um beyond the partitions' side edges (the six M6 shorts at lane
+  0's east pins);
+- the setup repair at global routing keeps buffers (see below).
+
+Attempts on the way
+-------------------
+
+Three placement attempts failed before this one, and their scripts were changed:
+
+- The first carried each partition chain on from lane 7 through a level band of top flops back
+  west to the old west pins. Stitching found 12 to 14 buffers that timing-driven placement had
+  put on the 1.3 mm run to each port, and stopped (``scan_out[0] is not driven by a partition's
+  chain``).
+- With those buffers removed in the same session, ``repair_design`` crashed (signal 11 in
+  ``RepairDesign::repairDriver``, on a removed cell's pin). Stitching now runs in a session of its
+  own (``place_chains.tcl``) that reads the globally placed database.
+- The bands ended where their flops ended, some 700 um from the west pins: after repair the chain
+  ends missed the decoder's output budget by up to 153.8 ps (``spine_data[362]`` to
+  ``scan_out[12]``). The pins moved to the south edge, and the partitions' chains went back to
+  running through the lanes only.
+
+Timing
+------
+
+.. list-table:: Setup at SS and hold at SS and FF, 5 % derates, on the flow's own parasitics
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS (SS / FF)
+     - Top cells
+   * - Placement, ideal clocks
+     - -87.9 ps
+     - -0.20 ns
+     - +14.3 / -16.6 ps
+     - 34,055
+   * - Clock tree and balance
+     - -129.2 ps
+     - -1.70 ns
+     - -82.8 / -60.6 ps
+     - 34,851
+   * - Repair
+     - -12.1 ps
+     - -0.02 ns
+     - +10.8 / +8.5 ps
+     - 35,850
+   * - Global route, before its repair
+     - -68.2 ps
+     - -0.65 ns
+     - -24.1 / -12.8 ps
+     - 35,850
+   * - Global route, after its repair
+     - -74.1 ps
+     - -0.16 ns
+     - +15.2 / +5.6 ps
+     - 36,049
+
+After the tree the balance left the partitions' registers about 60 ps before the top's flops
+(880 against 940 ps at SS): the flow guesses 20 ps for each balance buffer, and 17 buffers added
+432 ps (25.4 ps each). Input budgets count from the top flops' mean arrival, so the equalizer
+inputs into the partitions lose that margin: after repair the worst path was ``eq1_soft[199]`` into
+lane 1 at -12.1 ps.
+
+At global routing the setup repair first made the worst path worse, from -68.2 to -182.0 ps: it
+removed three buffers on the 700 um run from lane 7's ``seq_mk_pending`` to its east stage at the
+centre, which left 250 um without a buffer (358 ps on one stage). With ``-skip_buffer_removal`` the
+stage ends at -74.1 ps on the same run (``seq_mk_index[1]`` to ``report_index[15]``). The east
+stages are anchored at the centre, 700 um from lanes 0 and 7, while the broadcast stages stand
+halfway; the partition gives 450 ps of its cycle to the outside on those outputs.
+
+Global routing had no overflow (13.25 % of the tracks in use).
