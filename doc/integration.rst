@@ -48,6 +48,6 @@ Test
 - Scan pins: ``scan_in[i]`` and ``scan_out[i]`` of chains 0 to 15 sit on the south edge straight
   below lane 0's and lane 7's own scan pins, those of chains 16 to 18 on the south edge at the west
   end of the chain's stripe of flops, and ``scan_en``, ``test_mode`` and chain 19 on the west edge.
-- In functional mode the scan ports keep their chain's clock and budget: chains 0 to 18 take the
-  equalizer's 300 ps and the decoder's 380 ps on ``clk_lane``, chain 19 the register port's 4 ns
-  on ``clk_reg``.
+- In functional mode the scan ports are asynchronous, bounded to one lane period without a hold
+  check, since ``scan_en`` is 0 and every scan flop ignores its ``SI``; they are timed against the
+  4 ns budget in shift.

@@ -197,10 +197,10 @@ Every top flop is swapped for its scan twin at the floorplan. After global place
 and the ``clk_reg`` flops form chain 19. Each chain runs east through the north half of its stripe
 and back west through the south half, so that both ends lie at the stripe's west end, and the
 pins of chains 16 to 18 are then moved to the south edge there. The partitions' chains 0 to 15
-enter below lane 0 and leave below lane 7. With the test pins of run ``top-base-10`` on the west
-edge, a partition chain's end ran 1.3 mm from lane 7 to its port and could not meet the
-decoder's output budget in functional mode, so the functional constraints had cut every scan
-port's paths, which left the scan inputs unbounded into ``clk_lane`` and crossing clocks.
+enter below lane 0 and leave below lane 7, so that no chain end runs far to its port. In
+functional mode the scan ports are asynchronous ports bounded to one lane period, as the resets
+are; in run ``top-base-10`` their paths were cut outright, which left the scan inputs unbounded
+into ``clk_lane``.
 
 Power grid
 ----------
