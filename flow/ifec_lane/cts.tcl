@@ -40,6 +40,7 @@ foreach inst [$block getInsts] {
 # TREE
 # Dummy loads are left out, since the tree builder finds no layout for its inverter (CTS-0118).
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
@@ -119,7 +120,7 @@ dict for {ram entries} $rams {
   $net setSigType CLOCK
   [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $net
-  $buffer setLocation [expr {$x + $side * [ord::microns_to_dbu 1.5]}] $y
+  $buffer setLocation [expr {$x + $side * [ord::microns_to_dbu $ram_clock_buffer_offset]}] $y
   $buffer setPlacementStatus PLACED
   foreach entry $entries {
     [lindex $entry 0] connect $net
