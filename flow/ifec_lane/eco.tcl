@@ -208,6 +208,16 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# With eco_reroute_all, every signal wire goes and the router works from the global routes alone:
+# routing only the nets round the changes stopped twice in run lane-base-6 (DRT-1231 on an
+# untouched pin, then DRT-0206 on the port net rx_soft[215]).
+if {$eco_reroute_all} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set nets $net 1
+    }
+  }
+}
 foreach net [dict keys $nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

@@ -39,13 +39,15 @@ repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_design.rpt
 
+# After the timing repairs the whole design is routed again: the incremental router spent over an
+# hour in maze routing on this round's changes in run lane-base-7, where the first full route had
+# taken two minutes without overflow.
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_timing -setup -setup_margin $grt_setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_timing.rpt
+global_route -congestion_report_file $build_dir/reports/grt_congestion_timing.rpt
 global_connect
 
 # Incremental rounds give no error on overflow, so their reports must be empty.
