@@ -72,6 +72,7 @@ set clock_cluster_diameter 40          ;# um
 
 # GLOBAL ROUTE
 set grt_adjustment 0.20                ;# 0.30 left 6 overflows on M5 over the east FIFO RAMs
+set grt_repair_adjustment 0.16         ;# for the route after the timing repairs
 set grt_setup_margin 5                 ;# ps, against the router's later detours
 
 # DETAILED ROUTE

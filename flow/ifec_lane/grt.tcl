@@ -47,6 +47,9 @@ repair_timing -setup -setup_margin $grt_setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
+# The hold buffers on the north inputs left four cells over by one track each at 20 % held back
+# (run lane-base-7), and the router itself proposed 16 %.
+set_global_routing_layer_adjustment $min_layer-$max_layer $grt_repair_adjustment
 global_route -congestion_report_file $build_dir/reports/grt_congestion_timing.rpt
 global_connect
 
