@@ -93,4 +93,4 @@ set eco_reroute_um 2.0                 ;# around each changed cell
 set eco_port_skew_share 0.8            ;# of the port-register skew bound, 5 % of the period
 set eco_leaf_reach_um 20.0             ;# from a port register to the leaf it may move to
 set eco_route_attempts 4
-set eco_reroute_all 1                  ;# every signal wire routed again from the global routes
+set eco_reroute_all 0                  ;# 1: every signal wire routed again from the first attempt

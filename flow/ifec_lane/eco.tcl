@@ -208,9 +208,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# With eco_reroute_all, every signal wire goes and the router works from the global routes alone:
-# routing only the nets round the changes stopped twice in run lane-base-6 (DRT-1231 on an
-# untouched pin, then DRT-0206 on the port net rx_soft[215]).
+# With eco_reroute_all, every signal wire goes and the router works from the global routes alone.
 if {$eco_reroute_all} {
   foreach net [$block getNets] {
     if {![$net isSpecial]} {
@@ -230,37 +228,53 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/eco_con
 # ROUTING AND FILL
 # The router can stop on a pin without access point (DRT-1231) on a net that was not touched. The
 # pin is read from this session's log, the wires of every net on its cell are destroyed too, and
-# the route is run again.
+# the route is run again. On any other stop, or once the attempts are spent, every signal wire is
+# destroyed and the whole block is routed again from the global routes: in run lane-base-6 the
+# second attempt stopped on DRT-0206 (a port net's pin not reached).
 set log_file [expr {[info exists ::env(ECO_LOG)] ? $::env(ECO_LOG) : "$build_dir/logs/eco.log"}]
+set full $eco_reroute_all
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $build_dir/reports/eco_violations.rpt \
       -droute_end_iter $drt_end_iteration -verbose 1} message]} {
     break
   }
-  if {$attempt >= $eco_route_attempts || ![string match *DRT-1231* $message]} {
+  if {$full} {
     error $message
   }
-  set channel [open $log_file]
-  set text [read $channel]
-  close $channel
-  if {![regexp {.*DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
-    error "DRT-1231 without a pin name in $log_file"
-  }
-  set cell_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-  set inst [$block findInst $cell_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ ""} $cell_name]]
-  }
-  if {$inst eq "NULL"} {
-    error "DRT-1231 on $pin, whose cell is not in the database"
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  set pin ""
+  if {$attempt < $eco_route_attempts && [string match *DRT-1231* $message]} {
+    set channel [open $log_file]
+    set text [read $channel]
+    close $channel
+    if {![regexp {.*DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+      error "DRT-1231 without a pin name in $log_file"
     }
   }
-  stage_report $report "route attempt $attempt stopped on $pin; the wires of its cell are routed again"
+  if {$pin ne ""} {
+    set cell_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $cell_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $cell_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "DRT-1231 on $pin, whose cell is not in the database"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    stage_report $report "route attempt $attempt stopped on $pin; the wires of its cell are routed again"
+  } else {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    set full 1
+    stage_report $report "route attempt $attempt stopped ([lindex [split $message \n] 0]); every signal wire is routed again"
+  }
 }
 set violations 0
 if {[file exists $build_dir/reports/eco_violations.rpt]} {
