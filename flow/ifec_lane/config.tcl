@@ -46,9 +46,7 @@ set east_above_mid 6.0                 ;# lowest east pin over the strip outline
 
 # POWER GRID
 set grid_pin_layer M6
-# M5 straps at 2.7 um: at 5.4 um the rows in the 8 um channels between register files were fed
-# from one strap, and dropped 1.77 % at the register files' clock buffers (run lane-base-6).
-set m5_strap {0.120 0.072 2.700 0.300}  ;# width spacing pitch offset
+set m5_strap {0.120 0.072 5.400 0.300}  ;# width spacing pitch offset
 set m6_strap {0.288 0.096 5.400 0.513}
 
 # PLACEMENT
@@ -64,7 +62,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set hold_margin 10                     ;# ps, for the flat top's worse hold
 set ram_clock_lift 3                   ;# tree levels above the nearest register leaf
 set ram_clock_buffer BUFx12f_ASAP7_75t_L
-set ram_clock_buffer_offset 3.0        ;# um from the clock pin, off the row's end under a strap
+set ram_clock_buffer_offset 3.0        ;# um from the clock pin, then onto the nearest M5 strap pair
 # Leaves of at most 20 sinks within 40 um: the builder's own choice of 30 within 50 um left three
 # leaves at 61 ps of clock slew at TT (run lane-base-6).
 set clock_cluster_size 20

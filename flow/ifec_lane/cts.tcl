@@ -82,6 +82,19 @@ foreach entry $ram_clocks {
   lassign $entry iterm name
   dict lappend rams [[$iterm getInst] getName] $entry
 }
+# Centres of the M5 VDD straps, and the offset from one to the middle of its VDD and VSS pair.
+set vdd_straps {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box getDY] > [$box getDX]} {
+      lappend vdd_straps [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+}
+set vdd_straps [lsort -integer -unique $vdd_straps]
+lassign $m5_strap strap_width strap_spacing
+set pair_offset [ord::microns_to_dbu [expr {($strap_width + $strap_spacing) / 2}]]
+
 set joined 0
 dict for {ram entries} $rams {
   lassign [lindex $entries 0] iterm name
@@ -120,7 +133,24 @@ dict for {ram entries} $rams {
   $net setSigType CLOCK
   [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $net
-  $buffer setLocation [expr {$x + $side * [ord::microns_to_dbu $ram_clock_buffer_offset]}] $y
+  # The buffer, the largest current on its rows, sits on an M5 supply strap pair: 1.5 um from the
+  # pin it stood at the end of rows fed from a strap 5 um away, and dropped 1.77 % (run
+  # lane-base-6). The VDD strap nearest to the offset is taken, clear of the RAM's halo.
+  set width [[$buffer getMaster] getWidth]
+  set target [expr {$x + $side * [ord::microns_to_dbu $ram_clock_buffer_offset]}]
+  set clear [expr {[ord::microns_to_dbu [lindex $macro_halo 0]] + $width / 2}]
+  set centre ""
+  foreach strap $vdd_straps {
+    if {$side * ($strap - $x) < $clear} continue
+    if {$centre eq "" || abs($strap - $target) < abs($centre - $target)} {
+      set centre $strap
+    }
+  }
+  if {$centre eq ""} {
+    error "no M5 VDD strap beside $ram"
+  }
+  set centre [expr {$centre + $pair_offset}]
+  $buffer setLocation [expr {$centre - $width / 2}] $y
   $buffer setPlacementStatus PLACED
   foreach entry $entries {
     [lindex $entry 0] connect $net
