@@ -62,9 +62,15 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set hold_margin 10                     ;# ps, for the flat top's worse hold
 set ram_clock_lift 3                   ;# tree levels above the nearest register leaf
 set ram_clock_buffer BUFx12f_ASAP7_75t_L
+set ram_clock_buffer_offset 3.0        ;# um from the clock pin, then onto the nearest M5 strap pair
+# Leaves of at most 20 sinks within 40 um: the builder's own choice of 30 within 50 um left three
+# leaves at 61 ps of clock slew at TT (run lane-base-6).
+set clock_cluster_size 20
+set clock_cluster_diameter 40          ;# um
 
 # GLOBAL ROUTE
 set grt_adjustment 0.20                ;# 0.30 left 6 overflows on M5 over the east FIFO RAMs
+set grt_repair_adjustment 0.16         ;# for the route after the timing repairs
 set grt_setup_margin 5                 ;# ps, against the router's later detours
 
 # DETAILED ROUTE
@@ -85,3 +91,4 @@ set eco_reroute_um 2.0                 ;# around each changed cell
 set eco_port_skew_share 0.8            ;# of the port-register skew bound, 5 % of the period
 set eco_leaf_reach_um 20.0             ;# from a port register to the leaf it may move to
 set eco_route_attempts 4
+set eco_reroute_all 0                  ;# 1: every signal wire routed again from the first attempt
