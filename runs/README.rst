@@ -163,10 +163,30 @@ typical-only view, so these are estimates.
      - 0
      - 6 (router, M6 shorts at lane 0)
      - 5,499 um2 in 1472.3 x 189.0 um
+   * - ``top-base-11``
+     - ``2ba7bf8``; lane's final views of ``lane-base-6``
+     - GDS, sign-off without the routing check
+     - 36,049
+     - -33.7 ps (extracted, sign-off)
+     - -0.18 ns
+     - -2.8 ps (FF, sign-off)
+     - 0
+     - 7 (router, M6 shorts at lane 0)
+     - 5,433 um2 in 1472.3 x 189.0 um
+   * - ``lane-base-8``
+     - ``07f99cb``; RAM clock buffers on M5 strap pairs
+     - detailed route, stopped in its 43rd round
+     - 36,044
+     - +17.4 ps (route parasitics)
+     - 0
+     - -20.9 ps
+     - 0
+     - 13 when stopped
+     - 6,132 um2 in 171.7 x 85.9 um
 
 Hold before the tree is taken against ideal clocks and is repaired only after clock tree
 synthesis. Every figure rests on the register files' typical-only view, so figures on paths through
 a RAM are estimates.
 
 Records: :doc:`lane-base-1`, :doc:`lane-base-4`, :doc:`lane-base-5`, :doc:`lane-base-6`, :doc:`top-base-6`,
-:doc:`top-base-7`, :doc:`top-base-8`, :doc:`top-base-9`, :doc:`top-base-10`, :doc:`lane-base-7`.
+:doc:`top-base-7`, :doc:`top-base-8`, :doc:`top-base-9`, :doc:`top-base-10`, :doc:`lane-base-7` (with ``lane-base-8``), :doc:`top-base-11`.

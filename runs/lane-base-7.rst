@@ -68,3 +68,18 @@ pair in place of the denser grid.
 The rounds here took 11 to 12 minutes each, against about 3 in ``lane-base-6``, since the top's
 detailed routing ran beside it with eight threads too, and a trial and the CI run at low priority
 took the rest of the 15 cores and 43 of the 47 GB, until they were stopped.
+
+lane-base-8: straps back at 5.4 um, stopped in detailed routing
+---------------------------------------------------------------
+
+The next run (flow of commit ``07f99cb``) kept the 5.4 um straps, put
+each RAM clock buffer on the M5 supply strap pair nearest to 3 um from its pins, and kept the
+smaller clock leaves and the full route after the timing repair. Its figures: after the tree
++49.6 ps setup and +8.8 ps hold; at global routing +17.4 ps setup but -20.9 ps hold (TNS
+-2.13 ns), worst from ``u_out_gearbox.data0[11]`` to ``sel_data[11]`` at FF with 87 ps of clock
+skew between the gearbox's gated clock and the register. The hold repair had ended at +10.0 ps
+before the full route, which rerouted the clock nets too. Detailed routing fell as in
+``lane-base-6`` (27546, 10050, 8549, 2808 ... 151) and then stayed at 13 to 17 violations from the
+29th to the 43rd round, when the run was stopped at the end of the session's time, so it has no
+database after global routing and no sign-off run. The hold at global routing needs the repair
+after the full route, or the ECO stage.

@@ -8,35 +8,39 @@ cycle through a deskew FIFO. It is hardened once and placed eight times under th
 which holds the mode-switch sequencer, the deskew controller, the lane counters and a register
 port. A mode switch in either direction loses, repeats and corrupts no codeword.
 
-![Top after routing and fill, run top-base-10](runs/top-base-10.png)
+![Top after routing and fill, run top-base-11](runs/top-base-11.png)
 
 **Status: not signed off.** Both levels of the base revision are routed, filled and streamed to
-GDS, and each has had a whole `signoff run`. The partition passes 23 of its checks and misses
-setup by 14 ps, clock and signal slew, port-register skew and static IR drop
-(run `lane-base-6`). The top's run is described under Sign-off below; its layout was timed against an early model of
-the partition, and it carries six router shorts at lane 0's east pins. The strip revision has not
-been built. The RTL is frozen (see RTL freeze). Each miss is listed in `signoff/pending`. The figures
-below come from commit `bbac27c` and the runs named in the table (records in `runs/`).
+GDS. The partition's whole sign-off run (`lane-base-6`) passes 23 of its checks and misses setup
+by 14 ps, clock and signal slew, port-register skew and static IR drop. The top was laid out again
+(`top-base-11`) against the partition's final views of `lane-base-6`, with fixes for most misses
+of its first run; its sign-off run left out only the routing check and is described under
+Sign-off below. The top still carries seven router shorts at lane 0's east pins. Two partition
+runs with fixes for its misses (`lane-base-7`, `lane-base-8`) were stopped in detailed routing,
+so the partition's GDS and views are still those of `lane-base-6`, while the partition's flow at
+this commit has their changes. The strip revision has not been built. The RTL is frozen (see RTL
+freeze). Each miss is listed in `signoff/pending`. The figures below come from the runs named in
+the table (records in `runs/`).
 
 ## Targets
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Lane clock, setup at SS 0.63 V 100 C, 5 % OCV, 25 ps uncertainty | 0.8462 ns | lane -14.0 ps in sign-off (3 endpoints); top -53.5 ps in sign-off (42 endpoints) | lane-base-6, top-base-10 | open |
-| Hold at SS and FF, 8 ps uncertainty | no violation | lane +5.2 ps in sign-off; top -30.0 ps at FF in sign-off (57 endpoints) | lane-base-6, top-base-10 | open at the top |
+| Lane clock, setup at SS 0.63 V 100 C, 5 % OCV, 25 ps uncertainty | 0.8462 ns | lane -14.0 ps in sign-off (3 endpoints); top -33.7 ps in sign-off (14 endpoints) | lane-base-6, top-base-11 | open |
+| Hold at SS and FF, 8 ps uncertainty | no violation | lane +5.2 ps in sign-off; top -2.8 ps at FF in sign-off (1 endpoint), -4.2 ps in shift | lane-base-6, top-base-11 | open at the top |
 | Throughput, eight lanes | at least 1700 Gb/s | 1700.2 Gb/s | bench `workload` | met in RTL and gate simulation of the lane |
 | Lane latency, either mode | at most 127 cycles | 118 cycles | bench `workload` | met in RTL simulation |
 | Lock and switches both ways, all lanes, shortened marker spacing, under 50,000 cycles | pass | pass, 3,139 cycles at G = 1 | bench `switch_back` | met in RTL simulation |
 | Partition cells | about 26,000 | 29,098 after synthesis (`LRP_COUNT` 1) | lane-base-6 | 12 % over the estimate |
-| Top cells | about 13,000 | 13,095 after synthesis; port, repair and clock buffers come on top (36,385 routed) | top-base-10 | |
+| Top cells | about 13,000 | 13,095 after synthesis; port, repair and clock buffers come on top (36,049 routed) | top-base-11 | |
 | Partition utilisation | 50 % base, 55 % strip | 50.0 % of the free area at floorplan | lane-base-6 | strip not built |
 | SLVT share | at most 32 % | 0 % at both levels | lane-base-6, top-base-10 | met |
-| Channels between partitions | at most 10 um | 8.046 um | top-base-10 | met |
+| Channels between partitions | at most 10 um | 8.046 um | top-base-11 | met |
 | Static IR drop | 0.75 % lane, 2.25 % top | lane 1.77 % VDD, 1.14 % VSS | lane-base-6 | open |
 | Power, lane | | 59.7 mW (sign-off, workload activity) | lane-base-6 | estimate: RAM power from the specification |
-| DRC, LVS | no class of error beyond a stock block's | lane: both pass; top: DRC passes, LVS has one short | lane-base-6, top-base-10 | open at the top |
+| DRC, LVS | no class of error beyond a stock block's | lane: both pass; top: DRC passes, LVS has two shorts | lane-base-6, top-base-11 | open at the top |
 | Layers | lane M1-M6, top M7, M8-M9 power | lane routing check passes | lane-base-6 | |
-| Port budgets | 300 ps in, 380 ps out, 4 ns register port | lane: met in sign-off; top: equalizer inputs into the partitions miss by up to 53.5 ps | lane-base-6, top-base-10 | open at the top |
+| Port budgets | 300 ps in, 380 ps out, 4 ns register port | lane: met in sign-off; top: equalizer inputs into the partitions miss by up to 33.7 ps, one decoder output by 5.9 ps | lane-base-6, top-base-11 | open at the top |
 
 ## RTL freeze
 
@@ -56,21 +60,26 @@ table or a failing test, written in its commit. Changes since the first full-siz
 | Level | Run | Verdict | Missed |
 |---|---|---|---|
 | `ifec_lane` | lane-base-6 | SIGNOFF FAIL, 23 passed | slack, electrical, clocks, ir |
-| `ifec_top` | top-base-10 | SIGNOFF FAIL, 16 passed | gatesim, power, ir (split bus ports in the top's netlist), structure (unread write-data bits, now listed), crossings and constrained (scan ports, a chain crossing clocks), clocks (clock slew at TT), placement (taps), routing and lvs (six M6 shorts at lane 0), electrical, slack (setup -53.5 ps, hold -30.0 ps), levels (the lane's run fails) |
+| `ifec_top` | top-base-10 | SIGNOFF FAIL, 16 passed (whole run) | gatesim, power, ir, structure, crossings, constrained, clocks, placement, routing, lvs, electrical, slack, levels |
+| `ifec_top` | top-base-11 | SIGNOFF_RESULT | MISSED_RESULT |
 
-Own checks on these databases: scan shift through every chain passes at both levels (lane 16
-chains of 706 bits, top 20 chains of 5,200 bits), SLVT share is 0 % at both, and the four-state
-reset simulation passes. Flat timing across the hierarchy fails: -85.9 ps setup at SS on the
-top's output ports, where the script counts the budget from a mean clock arrival that includes
-the partitions' registers, and -31.2 ps hold at FF.
+The top's second run (`top-base-11`) was made with every check but routing, which took two of the
+first run's hours; the routing row of `signoff/pending` stays from the detailed router's own
+report of seven M6 shorts. Against the first run, gatesim, power, crossings, structure and the
+tap distance now pass, the port buffer on `scan_in[19]` is in, and setup at SS went from -53.5 to
+-33.7 ps and hold at FF from -30.0 to -2.8 ps.
 
-The top's sign-off run had the unread upper write-data bits fail the structure check; their
-reason is listed in `signoff/ifec_top.toml` since that run, which has not been repeated.
+Own checks: scan shift through every chain passes at both levels (lane 16 chains of 706 bits on
+`lane-base-6`; top 20 chains of 5,200 bits on `top-base-11`'s final database), SLVT share is 0 %
+at both, the four-state reset simulation passes, and the top's channel and pin-side check passes
+on `top-base-11`. Flat timing across the hierarchy fails at SS: -72.2 ps setup on the equalizer
+inputs into lane 1's input registers, the paths that the top's own run misses by 33.7 ps plus the
+partition's own miss on them; hold at SS passes (+3.0 ps). FLAT_FF_RESULT
 
 The partition's ECO (`make lane-eco`) repaired its setup, slew and port skew on sign-off's
-extraction, but its routing stopped twice (DRT-1231, then DRT-0206), so none of it is in the
-database. The top was laid out against an early abstract and timing model of the partition from
-its global-routed database; sign-off reads the partition's final views.
+extraction in `lane-base-6`, but its routing stopped twice (DRT-1231, then DRT-0206), so none of
+it is in the database. The ECO stage now falls back to routing every signal wire again from the
+global routes; that path has not been run.
 
 ## Use
 
@@ -104,10 +113,16 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs
 
 ## Open items
 
-- Partition: the ECO's routing (setup -14.0 ps, slew, port skew), clock slew at TT, and IR drop,
-  which needs a denser grid around the register files' clock buffers.
-- Top: the misses of its sign-off run, its six M6 shorts at lane 0's east pins, -2.6 ps of hold at
-  FF, an ECO stage of its own, and a run against the partition's final views.
+- Partition: setup -14.0 ps, slew, port skew, clock slew at TT and IR drop of `lane-base-6`. Run
+  `lane-base-7` showed that M5 straps at 2.7 um double the router's work; `lane-base-8` (each RAM
+  clock buffer on a strap pair, smaller clock leaves) was stopped at 13 router violations, and its
+  global route left -20.9 ps of hold after the full route that follows the timing repair.
+- Top: seven M6 shorts at lane 0's east pins (the router lands M6 inside the partition's
+  obstruction next to its east pins; holding M6 back 1 um in global routing did not cure them);
+  the equalizer inputs into the partitions, where the clock balance leaves the partitions'
+  registers about 60 ps before the top's flops (the flow counts 20 ps a balance buffer, 25.4 ps
+  measured); the 700 um runs from lanes 0 and 7 to their east stages at the centre (-74.1 ps at
+  global routing); slew on 19 pins; an ECO stage of its own; the routing check in sign-off.
 - Strip revision of both levels, its frozen-netlist equivalence and the pin-coordinate check.
 - The partition is 12 % over its cell estimate: about 8,500 of its cells are the inverters that
   the kit's inverting scan flops need.
