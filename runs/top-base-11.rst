@@ -120,10 +120,43 @@ On the flow's own extraction the final stage read -26.8 ps setup at SS (TNS -0.1
 Sign-off
 --------
 
-``signoff run signoff/ifec_top.toml --only`` every check but routing, against ``lane-base-6``'s
+``signoff run signoff/ifec_top.toml --only`` every check but routing (``SIGNOFF FAIL``, 17 passed), against ``lane-base-6``'s
 final views and GDS, with the functional constraints in their later form (see above):
 
-SIGNOFF_BLOCK
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, bench, coverage, mutants, size, structure, equiv, rtl, grid, macros,
+       parasitics, corners, drc, sdc, exceptions
+     - pass
+   * - gatesim, power, crossings, constrained, placement (taps)
+     - pass on what they judge; each reported the top-base-10 row in ``signoff/pending`` that
+       no longer fails, and those rows are removed
+   * - slack
+     - setup -33.7 ps at SS on ``eq1_soft[199]`` into lane 1 (14 endpoints, -0.18 ns in all);
+       output setup -5.9 ps on ``rsd1_data[66]``; hold -2.8 ps at FF on
+       ``u_spine_a_lane3.out_valid`` to ``spine_data[720]``, -4.2 ps in shift on ``scan_in[17]``
+       to ``spine_data[360]``
+   * - electrical
+     - slew up to 0.349 ns at SS on 19 pins (``place24919/A``, ``output4978/A``)
+   * - clocks
+     - clock slew 103.8 ps at TT on 5 pins (75 in top-base-10), the counters' reset-copy flop of
+       lane 5 the worst
+   * - lvs
+     - two shorts, VDD to ``net26598`` and VSS to ``u_east_lane0.in_mk_index[0]``
+   * - ir
+     - VDD passes; VSS drops 20.63 % (144 mV) at ``clkbuf_3_4_0_clk_trunk_8_regs`` at (291.762,
+       10.26) in the south channel, against 2.25 %: the first IR run of the top, its VSS feed in the
+       south channel still to be found
+   * - routing
+     - not run (two hours in top-base-10); the router's own report gives seven shorts
+   * - antenna, frozen, rebuilt
+     - not applicable
+
+The power run's per-instance table sums to 54.5 mW for the top's own cells on the workload; the
+run counts each partition at the 59.65 mW of its own run.
 
 Own checks: ``make scan-shift-top DB=build/ifec_top/base/final.odb`` passes (20 chains of 5,200
 bits, 10,337 cycles; with the default database, ``8_fill.odb``, Verilator refuses the clock

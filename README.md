@@ -36,7 +36,7 @@ the table (records in `runs/`).
 | Partition utilisation | 50 % base, 55 % strip | 50.0 % of the free area at floorplan | lane-base-6 | strip not built |
 | SLVT share | at most 32 % | 0 % at both levels | lane-base-6, top-base-10 | met |
 | Channels between partitions | at most 10 um | 8.046 um | top-base-11 | met |
-| Static IR drop | 0.75 % lane, 2.25 % top | lane 1.77 % VDD, 1.14 % VSS | lane-base-6 | open |
+| Static IR drop | 0.75 % lane, 2.25 % top | lane 1.77 % VDD, 1.14 % VSS; top VDD within, VSS 20.6 % at a clock buffer in the south channel | lane-base-6, top-base-11 | open |
 | Power, lane | | 59.7 mW (sign-off, workload activity) | lane-base-6 | estimate: RAM power from the specification |
 | DRC, LVS | no class of error beyond a stock block's | lane: both pass; top: DRC passes, LVS has two shorts | lane-base-6, top-base-11 | open at the top |
 | Layers | lane M1-M6, top M7, M8-M9 power | lane routing check passes | lane-base-6 | |
@@ -61,7 +61,7 @@ table or a failing test, written in its commit. Changes since the first full-siz
 |---|---|---|---|
 | `ifec_lane` | lane-base-6 | SIGNOFF FAIL, 23 passed | slack, electrical, clocks, ir |
 | `ifec_top` | top-base-10 | SIGNOFF FAIL, 16 passed (whole run) | gatesim, power, ir, structure, crossings, constrained, clocks, placement, routing, lvs, electrical, slack, levels |
-| `ifec_top` | top-base-11 | SIGNOFF_RESULT | MISSED_RESULT |
+| `ifec_top` | top-base-11 | SIGNOFF FAIL, 17 passed, routing not run | slack (setup -33.7 ps, hold -2.8 ps), electrical (slew on 19 pins), clocks (clock slew at TT on 5 pins), lvs (two shorts), ir (VSS 20.6 % in the south channel; VDD passes), levels; gatesim, crossings, placement, power and constrained failed only on pending rows of top-base-10 that no longer fail, now removed |
 
 The top's second run (`top-base-11`) was made with every check but routing, which took two of the
 first run's hours; the routing row of `signoff/pending` stays from the detailed router's own
@@ -74,7 +74,7 @@ Own checks: scan shift through every chain passes at both levels (lane 16 chains
 at both, the four-state reset simulation passes, and the top's channel and pin-side check passes
 on `top-base-11`. Flat timing across the hierarchy fails at SS: -72.2 ps setup on the equalizer
 inputs into lane 1's input registers, the paths that the top's own run misses by 33.7 ps plus the
-partition's own miss on them; hold at SS passes (+3.0 ps). FLAT_FF_RESULT
+partition's own miss on them; hold at SS passes (+3.0 ps); at FF setup passes (+178.7 ps) and hold misses by 2.8 ps.
 
 The partition's ECO (`make lane-eco`) repaired its setup, slew and port skew on sign-off's
 extraction in `lane-base-6`, but its routing stopped twice (DRT-1231, then DRT-0206), so none of
