@@ -105,9 +105,29 @@ their ``BUFx8``). It took three attempts:
   first's result with timing repair alone and only the touched nets routed again.
 - The third attempt's first round gave -6.2 ps setup and -6.8 ps hold at FF on the flow's
   extraction of its full reroute. Its second round (66 changed cells, 4,854 nets rerouted) stopped
-  once on ``DRT-1231`` (``rsd_data[165]$_DFF_P_/SE``), rerouted that cell's nets and then routed to
-  no violations. The final database, views and GDS come from that round. No sign-off run has been
+  once on ``DRT-1231`` (``rsd_data[165]$_DFF_P_/SE``), rerouted that cell's nets, stopped again
+  on ``DRT-0206`` (``rx_soft[341]``, whose hold buffer ``hold7922`` lay near a changed cell), and
+  then, as its fallback, routed every signal wire again from fresh global routes, to no
+  violations. The final database, views and GDS come from that round. No sign-off run has been
   made on them yet, so the partition's pending rows keep the figures of the run before the ECO.
 
 On the flow's extraction the final database reads +15.9 ps setup at SS and -1.0 ps hold at FF
 (one endpoint), so the hold repair of the second round has not closed the last picosecond.
+
+Sign-off of the final database
+------------------------------
+
+``signoff run signoff/ifec_lane.toml -j 8 --record`` on the final database, GDS and views above
+(flow of commit ``ebd6aee``), 8 minutes: 25 checks passed, among them ``ir`` (within the 0.75 %
+share), ``lvs``, ``drc``, ``equiv`` and ``crossings``. ``clocks`` failed only because its pending
+row (port skew and clock slew before the ECO) no longer fails: port skew and clock slew now pass.
+Open::
+
+   fail slew/func/SS: 2 pins over; worst _32766_/A2 0.5334 ns (at most 0.32), _32871_/A2 0.3468 ns (at most 0.32)
+   fail hold/func/FF: -0.001048 ns (at least 0), u_decoder_b.data_pipe[5][7]$_DFF_P_/QN to u_decoder_b.data_pipe[2][85]$_DFF_P_/SI; 1 of 21737 endpoints miss
+
+Both slew pins sit at the far end of two-pin nets from a ``BUFx3`` about 120 um away
+(``place2401``, 51 fF of wire; ``place2261``, 36 fF), laid by the second round's full reroute after
+its repair had run, so no repair saw them. The flow's extraction of the final database gives the
+same figures (533.4 and 346.8 ps), and the hold miss equals the flow's -1.0 ps. Both are the
+subject of the last ECO round (run ``lane-base-11``).
