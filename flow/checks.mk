@@ -58,7 +58,8 @@ xcheck-reset-bad:
 # strip's abstract comes from 'make lane-strip-abstract'.
 .PHONY: check-pins-strip check-pins-strip-bad
 STRIP_BASE_LEF ?= build/ifec_lane/base/views/ifec_lane.lef
-STRIP_LEF ?= build/ifec_lane/strip/abstract/ifec_lane.lef
+# The final abstract of the hand-off views where it exists, else the latest from lane-strip-abstract.
+STRIP_LEF ?= $(firstword $(wildcard build/ifec_lane/strip/views/ifec_lane.lef) build/ifec_lane/strip/abstract/ifec_lane.lef)
 STRIP_CHECKS_DIR = build/checks/strip
 
 check-pins-strip:

@@ -7,9 +7,9 @@ LANE_COMMON = flow/common/kit.tcl flow/common/views.tcl
 
 # A stage's key holds the hash of its inputs and of its part of config.tcl, and is rewritten
 # only when that changes, so a stage reruns when its inputs changed in content.
-lane_settings = awk -v keep='|$(1)|' '/^\# [A-Z ]+$$/ { section = substr($$0, 3) } section == "" || index(keep, "|" section "|")' flow/ifec_lane/config.tcl
+lane_settings = awk -v keep='|$(1)|$(if $(filter strip,$(VARIANT)),STRIP|)' '/^\# [A-Z ]+$$/ { section = substr($$0, 3) } section == "" || index(keep, "|" section "|")' flow/ifec_lane/config.tcl
 
-.PHONY: lane lane-macro-libs lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-grt lane-drt lane-fill lane-eco lane-final lane-gds \
+.PHONY: lane lane-macro-libs lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-grt lane-drt lane-fill lane-eco lane-eco-last lane-final lane-gds \
 	lane-views lane-route-probe ci-lane-place check-floorplan-lane check-floorplan-lane-bad signoff-early-lane \
 	lane-clean FORCE
 
@@ -31,6 +31,9 @@ lane-floorplan: $(LANE_DIR)/2_floorplan.odb
 lane-pdn: $(LANE_DIR)/3_pdn.odb
 lane-place: $(LANE_DIR)/4_place.odb $(LANE_DIR)/4_place.png
 
+# The strip revision (VARIANT=strip) takes its stages up to global routing from
+# flow/ifec_lane_strip.mk, as an ECO of the base's databases, and the rest from here.
+ifneq ($(VARIANT),strip)
 # SYNTHESIS
 $(LANE_KEYS)/synth: FORCE
 	@$(call lane_settings,SYNTHESIS) | $(STAMP) $@ - $(LANE_RTL) flow/ifec_lane/synth.tcl flow/common/kit.tcl
@@ -99,6 +102,8 @@ $(LANE_DIR)/6_grt.odb: $(LANE_KEYS)/grt
 	@grep -A14 'Final congestion report' $(LANE_DIR)/logs/grt.log | tail -15 > $(LANE_DIR)/reports/grt_congestion.txt
 	@cat $(LANE_DIR)/reports/grt_congestion.txt $(LANE_DIR)/reports/grt.txt
 
+endif
+
 # Picture of the routing grid's usage over the placed cells.
 $(LANE_DIR)/6_grt_congestion.png: $(LANE_DIR)/6_grt.odb flow/ifec_lane/congestion.tcl flow/common/congestion_image.py
 	$(LANE_OPENROAD) flow/ifec_lane/congestion.tcl > $(LANE_DIR)/logs/congestion.log 2>&1 \
@@ -132,8 +137,8 @@ $(LANE_DIR)/8_fill.odb: $(LANE_KEYS)/fill
 # ECO
 # Two rounds on the filled database, against the flow's own extraction of each input (or sign-off's,
 # where ECO_SPEF_DIR names its parasitics folder): the first routes every signal wire again, the
-# second repairs what those routes left and reroutes only the nets it touches. final.odb comes
-# from the second.
+# second repairs what those routes left and reroutes only the nets it touches. The last ECO
+# (below) works on the second's result.
 lane-eco: $(LANE_DIR)/10_eco.odb
 LANE_ECO_SCRIPTS = flow/ifec_lane/eco.tcl flow/ifec_lane/eco_parasitics.tcl flow/ifec_lane/func.sdc flow/common/scan.tcl
 lane_eco_settings = { $(call lane_settings,SYNTHESIS|PLACEMENT|GLOBAL ROUTE|DETAILED ROUTE|FILL|ECO); echo "ECO_SPEF_DIR=$(ECO_SPEF_DIR)"; }
@@ -159,12 +164,29 @@ $(LANE_DIR)/10_eco.odb: $(LANE_KEYS)/eco_2
 	  || { tail -20 $(LANE_DIR)/logs/eco_2.log; exit 1; }
 	@cat $(LANE_DIR)/reports/eco_2.txt
 
+# LAST ECO
+# A third round on the second's result, against the flow's extraction of it (made in a session of
+# its own): a buffer on each net over the slew limit, setup and hold repair, and only the touched
+# nets routed again. final.odb comes from it.
+lane-eco-last: $(LANE_DIR)/11_eco.odb
+
+$(LANE_KEYS)/eco_last: $(LANE_DIR)/10_eco.odb FORCE
+	@$(call lane_settings,SYNTHESIS|PLACEMENT|GLOBAL ROUTE|DETAILED ROUTE|FILL|ECO|LAST ECO) | $(STAMP) $@ - \
+	  $(LANE_DIR)/10_eco.odb flow/ifec_lane/eco_last.tcl flow/ifec_lane/func.sdc $(LANE_COMMON)
+
+$(LANE_DIR)/11_eco.odb: $(LANE_KEYS)/eco_last
+	ECO_LAST_STEP=extract $(LANE_OPENROAD) flow/ifec_lane/eco_last.tcl > $(LANE_DIR)/logs/eco_last_parasitics.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/logs/eco_last_parasitics.log; exit 1; }
+	$(LANE_OPENROAD) flow/ifec_lane/eco_last.tcl > $(LANE_DIR)/logs/eco_last.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/logs/eco_last.log; exit 1; }
+	@cat $(LANE_DIR)/reports/eco_last.txt
+
 # FINAL DATABASE
-# final.odb and the netlist, SDC and SPEF views, from the ECO database.
+# final.odb and the netlist, SDC and SPEF views, from the last ECO's database.
 lane-final: $(LANE_DIR)/final.odb
 
-$(LANE_KEYS)/final: $(LANE_DIR)/10_eco.odb FORCE
-	@$(call lane_settings,SYNTHESIS) | $(STAMP) $@ - $(LANE_DIR)/10_eco.odb flow/ifec_lane/final.tcl \
+$(LANE_KEYS)/final: $(LANE_DIR)/11_eco.odb FORCE
+	@$(call lane_settings,SYNTHESIS) | $(STAMP) $@ - $(LANE_DIR)/11_eco.odb flow/ifec_lane/final.tcl \
 	  flow/ifec_lane/func.sdc $(LANE_COMMON)
 
 $(LANE_DIR)/final.odb: $(LANE_KEYS)/final
@@ -198,7 +220,8 @@ $(LANE_DIR)/views/views.sdc: flow/ifec_lane/func.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(LANE_DIR)/views/ifec_lane_%.lib: $(LANE_DIR)/final.odb $(LANE_DIR)/views/views.sdc flow/ifec_lane/views.tcl
+$(LANE_DIR)/views/ifec_lane_%.lib: $(LANE_DIR)/final.odb $(LANE_DIR)/views/views.sdc flow/ifec_lane/views.tcl \
+	flow/ifec_lane/abstract_origin.tcl
 	VIEW_ROLE=$* $(LANE_OPENROAD) flow/ifec_lane/views.tcl > $(LANE_DIR)/logs/views_$*.log 2>&1 \
 	  || { tail -20 $(LANE_DIR)/logs/views_$*.log; exit 1; }
 
@@ -207,8 +230,10 @@ $(LANE_DIR)/views/ifec_lane.lef: $(LANE_DIR)/views/ifec_lane_typical.lib
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 LANE_CELL_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(KIT_LEF)/fakeregfile_128x64.lef $(KIT_LEF)/fakeregfile_32x46.lef
+ifneq ($(VARIANT),strip)
 $(LANE_DIR)/4_place.png: $(LANE_DIR)/4_place.odb flow/common/layout_image.py
 	$${PYTHON_EXE:-python3} flow/common/layout_image.py $(LANE_DIR)/4_place.def $@ $(LANE_CELL_LEFS)
+endif
 
 # CHECKS
 # Global routing of the placed database, outside the flow, for the overflow of the run table.

@@ -111,12 +111,22 @@ set eco_sink_arrival_ps 10             ;# between the old and the new leaf's dri
 set eco_route_attempts 4
 set eco_reroute_all 1                  ;# every signal wire routed again, from fresh global routes
 
+# LAST ECO
+# A third round on the second's result, for what its routes left (run lane-base-10: two nets over
+# the slew limit after the second round's full reroute, one scan path 1 ps short of hold at FF).
+# A net over the limit on the extraction gets a buffer halfway from its driver to its far load.
+set eco_last_buffer BUFx6f_ASAP7_75t_L
+set eco_last_slew_share 0.9            ;# of the 320 ps limit, on the extraction
+set eco_last_setup_margin 5            ;# ps
+set eco_last_hold_margin 10            ;# ps
+set eco_last_buffer_percent 2
+
 # STRIP
 # The strip revision is an ECO on the frozen base's databases: its floorplan is cut from the base's,
 # and its scan chains keep the order of the base's final database.
 set strip_base_dir build/ifec_lane/base
 set strip_utilisation 0.55
-set strip_threads 4
+set strip_threads 8
 set strip_m6_offset 0.243              ;# the base's 0.513 less the strip's 5.67 um, modulo 5.4 um
 # The band under the west north inputs gets the hold buffers of their ports after the tree, about
 # 14 % of its area. Its placement density is capped at the base's share there (run lane-strip-1).

@@ -30,4 +30,6 @@ write_timing_model -library_name ifec_lane_$role -cell_name $design $views/ifec_
 # The abstract is the same at every corner, so only the typical session writes it.
 if {$role eq "typical"} {
   write_abstract_lef -bloat_occupied_layers $views/ifec_lane.lef
+  source flow/ifec_lane/abstract_origin.tcl
+  puts "abstract: [abstract_origin [ord::get_db_block] $views/ifec_lane.lef]"
 }

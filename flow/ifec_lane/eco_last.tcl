@@ -1,0 +1,238 @@
+# Last ECO round, on the second round's result (10_eco.odb): buffers on nets that the extraction
+# shows over the slew limit, then setup and hold repair, and only the touched nets routed again.
+# ECO_LAST_STEP=extract writes the extraction in a session of its own, since extraction drops the
+# router's patches from the database it reads.
+source flow/common/views.tcl
+source flow/ifec_lane/config.tcl
+set_thread_count $threads
+set source_db 10_eco
+set target_db 11_eco
+
+read_db $build_dir/$source_db.odb
+read_kit_libs [concat $synth_vt $other_vt] $macro_names
+set block [ord::get_db_block]
+
+if {[info exists ::env(ECO_LAST_STEP)] && $::env(ECO_LAST_STEP) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  file mkdir $build_dir/eco_parasitics
+  write_spef $build_dir/eco_parasitics/$source_db.spef
+  exit
+}
+
+set report $build_dir/reports/eco_last.txt
+file delete $report $build_dir/reports/eco_last_violations.rpt
+
+# CONSTRAINTS
+# As in the flow: scan_en and test_mode free, their own paths cut.
+set ::clock_tree_built 1
+read_sdc flow/ifec_lane/func.sdc
+set_max_fanout $max_fanout [current_design]
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_false_path -from [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+set_dont_use $resize_dont_use
+kit_rc
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+read_spef -corner ss $build_dir/eco_parasitics/$source_db.spef
+read_spef -corner ff $build_dir/eco_parasitics/$source_db.spef
+
+proc last_eco_slack {} {
+  format "setup WNS ss %.1f ps, hold WNS ff %.1f ps" \
+    [sta::format_time [sta::worst_slack_scene [sta::find_scene ss] max] 1] \
+    [sta::format_time [sta::worst_slack_scene [sta::find_scene ff] min] 1]
+}
+stage_report $report "parasitics: the flow's extraction of $source_db.odb" "before: [last_eco_slack]"
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Port nets, and the cells on them, stay as they are: the incremental global route's guides left
+# port pins unreached (DRT-0206) wherever a port net was routed again, in the second round of
+# lane-base-10 (rx_soft[341], after a hold buffer on it) and in this round's first trial
+# (rx_soft[182] and rx_soft[191]). Hold at the ports is then repaired behind their first cells.
+set port_nets 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isSpecial]} continue
+  set_dont_touch [get_nets [$net getName]]
+  foreach iterm [$net getITerms] {
+    set_dont_touch [get_cells [[$iterm getInst] getName]]
+  }
+  incr port_nets
+}
+stage_report $report "port nets held with their cells: $port_nets"
+
+# The global route follows every change from here on.
+remove_fillers
+global_route -start_incremental
+
+# SLEW
+# Signal load pins over the share of the limit at SS on the extraction. Each such net gets one
+# buffer halfway from its driver to the farthest of those pins, driving them all.
+set limit_ps [expr {320.0 * $eco_last_slew_share}]
+set over {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      set slew [get_property [get_pins $name] slew_max]
+      if {$slew > $limit_ps} {
+        lappend loads [list $iterm $name $slew]
+      }
+    }
+  }
+  if {$driver ne "" && [llength $loads] > 0} {
+    if {[llength [$net getBTerms]] > 0} {
+      stage_report $report "slew [$net getName]: over the share on a port net, which is held and not buffered"
+      continue
+    }
+    dict set over $net [list $driver $loads]
+  }
+}
+set added 0
+dict for {net entry} $over {
+  lassign $entry driver loads
+  set dx [[$driver getBBox] xCenter]
+  set dy [[$driver getBBox] yCenter]
+  set far 0
+  set pins {}
+  foreach load $loads {
+    lassign $load iterm name slew
+    set lx [[$iterm getBBox] xCenter]
+    set ly [[$iterm getBBox] yCenter]
+    set distance [expr {abs($lx - $dx) + abs($ly - $dy)}]
+    if {$distance >= $far} {
+      set far $distance
+      set mid [list [ord::dbu_to_microns [expr {($lx + $dx) / 2}]] [ord::dbu_to_microns [expr {($ly + $dy) / 2}]]]
+    }
+    lappend pins $name
+    stage_report $report [format "slew %s: %.1f ps on %s, %.1f um from its driver" [$net getName] $slew $name \
+      [ord::dbu_to_microns $distance]]
+  }
+  insert_buffer -buffer_cell $eco_last_buffer -net [$net getName] -load_pins $pins -location $mid \
+    -buffer_name eco_last_slew_$added -net_name eco_last_slew_net_$added
+  incr added
+}
+stage_report $report "slew buffers added: $added"
+
+# TIMING
+repair_timing -setup -setup_margin $eco_last_setup_margin
+repair_timing -hold -hold_margin $eco_last_hold_margin -max_buffer_percent $eco_last_buffer_percent
+repair_timing -setup -setup_margin 0
+
+# Unchanged cells stay where they are, so that only new and resized ones move.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+stage_report $report "after, on the placement's estimate: [last_eco_slack]"
+
+# ROUTING
+# The wires of every net on a changed cell, and the signal wires of the cells around it, are
+# routed again. A port net is routed again only where a changed cell is on it: the incremental
+# global route's guides left port pins unreached (DRT-0206) in the second round of lane-base-10.
+set reach [ord::microns_to_dbu $eco_reroute_um]
+set boxes {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+}
+set nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set near 0
+  foreach area $boxes {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+      set near 1
+      break
+    }
+  }
+  if {!$near} continue
+  set own [expr {$inst in $changed}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {$own || ([$net getSigType] ne "CLOCK" && [llength [$net getBTerms]] == 0)} {
+      dict set nets $net 1
+    }
+  }
+}
+foreach net [dict keys $nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+stage_report $report "changed cells: [llength $changed], nets routed again: [dict size $nets]"
+global_route -end_incremental -congestion_report_file $build_dir/reports/eco_last_congestion.rpt
+
+# The router can stop on a pin without access point (DRT-1231) on a net that was not touched: the
+# wires of every net on its cell are destroyed too and the route runs again. Any other stop ends
+# the stage.
+set log_file $build_dir/logs/eco_last.log
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $build_dir/reports/eco_last_violations.rpt \
+      -droute_end_iter $drt_end_iteration -verbose 1} message]} {
+    break
+  }
+  set channel [open $log_file]
+  set text [read $channel]
+  close $channel
+  if {$attempt >= $eco_route_attempts || ![string match *DRT-1231* $message]
+      || ![regexp {.*DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+    error $message
+  }
+  set cell_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  set inst [$block findInst $cell_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ ""} $cell_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "DRT-1231 on $pin, whose cell is not in the database"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  stage_report $report "route attempt $attempt stopped on $pin; the wires of its cell are routed again"
+}
+set violations 0
+if {[file exists $build_dir/reports/eco_last_violations.rpt]} {
+  set channel [open $build_dir/reports/eco_last_violations.rpt]
+  set violations [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+stage_report $report "router violations: $violations"
+if {$violations} {
+  write_db $build_dir/$target_db-failed.odb
+  error "$violations router violations remain"
+}
+write_db $build_dir/$target_db.odb
