@@ -1,10 +1,11 @@
 TOP_DIR := build/ifec_top/$(VARIANT)
 TOP_KEYS := $(TOP_DIR)/keys
 TOP_RTL = rtl/ifec_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) rtl/lane/ifec_lane.sv $(sort $(wildcard rtl/top/*.sv))
-# The top is laid out against the partition's early abstract and timing model, written from the
-# partition's global-routed database, so that it need not wait for the partition's detailed route
-# (see doc/top_floorplan.rst). Sign-off reads the partition's final views.
-LANE_VIEWS ?= $(TOP_DIR)/lane_abstract
+# The top is laid out against the partition's final abstract and timing models, which make builds
+# first: a top balanced to the early views of the global-routed partition (LANE_VIEWS=$(TOP_DIR)/lane_abstract,
+# make top-lane-abstract) would take a clock insertion that the routed partition does not have.
+# Sign-off reads the partition's final views.
+LANE_VIEWS ?= build/ifec_lane/$(VARIANT)/views
 LANE_GRT = build/ifec_lane/$(VARIANT)/6_grt.odb
 LANE_LEF ?= $(LANE_VIEWS)/ifec_lane.lef
 LANE_LIB_SLOW ?= $(LANE_VIEWS)/ifec_lane_slow.lib
@@ -155,9 +156,8 @@ $(TOP_DIR)/8_fill.odb: $(TOP_KEYS)/fill
 
 # ECO
 # Slew, setup and hold repaired on the filled database against an extraction of it, and only the
-# touched nets routed again. Run by name (make top-eco); final.odb then comes from its result. Its
-# route reworks the whole die and takes about 23 GB, which the partition's run beside it may not
-# leave (run top-base-12). The flow extracts in a session of its own; ECO_SPEF_DIR, if given,
+# touched nets routed again; final.odb comes from its result. Its route reworks the whole die and
+# takes about 23 GB, which the partition's run beside it may not leave (run top-base-12). The flow extracts in a session of its own; ECO_SPEF_DIR, if given,
 # names sign-off's extraction of the same database, which is then read instead.
 top-eco: $(TOP_DIR)/9_eco.odb
 TOP_ECO_SPEF = $(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/*.spef))
@@ -177,10 +177,9 @@ $(TOP_DIR)/9_eco.odb: $(TOP_KEYS)/eco
 	@cat $(TOP_DIR)/reports/eco.txt
 
 # FINAL DATABASE
-# final.odb and the netlist, SDC and SPEF views. An ECO database, where one exists, replaces the
-# filled one.
+# final.odb and the netlist, SDC and SPEF views, from the ECO's database.
 top-final: $(TOP_DIR)/final.odb
-TOP_FINAL_SOURCE = $(if $(wildcard $(TOP_DIR)/9_eco.odb),$(TOP_DIR)/9_eco.odb,$(TOP_DIR)/8_fill.odb)
+TOP_FINAL_SOURCE = $(TOP_DIR)/9_eco.odb
 
 $(TOP_KEYS)/final: $(TOP_FINAL_SOURCE) FORCE
 	@$(call top_settings,LANE PARTITION|SYNTHESIS|POWER GRID|PLACEMENT) | $(STAMP) $@ - $(TOP_FINAL_SOURCE) flow/ifec_top/final.tcl \

@@ -92,9 +92,11 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs
 |---|---|
 | `make ci` | The test command, which `.ci/run` calls: lock, design, bench, coverage and mutant checks of both levels, the lane from synthesis through placement with its floorplan check, and the early sign-off runs of both levels |
 | `make test` | Lock, design, bench, coverage and mutant checks of both levels |
-| `make lane`, `make top` | Each level through the flow stages in `flow/` to GDS (`VARIANT=base`); the top first writes the partition's early abstract (`make top-lane-abstract`) |
-| `make lane-eco` | ECO of the routed partition against the flow's extraction (or sign-off's, where `ECO_SPEF_DIR` names its parasitics), part of `make lane` |
-| `make lane-strip` | The strip revision, an ECO on the base's databases (which `make lane` builds first): floorplan, power grid, placement, clock tree and abstract, under `build/ifec_lane/strip`; `lane-strip-grt` adds the global-route stage, `lane-strip-route-probe` routes its placement globally, `signoff-strip-try` runs sign-off's frozen and equiv checks on its latest stage |
+| `make lane`, `make top` | Each level through the flow stages in `flow/` to GDS (`VARIANT=base`); the top is laid out against the partition's final abstract and timing models, which `make lane` writes (`LANE_VIEWS` names others, such as the early ones of `make top-lane-abstract`) |
+| `make lane-eco`, `make lane-eco-last` | ECO of the routed partition in two rounds against the flow's extraction (or sign-off's, where `ECO_SPEF_DIR` names its parasitics), and a last round on their result for the slew and hold that their routes left; part of `make lane` |
+| `make top-eco` | ECO of the routed top against its extraction, part of `make top` |
+| `make lane VARIANT=strip` | The strip revision of the partition to GDS and views, under `build/ifec_lane/strip`: an ECO on the base's databases (which `make lane` builds first) up to global routing, and the base's stages from detailed routing on |
+| `make lane-strip` | The strip revision's first stages alone: floorplan, power grid, placement, clock tree and abstract; `lane-strip-grt` adds the global-route stage, `lane-strip-route-probe` routes its placement globally, `signoff-strip-try` runs sign-off's frozen and equiv checks on its latest stage |
 | `make lane-strip-checks` | Own checks of the strip: north and east pins against the base's abstract (`check-pins-strip`), the frozen netlist's share of its free area (`check-utilisation-strip`), each with its failing case |
 | `make signoff` | Both levels to GDS, the whole sign-off run of each and the own checks |
 | `make model` | Murphi models of the mode switch |
