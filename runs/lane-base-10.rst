@@ -130,4 +130,44 @@ Both slew pins sit at the far end of two-pin nets from a ``BUFx3`` about 120 um 
 (``place2401``, 51 fF of wire; ``place2261``, 36 fF), laid by the second round's full reroute after
 its repair had run, so no repair saw them. The flow's extraction of the final database gives the
 same figures (533.4 and 346.8 ps), and the hold miss equals the flow's -1.0 ps. Both are the
-subject of the last ECO round (run ``lane-base-11``).
+subject of the last ECO round below.
+
+Last ECO round
+--------------
+
+A third round (``make lane-eco-last``, ``flow/ifec_lane/eco_last.tcl``) works on the second
+round's database against the flow's extraction of it. Each net with a load pin over 90 % of the
+slew limit at SS gets one ``BUFx6f`` halfway from its driver to the farthest such pin; setup and
+hold are then repaired, hold at a 10 ps margin (5 ps in the earlier rounds), and the cells on port
+nets are held. On the extraction of the second round's result it found::
+
+   before: setup WNS ss 15.9 ps, hold WNS ff -1.0 ps
+   slew net2401: 533.4 ps on _32766_/A2, 128.8 um from its driver
+   slew net2261: 346.8 ps on _32871_/A2, 118.6 um from its driver
+   slew buffers added: 7
+   after, on the placement's estimate: setup WNS ss 15.9 ps, hold WNS ff 10.0 ps
+
+Seven nets were buffered: the two that sign-off reports, four others over 288 ps (two of them
+into register-file write-data pins) and one scan net. 170 cells changed.
+
+Its first trial (flow of commit ``b1fc822``) routed the nets within 2 um of the changed cells
+again (10,474 nets) on the incremental global route's guides. The router stopped twice on
+``DRT-1231`` (``plain_data[34]`` and ``plain_data[5]``, pins next to new hold buffers), and the
+third attempt, after four rounds (2,965 violations left), on ``DRT-0206`` with 26 nets broken,
+``rx_soft[182]`` and ``rx_soft[191]`` among them and ``sts_locked``: port nets that the stage had
+not destroyed and the router had ripped up itself. The incremental guides do not serve here, so
+the round now routes every signal wire again from fresh global routes, as the first round does.
+
+Its second trial routed every signal wire again from fresh global routes (39,244 nets) to no
+violations, and the final database, views and GDS were made from it. The flow's extraction then
+read +19.5 ps setup at SS and +1.9 ps hold at FF. ``signoff run`` on that database (8 minutes,
+recorded in ``runs/signoff.csv``) passed 25 checks, setup and hold at every corner and mode among
+them; ``slack`` and ``clocks`` failed only on their pending rows, which no longer fail. One slew
+pin stayed open, on a net that the new routes laid::
+
+   fail slew/func/SS: 1 pins over; worst _33099_/A2 0.4692 ns (at most 0.32)
+
+So each full reroute moves some long two-pin nets from the placement's repair buffers (``BUFx3``
+over about 120 um) onto longer routes, and a repair made before the route cannot see them. The
+cause lies in the placement's repair, which leaves such nets within the limit on its estimate only;
+a bound on wire length in the flow's repairs would remove it, at the cost of a new layout.
