@@ -164,7 +164,7 @@ TOP_ECO_SPEF = $(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/*.spef))
 
 $(TOP_KEYS)/eco: $(TOP_DIR)/8_fill.odb FORCE
 	@$(call top_settings,LANE PARTITION|SYNTHESIS|PLACEMENT|REPAIR|DETAILED ROUTE|FILL|ECO) | $(STAMP) $@ - \
-	  $(TOP_DIR)/8_fill.odb flow/ifec_top/eco.tcl flow/ifec_top/eco_parasitics.tcl flow/ifec_top/eco_route.tcl \
+	  $(TOP_DIR)/8_fill.odb flow/ifec_top/eco.tcl flow/ifec_top/eco_parasitics.tcl flow/ifec_top/eco_route.tcl flow/ifec_top/net_names.tcl \
 	  $(TOP_ECO_SPEF) $(TOP_TIMING) $(TOP_COMMON)
 
 $(TOP_DIR)/9_eco.odb: $(TOP_KEYS)/eco
@@ -182,7 +182,7 @@ top-final: $(TOP_DIR)/final.odb
 TOP_FINAL_SOURCE = $(TOP_DIR)/9_eco.odb
 
 $(TOP_KEYS)/final: $(TOP_FINAL_SOURCE) FORCE
-	@$(call top_settings,LANE PARTITION|SYNTHESIS|POWER GRID|PLACEMENT) | $(STAMP) $@ - $(TOP_FINAL_SOURCE) flow/ifec_top/final.tcl \
+	@$(call top_settings,LANE PARTITION|SYNTHESIS|POWER GRID|PLACEMENT) | $(STAMP) $@ - $(TOP_FINAL_SOURCE) flow/ifec_top/final.tcl flow/ifec_top/net_names.tcl \
 	  $(TOP_TIMING) $(TOP_COMMON)
 
 $(TOP_DIR)/final.odb: $(TOP_KEYS)/final

@@ -49,10 +49,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Port nets, and the cells on them, stay as they are: the incremental global route's guides left
-# port pins unreached (DRT-0206) wherever a port net was routed again, in the second round of
-# lane-base-10 (rx_soft[341], after a hold buffer on it) and in this round's first trial
-# (rx_soft[182] and rx_soft[191]). Hold at the ports is then repaired behind their first cells.
+# Port nets, and the cells on them, keep their cells and sizes, so that the ports' own cells stay
+# where the partition's budgets were met. This was first written for a local reroute, whose
+# incremental guides left port pins unreached (DRT-0206) wherever a port net was routed again
+# (rx_soft[341] in the second round of lane-base-10, rx_soft[182] and rx_soft[191] in this round's
+# first trial). Hold at the ports is repaired behind their first cells.
 set port_nets 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -149,8 +150,12 @@ stage_report $report "after, on the placement's estimate: [last_eco_slack]"
 
 # ROUTING
 # The wires of every net on a changed cell, and the signal wires of the cells around it, are
-# routed again. A port net is routed again only where a changed cell is on it: the incremental
-# global route's guides left port pins unreached (DRT-0206) in the second round of lane-base-10.
+# routed again; port nets only where a changed cell is on them. The guides then come from a fresh
+# global route of every net, since the router rips up untouched nets too where it repairs: on the
+# incremental route's guides alone it broke 26 port nets that it had ripped up itself and could
+# not join again (DRT-0206, this round's first trial, flow of commit b1fc822). Should that route
+# stop all the same, every signal wire is routed again, as in the first round: the second trial
+# did so and left a new net over the slew limit (_33099_/A2, 469 ps).
 set reach [ord::microns_to_dbu $eco_reroute_um]
 set boxes {}
 foreach inst $changed {
@@ -188,38 +193,55 @@ foreach net [dict keys $nets] {
 }
 stage_report $report "changed cells: [llength $changed], nets routed again: [dict size $nets]"
 global_route -end_incremental -congestion_report_file $build_dir/reports/eco_last_congestion.rpt
+pin_access
+set_global_routing_layer_adjustment $min_layer-$max_layer $grt_repair_adjustment
+global_route -congestion_report_file $build_dir/reports/eco_last_congestion_full.rpt
 
 # The router can stop on a pin without access point (DRT-1231) on a net that was not touched: the
-# wires of every net on its cell are destroyed too and the route runs again. Any other stop ends
-# the stage.
+# wires of every net on its cell are destroyed too and the route runs again. On any other stop,
+# or once the attempts are spent, every signal wire is routed again.
 set log_file $build_dir/logs/eco_last.log
+set full 0
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $build_dir/reports/eco_last_violations.rpt \
       -droute_end_iter $drt_end_iteration -verbose 1} message]} {
     break
   }
-  set channel [open $log_file]
-  set text [read $channel]
-  close $channel
-  if {$attempt >= $eco_route_attempts || ![string match *DRT-1231* $message]
-      || ![regexp {.*DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+  set pin ""
+  if {!$full && $attempt < $eco_route_attempts && [string match *DRT-1231* $message]} {
+    set channel [open $log_file]
+    set text [read $channel]
+    close $channel
+    regexp {.*DRT-1231\] Pin (\S+) does not have access point} $text -> pin
+  }
+  if {$pin ne ""} {
+    set cell_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $cell_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $cell_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "DRT-1231 on $pin, whose cell is not in the database"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    stage_report $report "route attempt $attempt stopped on $pin; the wires of its cell are routed again"
+  } elseif {!$full} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -congestion_report_file $build_dir/reports/eco_last_congestion_full.rpt
+    set full 1
+    stage_report $report "route attempt $attempt stopped ([lindex [split $message \n] 0]); every signal wire is routed again"
+  } else {
     error $message
   }
-  set cell_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-  set inst [$block findInst $cell_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ ""} $cell_name]]
-  }
-  if {$inst eq "NULL"} {
-    error "DRT-1231 on $pin, whose cell is not in the database"
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  stage_report $report "route attempt $attempt stopped on $pin; the wires of its cell are routed again"
 }
 set violations 0
 if {[file exists $build_dir/reports/eco_last_violations.rpt]} {

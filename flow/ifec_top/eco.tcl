@@ -7,6 +7,8 @@ file delete $report
 
 read_db $build_dir/8_fill.odb
 set block [ord::get_db_block]
+source flow/ifec_top/net_names.tcl
+stage_report $report "nets renamed apart from their drivers: [rename_nets_apart $block]"
 read_top_views
 set ::clock_tree_built 1
 source flow/ifec_top/flow_sdc.tcl

@@ -29,16 +29,9 @@ if {$loose} {
 }
 
 # NET NAMES
-# The clock-tree stages name each buffer and its output net alike (clk_trunk_N, clk_balance_N,
-# clk_skew_N), which a Verilog reader takes as one name declared twice. Such nets take a suffix.
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    $net rename ${name}_y
-    incr renamed
-  }
-}
+# Done by the ECO already; anything left is renamed here.
+source flow/ifec_top/net_names.tcl
+set renamed [rename_nets_apart $block]
 stage_report $report "nets renamed apart from their drivers: $renamed"
 
 # DATABASE AND NETLIST
