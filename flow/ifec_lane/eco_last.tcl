@@ -149,99 +149,54 @@ check_placement -verbose
 stage_report $report "after, on the placement's estimate: [last_eco_slack]"
 
 # ROUTING
-# The wires of every net on a changed cell, and the signal wires of the cells around it, are
-# routed again; port nets only where a changed cell is on them. The guides then come from a fresh
-# global route of every net, since the router rips up untouched nets too where it repairs: on the
-# incremental route's guides alone it broke 26 port nets that it had ripped up itself and could
-# not join again (DRT-0206, this round's first trial, flow of commit b1fc822). Should that route
-# stop all the same, every signal wire is routed again, as in the first round: the second trial
-# did so and left a new net over the slew limit (_33099_/A2, 469 ps).
-set reach [ord::microns_to_dbu $eco_reroute_um]
-set boxes {}
-foreach inst $changed {
-  set box [$inst getBBox]
-  lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-}
-set nets {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set near 0
-  foreach area $boxes {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-      set near 1
-      break
-    }
-  }
-  if {!$near} continue
-  set own [expr {$inst in $changed}]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    if {$own || ([$net getSigType] ne "CLOCK" && [llength [$net getBTerms]] == 0)} {
-      dict set nets $net 1
-    }
+# Every signal wire is routed again from fresh global routes, as in the first round. The local
+# reroute on the incremental global route's guides failed here: in this round's trial (flow of
+# commit b1fc822, 170 changed cells, 10,474 nets) the router stopped twice on DRT-1231 and then on
+# DRT-0206 with 26 port nets broken that it had ripped up itself, none of them destroyed here.
+set nets 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr nets
   }
 }
-foreach net [dict keys $nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-stage_report $report "changed cells: [llength $changed], nets routed again: [dict size $nets]"
+stage_report $report "changed cells: [llength $changed], nets routed again: $nets"
 global_route -end_incremental -congestion_report_file $build_dir/reports/eco_last_congestion.rpt
 pin_access
 set_global_routing_layer_adjustment $min_layer-$max_layer $grt_repair_adjustment
 global_route -congestion_report_file $build_dir/reports/eco_last_congestion_full.rpt
 
 # The router can stop on a pin without access point (DRT-1231) on a net that was not touched: the
-# wires of every net on its cell are destroyed too and the route runs again. On any other stop,
-# or once the attempts are spent, every signal wire is routed again.
+# wires of every net on its cell are destroyed too and the route runs again. Any other stop ends
+# the stage.
 set log_file $build_dir/logs/eco_last.log
-set full 0
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $build_dir/reports/eco_last_violations.rpt \
       -droute_end_iter $drt_end_iteration -verbose 1} message]} {
     break
   }
-  set pin ""
-  if {!$full && $attempt < $eco_route_attempts && [string match *DRT-1231* $message]} {
-    set channel [open $log_file]
-    set text [read $channel]
-    close $channel
-    regexp {.*DRT-1231\] Pin (\S+) does not have access point} $text -> pin
-  }
-  if {$pin ne ""} {
-    set cell_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    set inst [$block findInst $cell_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ ""} $cell_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "DRT-1231 on $pin, whose cell is not in the database"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    stage_report $report "route attempt $attempt stopped on $pin; the wires of its cell are routed again"
-  } elseif {!$full} {
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    global_route -congestion_report_file $build_dir/reports/eco_last_congestion_full.rpt
-    set full 1
-    stage_report $report "route attempt $attempt stopped ([lindex [split $message \n] 0]); every signal wire is routed again"
-  } else {
+  set channel [open $log_file]
+  set text [read $channel]
+  close $channel
+  if {$attempt >= $eco_route_attempts || ![string match *DRT-1231* $message]
+      || ![regexp {.*DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
     error $message
   }
+  set cell_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  set inst [$block findInst $cell_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ ""} $cell_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "DRT-1231 on $pin, whose cell is not in the database"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  stage_report $report "route attempt $attempt stopped on $pin; the wires of its cell are routed again"
 }
 set violations 0
 if {[file exists $build_dir/reports/eco_last_violations.rpt]} {
