@@ -171,3 +171,12 @@ So each full reroute moves some long two-pin nets from the placement's repair bu
 over about 120 um) onto longer routes, and a repair made before the route cannot see them. The
 cause lies in the placement's repair, which leaves such nets within the limit on its estimate only;
 a bound on wire length in the flow's repairs would remove it, at the cost of a new layout.
+
+A third trial (flow of commit ``536cd17``) routed the nets round the changed cells again on
+fresh global routes of every net, keeping the other wires, in case the router had lacked guides
+for the nets it ripped up itself. It stopped after its first round (14,892 violations) on
+``DRT-0206`` again, with ``rx_soft[184]`` and ``rx_soft[58]`` broken, and was stopped before its
+fallback, a whole reroute like the second trial's, which would have given the same database. The
+stage was put back to the second trial's script (commit ``e090b1b``), so the final database,
+views and GDS stay those of the second trial. The partition is not signed off: one slew pin is
+open. The next layout should bound the wire length of the placement's repairs.
