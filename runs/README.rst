@@ -203,6 +203,26 @@ typical-only view, so these are estimates.
      - 0
      - 0
      - 4,015 um2 in 1472.3 x 189.0 um
+   * - ``lane-base-10``
+     - ``ebd6aee`` to ``e090b1b``; fixes for the misses of ``lane-base-6`` to ``-9``, ECO in three rounds
+     - GDS and views, whole sign-off (25 passed, one slew pin open)
+     - 37,859
+     - +19.5 ps (flow's extraction); met in sign-off
+     - 0
+     - +1.9 ps (FF, flow's extraction); met in sign-off
+     - 0
+     - 0
+     - 6,211 um2 in 171.7 x 85.9 um
+   * - ``top-base-13``
+     - ``c534042`` to ``536cd17``; lane's final views of ``lane-base-10``; clock nets renamed before any SPEF is read
+     - ECO on the filled database (see its record)
+     - 31,092 before the ECO
+     - -3.4 ps (true extraction, before the ECO)
+     - -0.01 ns
+     - -39.8 ps (FF, true extraction, before the ECO)
+     - 0
+     - 0
+     - 4,041 um2 in 1472.3 x 189.0 um
 
 Hold before the tree is taken against ideal clocks and is repaired only after clock tree
 synthesis. Every figure rests on the register files' typical-only view, so figures on paths through
@@ -258,4 +278,4 @@ and stop before detailed routing. Records: :doc:`lane-strip-1`, :doc:`lane-strip
 
 Records: :doc:`lane-base-1`, :doc:`lane-base-4`, :doc:`lane-base-5`, :doc:`lane-base-6`, :doc:`top-base-6`,
 :doc:`top-base-7`, :doc:`top-base-8`, :doc:`top-base-9`, :doc:`top-base-10`, :doc:`lane-base-7` (with ``lane-base-8``), :doc:`top-base-11`,
-:doc:`lane-base-9`, :doc:`lane-base-10`, :doc:`top-base-12`.
+:doc:`lane-base-9`, :doc:`lane-base-10`, :doc:`top-base-12`, :doc:`top-base-13`.

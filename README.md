@@ -10,41 +10,39 @@ port. A mode switch in either direction loses, repeats and corrupts no codeword.
 
 ![Top after routing and fill, run top-base-12](runs/top-base-12.png)
 
-**Status: not signed off.** The partition was laid out again (`lane-base-10`) with a fix for
-each miss of `lane-base-6`, and routed without violations in eight rounds. Its sign-off run on the
-filled database, before the ECO, passed 23 checks with setup met and the static drop within its
-share (0.59 % VDD, 0.57 % VSS, against 1.77 % and 1.14 % before), and missed hold at FF by 6.4 ps
-on five endpoints, slew on three pins, port-register skew on nine registers and clock slew at TT
-on two pins. The partition's ECO stage now runs to the end in `make lane`, in two rounds; its
-result and the sign-off run on it are given under Sign-off. The top was laid out again
-(`top-base-12`) against the partition's final views of `lane-base-6`, with the measured clock
-balance, the south channel's VSS rail fed, lane 0's east pins reached without shorts and the east
-stages halfway. It routed without violations, but its ECO route and its sign-off run were killed
-for memory while the partition's ECO ran beside them, so sign-off has not judged it, and it must
-be laid out again against the partition's new views. The strip revision has been taken through
-global routing only, on the databases of `lane-base-6`, with its frozen and equivalence checks
-passing there. The RTL is frozen (see RTL freeze). Each miss is listed in `signoff/pending`. The
-figures below come from the runs named in the table (records in `runs/`).
+**Status: not signed off.** The partition (`lane-base-10`, routed without violations, then three
+ECO rounds) passes 25 sign-off checks on its final database: setup and hold at every corner and
+mode, port skew, clock slew, IR drop within its 0.75 % share, LVS, DRC and equivalence. One slew
+pin is open (0.469 ns at SS against 0.32 ns), on a two-pin net from a placement repair buffer that
+the last round's whole reroute laid longer; so `ifec_lane-base` gives SIGNOFF FAIL. The top
+(`top-base-13`) was laid out against those final views and routed without violations; its ECO
+showed that the SPEF reader had dropped 181 clock nets' parasitics in every session before the
+final stage (their nets share their buffers' names), which hid 40 ps of hold at FF; the nets are
+now renamed first and the ECO repairs on the true extraction. Sign-off has not yet judged the top
+of this run. The strip revision's partition is being laid out again from the base's final
+database, through the base's stages to views. The RTL is frozen (see RTL freeze). Each miss is
+listed in `signoff/pending`. The figures below come from the runs named in the table (records in
+`runs/`), made on the flow up to commit `e090b1b`.
 
 ## Targets
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Lane clock, setup at SS 0.63 V 100 C, 5 % OCV, 25 ps uncertainty | 0.8462 ns | lane +0.6 ps in sign-off before the ECO; top -12.2 ps on the flow's extraction, not judged by sign-off | lane-base-10, top-base-12 | open at the top |
-| Hold at SS and FF, 8 ps uncertainty | no violation | lane -6.4 ps at FF in sign-off before the ECO (5 endpoints); top -41.1 ps at FF on the flow's extraction (east stages), not judged by sign-off | lane-base-10, top-base-12 | open |
+| Lane clock, setup at SS 0.63 V 100 C, 5 % OCV, 25 ps uncertainty | 0.8462 ns | lane met in sign-off (+19.5 ps on the flow's extraction); top -3.4 ps on the true extraction before its ECO, not judged by sign-off | lane-base-10, top-base-13 | met in the lane, open at the top |
+| Hold at SS and FF, 8 ps uncertainty | no violation | lane met in sign-off (+1.9 ps at FF on the flow's extraction); top -39.8 ps at FF before its ECO (east stages to the centre), not judged by sign-off | lane-base-10, top-base-13 | met in the lane, open at the top |
 | Throughput, eight lanes | at least 1700 Gb/s | 1700.2 Gb/s | bench `workload` | met in RTL and gate simulation of the lane |
 | Lane latency, either mode | at most 127 cycles | 118 cycles | bench `workload` | met in RTL simulation |
 | Lock and switches both ways, all lanes, shortened marker spacing, under 50,000 cycles | pass | pass, 3,139 cycles at G = 1 | bench `switch_back` | met in RTL simulation |
 | Partition cells | about 26,000 | 29,098 after synthesis (`LRP_COUNT` 1) | lane-base-6 | 12 % over the estimate |
 | Top cells | about 13,000 | 13,095 after synthesis; port, repair and clock buffers come on top (36,049 routed) | top-base-11 | |
 | Partition utilisation | 50 % base, 55 % strip | base 50.0 % of the free area at floorplan; strip 54.8 % of its free area (frozen netlist, placed), 21 rows (5.67 um) less | lane-base-6, lane-strip-2 | strip met, routed globally only |
-| SLVT share | at most 32 % | lane 0.1 % (after the ECO's first round), top 0 % | lane-base-10, top-base-10 | met |
+| SLVT share | at most 32 % | lane 0.1 % on its final database, top 0 % | lane-base-10, top-base-10 | met |
 | Channels between partitions | at most 10 um | 8.046 um | top-base-11 | met |
-| Static IR drop | 0.75 % lane, 2.25 % top | lane 0.59 % VDD, 0.57 % VSS in sign-off; top not judged since its VSS rail in the south channel was fed (VSS 20.6 % in top-base-11) | lane-base-10, top-base-11 | met in the lane, open at the top |
-| Power, lane | | 57.4 mW (sign-off, workload activity) | lane-base-10 | estimate: RAM power from the specification |
-| DRC, LVS | no class of error beyond a stock block's | lane: both pass; top: DRC passed and LVS had two shorts in top-base-11, whose cause is fixed in top-base-12 (router without violations), not judged | lane-base-10, top-base-11, top-base-12 | open at the top |
+| Static IR drop | 0.75 % lane, 2.25 % top | lane within its share in sign-off of the final database (0.59 % VDD, 0.57 % VSS before the ECO); top not judged since its VSS rail in the south channel was fed (VSS 20.6 % in top-base-11) | lane-base-10, top-base-11 | met in the lane, open at the top |
+| Power, lane | | 57.5 mW (sign-off, workload activity) | lane-base-10 | estimate: RAM power from the specification |
+| DRC, LVS | no class of error beyond a stock block's | lane: both pass on the final GDS; top: DRC passed and LVS had two shorts in top-base-11, whose cause is fixed since top-base-12 (router without violations in top-base-12 and top-base-13), not judged | lane-base-10, top-base-11, top-base-13 | open at the top |
 | Layers | lane M1-M6, top M7, M8-M9 power | lane routing check passes | lane-base-10 | |
-| Port budgets | 300 ps in, 380 ps out, 4 ns register port | lane: met in sign-off; top: met on the flow's extraction in top-base-12 except the -12.2 ps path, not judged | lane-base-10, top-base-12 | open at the top |
+| Port budgets | 300 ps in, 380 ps out, 4 ns register port | lane: met in sign-off; top: not judged | lane-base-10, top-base-13 | open at the top |
 
 ## RTL freeze
 
@@ -65,22 +63,25 @@ table or a failing test, written in its commit. Changes since the first full-siz
 |---|---|---|---|
 | `ifec_lane` | lane-base-6 | SIGNOFF FAIL, 23 passed | slack, electrical, clocks, ir |
 | `ifec_lane` | lane-base-10, before the ECO | SIGNOFF FAIL, 23 passed (not recorded) | slack (hold -6.4 ps at FF), electrical (slew on 3 pins), clocks (port skew 47.7 ps on 9 registers, clock slew 108.7 ps at TT on 2 pins); ir failed only on its stale pending row |
+| `ifec_lane` | lane-base-10, final (after the last ECO round, flow of `e090b1b`) | SIGNOFF FAIL, 25 passed, recorded | electrical (slew 0.469 ns on one pin); slack and clocks failed only on their stale pending rows, since removed |
 | `ifec_top` | top-base-11 | SIGNOFF FAIL, 17 passed, routing not run | slack, electrical, clocks, lvs (two shorts), ir (VSS 20.6 %), levels |
 | `ifec_top` | top-base-12 | not judged: the run was killed for memory after its first checks (size, structure, equiv, design, rtl, bench, gatesim, coverage, mutants and placement passed) | |
 
-The partition's ECO stage repairs the filled database against the flow's own extraction, which
-gave sign-off's slack in both `lane-base-6` and `lane-base-10`. In its first round it moves port
+The partition's ECO runs in three rounds on the filled database, each against the flow's own
+extraction, which gave sign-off's slack and slew figures in every run so far. The first moves port
 registers towards the registers' mean clock arrival and far clock sinks to nearer leaves, always
 within their own clock gate, repairs slew, setup and hold, and routes every signal wire again from
-fresh global routes, since the incremental route's guides left input ports' pins unreached
-(DRT-0206) in both runs. Its second round repairs what the new routes left and reroutes only the
-nets it touches. Run `lane-base-10` records the attempts.
+fresh global routes. The second repairs what those routes left; the last buffers each net over 90 %
+of the slew limit halfway to its far load and repairs hold at a 10 ps margin. A local reroute on
+the incremental guides stopped on port nets (DRT-0206) in every trial, so the rounds fall back to,
+or use, a whole reroute, and each whole reroute can lay a long net anew after its repair
+(`lane-base-10` records the attempts).
 
-Own checks on `lane-base-10`: scan shift through the 16 chains of 706 bits passes and the SLVT
-share is 0.1 %, both on the ECO's first database of the first attempt. On `top-base-12`: scan
-shift through the 20 chains of 5,200 bits and the channel and pin-side check pass, and flat timing
-fails (setup -14.0 ps only inside the partitions, `lane-base-6`'s own miss; hold -19.8 ps at SS
-and -41.1 ps at FF on the east stages' paths). The four-state reset simulation passes.
+Own checks on the final database of `lane-base-10`: scan shift through the 16 chains of 706 bits
+passes and the SLVT share is 0.1 %. On `top-base-12`: scan shift through the 20 chains of 5,200
+bits and the channel and pin-side check pass, and flat timing fails (setup -14.0 ps only inside
+the partitions, `lane-base-6`'s own miss; hold -19.8 ps at SS and -41.1 ps at FF on the east
+stages' paths). The four-state reset simulation passes.
 
 ## Use
 
@@ -118,19 +119,18 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs
 
 ## Open items
 
-- Partition: the sign-off run on the ECO's result (see Sign-off), then the strip revision's
-  layout against that database.
-- Top: a new layout against the partition's new views, with its ECO and a whole sign-off run
-  (routing included), which memory allows only when no partition run is beside it. On the flow's
-  extraction `top-base-12` misses hold at FF by 41.1 ps from the east stages to the mode
-  sequencer, whose launch clocks the repair moved up to 83 ps earlier, and setup by 12.2 ps. The
-  same database read -7.5 ps of hold before the final stage renamed 200 clock nets and -41.1 ps
-  after, which is not yet explained.
-- Strip revision: routing, fill, final database, views and GDS of the partition, its whole
-  sign-off run, and the pin check on its final abstract; the top's strip revision, which places
-  each strip partition 5.67 um higher. Keeping the base's scan chain order gave 643 hold buffers to
-  shift inputs alone after the tree (`lane-strip-2`), and its tree stage did not repeat exactly at
-  four threads (`lane-strip-3`).
+- Partition: one slew pin (0.469 ns at SS) on a long net that the last ECO's whole reroute laid.
+  The placement's repairs leave two-pin nets of about 120 um from `BUFx3` buffers within the limit
+  on their estimate only; a bound on wire length there needs a new layout (`lane-base-10`).
+- Top: the ECO of `top-base-13` on the true extraction, its final database and GDS with the
+  partition's final GDS, and a whole sign-off run (routing included), which memory allows only
+  with no partition route beside it; flat timing, scan shift and the channel check on it.
+- Strip revision: its partition from the base's final database through routing, the ECO rounds,
+  views and GDS, its whole sign-off run and the pin check on its final abstract; the top's strip
+  revision, which places each strip partition 5.67 um higher. Keeping the base's scan chain order
+  gave 643 hold buffers to shift inputs alone after the tree (`lane-strip-2`), and its tree stage
+  did not repeat exactly at four threads (`lane-strip-3`); it now runs at eight.
+- Release 1.0 and the hand-off views of both revisions are not made.
 - The hold repair did not use the `HB*xp67` delay cells that it was given (`lane-base-9`).
 - The partition is 12 % over its cell estimate: about 8,500 of its cells are the inverters that
   the kit's inverting scan flops need.
