@@ -10,7 +10,8 @@ help:
 	@echo "make ci                 what CI runs: make test, the lane through placement with its checks,"
 	@echo "                        and the early sign-off run of both levels"
 	@echo "make test               lock, design, bench, coverage and mutant checks of both levels"
-	@echo "make signoff            every level to GDS and the full sign-off run"
+	@echo "make signoff            both revisions of both levels to GDS, the four sign-off runs, own checks, hand-off views"
+	@echo "make handoff           hand-off views of one revision (VARIANT=base or strip) into build/handoff"
 	@echo "make model              Murphi models of the mode switch (outside CI)"
 	@echo "flow targets are listed in flow/*.mk"
 
@@ -20,12 +21,10 @@ test:
 
 ci: test ci-lane-place signoff-early-top
 
-# The lane's whole run comes first: the top's levels check reads it.
-signoff: lane top
-	signoff run signoff/ifec_lane.toml -j $(THREADS) --out build/signoff/ifec_lane-$(VARIANT) -D variant=$(VARIANT)
-	signoff run signoff/ifec_top.toml -j $(THREADS) --out build/signoff/ifec_top-$(VARIANT) -D variant=$(VARIANT)
-	$(MAKE) scan-shift-lane vt-share-lane scan-shift-top vt-share-top flat-timing-top
-	bash scripts/xcheck_reset.sh
+# Both revisions of both levels to GDS, the four whole sign-off runs, the own checks and the
+# hand-off views of each revision (scripts/signoff_all.sh).
+signoff:
+	THREADS=$(THREADS) bash scripts/signoff_all.sh
 
 -include flow/*.mk
 -include model/model.mk

@@ -223,7 +223,7 @@ $(TOP_DIR)/bumps.toml: $(TOP_KEYS)/bumps
 	@grep -E '^(VDD|VSS):' $(TOP_DIR)/logs/bumps.log
 
 top-bumps: $(TOP_DIR)/bumps.toml
-	$${PYTHON_EXE:-python3} flow/ifec_top/copy_bumps.py $(TOP_DIR)/bumps.toml signoff/ifec_top.toml
+	$${PYTHON_EXE:-python3} flow/ifec_top/copy_bumps.py $(TOP_DIR)/bumps.toml signoff/ifec_top_power_$(VARIANT).toml $(VARIANT)
 
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 KIT_GDS = $(FLOW_HOME)/platforms/asap7/gds

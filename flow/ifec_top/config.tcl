@@ -39,6 +39,10 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set lane_halo 0.54                     ;# no rows this close to a partition
 set channel_halo 13.0                  ;# no rows beside a partition, wider than the channels and margins
+# The strip revision's partition is 21 rows (5.67 um) shorter at its south edge; the die loses 24
+# rows (6.48 um, also 135 M4 tracks) at the south, and the south channel 0.81 um.
+set strip_height 5.67
+set strip_die_cut 6.48
 
 # Spine stages as a share of the run from a lane's output pins to the east edge. The last
 # segment is shorter because the output budget leaves it about half a period.

@@ -19,6 +19,14 @@ set block [ord::get_db_block]
 set lane_master [[ord::get_db] findMaster ifec_lane]
 set lane_width [microns [$lane_master getWidth]]
 set lane_height [microns [$lane_master getHeight]]
+# The strip revision's partition is strip_height shorter at its south edge. The row is laid out as
+# for the base's partition, and then the die loses strip_die_cut at the south while every
+# partition's north edge, the spine and the north and east pins keep their places under the die's
+# north edge; strip_die_cut is a whole number of rows and of M4 tracks, so that they stay on the
+# base's grids.
+set strip [expr {$variant eq "strip"}]
+set strip_lift [expr {$strip ? $strip_height : 0.0}]
+set base_lane_height [expr {$lane_height + $strip_lift}]
 set track_grid 0.432
 set lane_pitch [expr {ceil(($lane_width + $channel) / $track_grid) * $track_grid}]
 if {$lane_pitch - $lane_width > 10.0} {
@@ -60,7 +68,7 @@ set east_offsets {}
 foreach mterm [$lane_master getMTerms] {
   if {[lsearch -exact [dict get [pin_order] east] [$mterm getName]] < 0} continue
   set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
-  lappend east_offsets [expr {(([$box yMin] + [$box yMax]) / 2) % [dbu 0.048]}]
+  lappend east_offsets [expr {(([$box yMin] + [$box yMax]) / 2 + [dbu $strip_lift]) % [dbu 0.048]}]
 }
 set east_offsets [lsort -unique $east_offsets]
 if {[llength $east_offsets] != 1} {
@@ -69,7 +77,11 @@ if {[llength $east_offsets] != 1} {
 set lift [expr {([dbu 0.012] - [dbu $lane_y] - [lindex $east_offsets 0]) % [dbu 0.048]}]
 set lane_y [expr {$lane_y + [microns $lift]}]
 set die_width [snap [expr {2 * $lane_x0 + ($lane_count - 1) * $lane_pitch + $lane_width}] $track_grid]
-set die_height [snap [expr {$lane_y + $lane_height + $spine_height}] [expr {$kit_row_height * 4}]]
+set die_height [snap [expr {$lane_y + $base_lane_height + $spine_height}] [expr {$kit_row_height * 4}]]
+if {$strip} {
+  set lane_y [expr {$lane_y + $strip_height - $strip_die_cut}]
+  set die_height [expr {$die_height - $strip_die_cut}]
+}
 set core_top [expr {$die_height - $core_margin}]
 set core_right [expr {$die_width - $core_margin}]
 initialize_floorplan -site $kit_site \

@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# make signoff: both revisions of both levels to GDS, the whole sign-off run of each of the four
+# configurations (recorded in runs/signoff.csv) and the own checks, then the hand-off views of
+# each revision. The base partition comes first, since the strip revision is an ECO of it; the
+# strip partition is then laid out beside the base top, and the strip top beside the base's
+# sign-off runs. A failing sign-off run or check does not stop the rest; the script fails at the
+# end if any did. A failing build stops it.
+set -u -o pipefail
+threads=${THREADS:-8}
+logs=build/signoff-all
+mkdir -p "$logs"
+failed=()
+
+build() {  # make arguments; stops the script on failure
+  local log="$logs/make_$(echo "$*" | tr ' =/' '___').log"
+  echo "build: make $* (log $log)"
+  make "$@" > "$log" 2>&1 || { tail -20 "$log"; echo "FAIL build: make $*"; exit 1; }
+}
+check() {  # any command; its failure is counted
+  echo "check: $*"
+  "$@" || { failed+=("$*"); echo "FAIL: $*"; }
+}
+signoff_run() {  # configuration, out folder, variant
+  check signoff run "$1" -j "$threads" --record --out "build/signoff/$2" ${3:+-D variant=$3}
+}
+own_checks() {  # variant
+  check make VARIANT="$1" scan-shift-lane vt-share-lane scan-shift-top vt-share-top flat-timing-top check-channels-top
+}
+
+build VARIANT=base lane
+build VARIANT=strip lane &
+strip_lane=$!
+build VARIANT=base top
+wait $strip_lane || { echo "FAIL build: make VARIANT=strip lane"; exit 1; }
+
+build VARIANT=strip top &
+strip_top=$!
+signoff_run signoff/ifec_lane.toml ifec_lane-base base
+signoff_run signoff/ifec_top.toml ifec_top-base base
+own_checks base
+wait $strip_top || { echo "FAIL build: make VARIANT=strip top"; exit 1; }
+
+signoff_run signoff/ifec_lane_strip.toml ifec_lane_strip-final
+signoff_run signoff/ifec_top.toml ifec_top-strip strip
+own_checks strip
+check make VARIANT=strip lane-strip-checks
+check bash scripts/xcheck_reset.sh
+check make VARIANT=base handoff
+check make VARIANT=strip handoff
+
+if [ ${#failed[@]} -gt 0 ]; then
+  echo "make signoff: ${#failed[@]} failed:"
+  printf '  %s\n' "${failed[@]}"
+  exit 1
+fi
+echo "make signoff: every sign-off run and own check passed"
