@@ -51,3 +51,70 @@ Test
 - In functional mode the scan ports are asynchronous, bounded to one lane period without a hold
   check, since ``scan_en`` is 0 and every scan flop ignores its ``SI``; they are timed against the
   4 ns budget in shift.
+
+Revisions and hand-off views
+----------------------------
+
+The block comes in two revisions of the same frozen netlist. ``base`` is the first stepping's
+outline; ``strip`` gives up a full-width strip of 21 rows (5.67 um) at each partition's south
+edge, built as an ECO of the frozen base (buffers, sizes and hold cells alone may change). At the
+top, the strip revision keeps every partition's north edge, the spine, the north pins and the east
+pins where the base has them, relative to the die's north edge, and the die loses 24 rows
+(6.48 um, a whole number of rows and of M4 tracks) at the south.
+
+``make handoff VARIANT=base`` (or ``strip``) collects the views of one revision into
+``build/handoff/VARIANT`` from the final databases that ``make lane`` and ``make top`` build; none
+of them is committed. ``MANIFEST.txt`` there names the commit and the SHA-256 of every file.
+
+.. list-table:: Hand-off views of each revision
+   :header-rows: 1
+
+   * - View
+     - ``ifec_lane``
+     - ``ifec_top``
+   * - Layout
+     - ``final.gds`` (register files left as empty cells, as the kit ships them), ``final.odb``
+     - ``final.gds`` with the partition's GDS merged, ``final.odb``
+   * - Abstract
+     - ``ifec_lane.lef``: pins, obstructions on every layer it uses (M1 to M6), supply pins on M6
+     - none: the top is the block that integration places
+   * - Timing models
+     - ``ifec_lane_slow.lib``, ``ifec_lane_typical.lib``, ``ifec_lane_fast.lib``, each written in
+       a session with its corner alone, from ``views.sdc`` (``func.sdc`` without
+       ``set_driving_cell``)
+     - none
+   * - Netlist
+     - ``final.v``
+     - ``final.v``, with ``ifec_lane`` as a block
+   * - Parasitics
+     - ``ifec_lane_slow.spef``, ``ifec_lane_typical.spef``, ``ifec_lane_fast.spef``
+     - ``ifec_top_slow.spef``, ``ifec_top_typical.spef``, ``ifec_top_fast.spef``
+   * - Constraints by mode
+     - ``func.sdc``, ``shift.sdc``
+     - ``func.sdc``, ``shift.sdc``
+   * - Pin list
+     - ``pins.csv``: each port's edge, place in that edge's order, layer and centre
+     - ``pins.csv``
+
+What each view rests on:
+
+- The register files are the kit's fakeregfile models, with a typical-corner Liberty only. At the
+  slow and fast corners their typical view is taken with a cell derate of 10 % (``func.sdc``),
+  twice the standard cells' 5 %, so every path into or out of a register file is an estimate; so
+  is the partition's power, whose register-file share is the specification's figure.
+- The partition's timing models are written from its final database with its own extraction; the
+  top's flow and sign-off time the partitions through them and not flat. Flat timing across the
+  hierarchy (``make flat-timing-top``) is an own check beside sign-off.
+- The parasitics are the flow's extraction with the kit's rules, one file a corner.
+
+What integration must keep:
+
+- Pin coordinates: the top's pins are placed on the top's tracks in the order of ``pins.csv``; the
+  equalizer buses come from the north straight above each lane, the RS outputs leave east and the
+  register port, resets and scan control sit west. In the strip revision the north and east pins
+  of the partition keep the base's coordinates exactly (``make check-pins-strip``).
+- The partition's clock insertion: the top's clock tree is balanced against the insertion delay
+  that each corner's partition model states, so a partition placed without the top's tree, or with
+  another revision's model, is not balanced.
+- Port budgets: 300 ps for the equalizer inputs and 380 ps for the RS outputs against
+  ``clk_lane``, and the register port's 4 ns against ``clk_reg``, as in ``func.sdc``.

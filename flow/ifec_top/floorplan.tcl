@@ -27,6 +27,9 @@ set lane_height [microns [$lane_master getHeight]]
 set strip [expr {$variant eq "strip"}]
 set strip_lift [expr {$strip ? $strip_height : 0.0}]
 set base_lane_height [expr {$lane_height + $strip_lift}]
+# Pin shapes stand in the abstract's own frame; its ORIGIN (the strip's abstract keeps the base's
+# frame, ORIGIN 0 -5.67) brings them to the partition's lower-left corner, where it is placed.
+lassign [$lane_master getOrigin] origin_x origin_y
 set track_grid 0.432
 set lane_pitch [expr {ceil(($lane_width + $channel) / $track_grid) * $track_grid}]
 if {$lane_pitch - $lane_width > 10.0} {
@@ -40,7 +43,7 @@ set pin_x ""
 foreach mterm [$lane_master getMTerms] {
   if {[string match rx_soft* [$mterm getName]]} {
     set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2 + $origin_x}]
     break
   }
 }
@@ -68,7 +71,7 @@ set east_offsets {}
 foreach mterm [$lane_master getMTerms] {
   if {[lsearch -exact [dict get [pin_order] east] [$mterm getName]] < 0} continue
   set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
-  lappend east_offsets [expr {(([$box yMin] + [$box yMax]) / 2 + [dbu $strip_lift]) % [dbu 0.048]}]
+  lappend east_offsets [expr {(([$box yMin] + [$box yMax]) / 2 + $origin_y + [dbu $strip_lift]) % [dbu 0.048]}]
 }
 set east_offsets [lsort -unique $east_offsets]
 if {[llength $east_offsets] != 1} {
