@@ -60,6 +60,36 @@ the top's rows, which the halo keeps apart from it.
 The plan's first estimate was 1,450 x 185 um from a 171 x 83 um partition. The measured partition
 is larger by its scan flops and wider RAM channels, and the die grows with it.
 
+Strip revision
+~~~~~~~~~~~~~~
+
+The strip revision's partition is 173.826 x 82.350 um: it loses 21 rows (5.67 um) at its south
+edge, and its abstract keeps the base's frame (``ORIGIN 0 -5.67``), so its north and east pins
+have the base's coordinates. The top lays the row out as for the base and then cuts the die by 24
+rows (6.48 um) at the south, the nearest cut of at least 5.67 um that is a whole number both of
+rows (0.27 um) and of M4 tracks (0.048 um). Every partition's north edge, the spine, the north
+pins and the east pins then stand where the base has them relative to the die's north edge, on the
+same tracks, and the south channel is 0.81 um lower.
+
+.. list-table:: Strip derivation, floorplan trial on a strip copy of the early abstract
+   :header-rows: 1
+
+   * - Quantity
+     - Base
+     - Strip
+   * - Partition
+     - 173.826 x 88.020 um
+     - 173.826 x 82.350 um
+   * - Partition row
+     - y 10.812 to 98.832 um
+     - y 10.002 to 92.352 um
+   * - Spine
+     - 90.168 um
+     - 90.168 um
+   * - Die
+     - 1472.256 x 189.000 um
+     - 1472.256 x 182.520 um
+
 Spine
 -----
 

@@ -99,7 +99,9 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs
 | `make lane VARIANT=strip` | The strip revision of the partition to GDS and views, under `build/ifec_lane/strip`: an ECO on the base's databases (which `make lane` builds first) up to global routing, and the base's stages from detailed routing on |
 | `make lane-strip` | The strip revision's first stages alone: floorplan, power grid, placement, clock tree and abstract; `lane-strip-grt` adds the global-route stage, `lane-strip-route-probe` routes its placement globally, `signoff-strip-try` runs sign-off's frozen and equiv checks on its latest stage |
 | `make lane-strip-checks` | Own checks of the strip: north and east pins against the base's abstract (`check-pins-strip`), the frozen netlist's share of its free area (`check-utilisation-strip`), each with its failing case |
-| `make signoff` | Both levels to GDS, the whole sign-off run of each and the own checks |
+| `make signoff` | Both revisions of both levels to GDS, the whole sign-off run of each of the four configurations (recorded), the own checks and the hand-off views of each revision (`scripts/signoff_all.sh`) |
+| `make handoff VARIANT=base`, `make handoff VARIANT=strip` | The hand-off views of one revision into `build/handoff/VARIANT`: both levels' GDS, databases, netlists, SPEF of each corner and SDC of each mode, the partition's abstract and Liberty models at three corners, pin lists of both levels, and a manifest with the commit and hashes (see `doc/integration.rst`) |
+| `make top VARIANT=strip` | The strip revision of the top against the strip partition's views: the base's row with the die cut by 24 rows at the south, bumps into `signoff/ifec_top_power_strip.toml` |
 | `make model` | Murphi models of the mode switch |
 | `make scan-shift-lane`, `make scan-shift-top`, `make vt-share-lane`, `make vt-share-top`, `make flat-timing-top`, `make xcheck-reset` | Own checks: scan shift through every chain, SLVT share, flat timing across the hierarchy, four-state reset simulation; `scan-shift-lane-bad`, `vt-share-lane-bad`, `flat-timing-top-bad`, `xcheck-reset-bad`, `check-floorplan-lane-bad`, `check-channels-top-bad`, `check-pins-strip-bad` and `check-utilisation-strip-bad` must fail |
 
@@ -111,7 +113,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs
 | `tb/` | The self-checking top-level testbench |
 | `model/` | Python reference model and Murphi models |
 | `flow/` | Yosys and OpenROAD scripts by stage, constraints by mode, make rules |
-| `signoff/` | Sign-off configurations and the locked limits of both levels |
+| `signoff/` | Sign-off configurations, the locked limits of both levels, and the top's bump feed points of each revision (`ifec_top_power_VARIANT.toml`, written by `make top-bumps`) |
 | `scripts/` | Own checks: floorplan, channels, scan shift, SLVT share, four-state reset |
 | `tests/` | Unit testbenches, and cases written by the project |
 | `doc/` | Plan, interface, floorplans, design review, model checking, integration notes |
