@@ -40,10 +40,10 @@ $(STRIP_DIR)/3_pdn.odb: $(STRIP_KEYS)/pdn
 	  || { tail -20 $(STRIP_DIR)/logs/pdn.log; exit 1; }
 
 # PLACEMENT
-# The base's stage, with the chains of the base's final database stitched in place of its own.
+# The base's stage, with the base's chains (from its clock-tree stage, strip_chain_stage) stitched in place of its own.
 $(STRIP_KEYS)/place: $(STRIP_DIR)/3_pdn.odb FORCE
 	@$(call lane_settings,SYNTHESIS|SCAN|PLACEMENT|STRIP) | $(STAMP) $@ - $(STRIP_DIR)/3_pdn.odb \
-	  $(STRIP_BASE)/final.odb flow/ifec_lane/place.tcl flow/ifec_lane/func.sdc flow/common/scan.tcl \
+	  $(STRIP_BASE)/5_cts.odb flow/ifec_lane/place.tcl flow/ifec_lane/func.sdc flow/common/scan.tcl \
 	  $(STRIP_SCAN) $(LANE_COMMON)
 
 $(STRIP_DIR)/4_place.odb: $(STRIP_KEYS)/place

@@ -120,11 +120,19 @@ set eco_last_slew_share 0.9            ;# of the 320 ps limit, on the extraction
 set eco_last_setup_margin 5            ;# ps
 set eco_last_hold_margin 10            ;# ps
 set eco_last_buffer_percent 2
+# Nets of at most this many loads whose far load lies over the bound get that buffer too, whatever
+# their slew, since the whole reroute lays them anew (lane-base-10: 0.469 ns at SS on a 118 um net).
+set eco_last_wire_um 70.0
+set eco_last_wire_loads 4
 
 # STRIP
 # The strip revision is an ECO on the frozen base's databases: its floorplan is cut from the base's,
 # and its scan chains keep the order of the base's final database.
 set strip_base_dir build/ifec_lane/base
+# The base's chains are stitched by clock leaf in its clock-tree stage and kept from there on (its
+# ECO rounds move registers between leaves of their own clock gate, never along a chain), so the
+# strip takes them from that stage and need not wait for the base's routing and ECO.
+set strip_chain_stage 5_cts
 set strip_utilisation 0.55
 set strip_threads 8
 set strip_m6_offset 0.243              ;# the base's 0.513 less the strip's 5.67 um, modulo 5.4 um

@@ -1,5 +1,6 @@
 # Last ECO round, on the second round's result (10_eco.odb): buffers on nets that the extraction
-# shows over the slew limit, then setup and hold repair, and only the touched nets routed again.
+# shows over the slew limit and on long nets of few loads, then setup and hold repair, and every
+# signal wire routed again from fresh global routes.
 # ECO_LAST_STEP=extract writes the extraction in a session of its own, since extraction drops the
 # router's patches from the database it reads.
 source flow/common/views.tcl
@@ -98,6 +99,45 @@ foreach net [$block getNets] {
     dict set over $net [list $driver $loads]
   }
 }
+# LONG NETS
+# A net of few loads whose far load lies over the bound from its driver gets the same buffer,
+# whatever its slew on this extraction: the whole reroute below lays such nets anew, and in
+# lane-base-10 it laid a 2-pin net from a placement repair BUFx3 (118 um) out to 0.469 ns at SS,
+# after this repair had seen it within the limit.
+set wire_bound [ord::microns_to_dbu $eco_last_wire_um]
+set long_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $over $net]} continue
+  if {[llength [$net getBTerms]] > 0} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] == 0 || [llength $loads] > $eco_last_wire_loads} continue
+  set dx [[$driver getBBox] xCenter]
+  set dy [[$driver getBBox] yCenter]
+  set far 0
+  foreach iterm $loads {
+    set distance [expr {abs([[$iterm getBBox] xCenter] - $dx) + abs([[$iterm getBBox] yCenter] - $dy)}]
+    set far [expr {max($far, $distance)}]
+  }
+  if {$far <= $wire_bound} continue
+  set entries {}
+  foreach iterm $loads {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    lappend entries [list $iterm $name [get_property [get_pins $name] slew_max]]
+  }
+  dict set over $net [list $driver $entries]
+  incr long_nets
+}
+stage_report $report [format "long nets (at most %d loads, far load over %.0f um): %d" \
+  $eco_last_wire_loads $eco_last_wire_um $long_nets]
+
 set added 0
 dict for {net entry} $over {
   lassign $entry driver loads

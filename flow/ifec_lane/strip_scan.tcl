@@ -49,11 +49,13 @@ proc strip_chains {block chains in_format out_format} {
   return $result
 }
 
-# Stitching after global placement: the chains of the frozen base's final database, flop by flop.
+# Stitching after global placement: the chains of the frozen base, flop by flop, as its clock-tree
+# stage stitched them (strip_chain_stage); no later stage of the base restitches them, so they are
+# the chains of its final database, against which sign-off's [frozen] check compares the strip.
 # The scan_out ports leave their constant drivers as in the base flow's own stitching.
 proc scan_stitch {block chains in_format out_format} {
   set frozen_db [odb::dbDatabase_create]
-  odb::read_db $frozen_db $::strip_base_dir/final.odb
+  odb::read_db $frozen_db $::strip_base_dir/$::strip_chain_stage.odb
   set frozen [strip_chains [[$frozen_db getChip] getBlock] $chains $in_format $out_format]
   odb::dbDatabase_destroy $frozen_db
 
@@ -91,7 +93,7 @@ proc scan_stitch {block chains in_format out_format} {
   if {$flops != [dict size $stitched]} {
     error "scan_stitch: [dict size $stitched] flops on the frozen chains, $flops here"
   }
-  puts "scan chains of $::strip_base_dir/final.odb: $flops flops"
+  puts "scan chains of $::strip_base_dir/$::strip_chain_stage.odb: $flops flops"
   return $lengths
 }
 
