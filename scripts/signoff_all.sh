@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 # make signoff: both revisions of both levels to GDS, the whole sign-off run of each of the four
 # configurations (recorded in runs/signoff.csv) and the own checks, then the hand-off views of
-# each revision. The base partition comes first, since the strip revision is an ECO of it; the
-# strip partition is then laid out beside the base top, and the strip top beside the base's
-# sign-off runs. A failing sign-off run or check does not stop the rest; the script fails at the
+# each revision. The strip partition is an ECO of the base's, and starts once the base's clock
+# tree is built (it takes the base's scan chains from there), beside the base partition's routing
+# and the base top; the strip top is then laid out beside the base's sign-off runs. A failing sign-off run or check does not stop the rest; the script fails at the
 # end if any did. A failing build stops it.
 set -u -o pipefail
 threads=${THREADS:-8}
@@ -27,9 +27,10 @@ own_checks() {  # variant
   check make VARIANT="$1" scan-shift-lane vt-share-lane scan-shift-top vt-share-top flat-timing-top check-channels-top
 }
 
-build VARIANT=base lane
+build VARIANT=base lane-cts lane-macro-libs
 build VARIANT=strip lane &
 strip_lane=$!
+build VARIANT=base lane
 build VARIANT=base top
 wait $strip_lane || { echo "FAIL build: make VARIANT=strip lane"; exit 1; }
 
@@ -40,7 +41,7 @@ signoff_run signoff/ifec_top.toml ifec_top-base base
 own_checks base
 wait $strip_top || { echo "FAIL build: make VARIANT=strip top"; exit 1; }
 
-signoff_run signoff/ifec_lane_strip.toml ifec_lane_strip-final
+signoff_run signoff/ifec_lane_strip.toml ifec_lane-strip
 signoff_run signoff/ifec_top.toml ifec_top-strip strip
 own_checks strip
 check make VARIANT=strip lane-strip-checks
