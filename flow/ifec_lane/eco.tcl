@@ -3,14 +3,16 @@ source flow/common/scan.tcl
 source flow/ifec_lane/config.tcl
 set_thread_count $threads
 # Two rounds: the first on the filled database routes every signal wire again, the second on the
-# first's result repairs what its new routes left and reroutes only the nets it touches.
+# first's result repairs what its new routes left and routes every signal wire again as well.
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set source_db [expr {$round == 1 ? "8_fill" : "9_eco"}]
 set target_db [expr {$round == 1 ? "9_eco" : "10_eco"}]
 # The second round repairs timing alone: moving clocks again after the new routes churned 82 port
-# registers and 7,005 nets in lane-base-10.
+# registers and 7,005 nets in lane-base-10. Its route is whole from the start: a reroute of the
+# touched nets alone stopped on DRT-1231 and then DRT-0206 in lane-base-10's second round, as in
+# every trial of a local reroute, and the whole reroute that followed as its fallback made the
+# database; the two stopped attempts cost about half an hour.
 if {$round > 1} {
-  set eco_reroute_all 0
   set eco_clock_slew_share 1e9
   set eco_port_skew_share 1e9
   set eco_sink_slew_ps 1e9
