@@ -120,10 +120,13 @@ set eco_last_slew_share 0.9            ;# of the 320 ps limit, on the extraction
 set eco_last_setup_margin 5            ;# ps
 set eco_last_hold_margin 10            ;# ps
 set eco_last_buffer_percent 2
-# Nets of at most this many loads whose far load lies over the bound get that buffer too, whatever
-# their slew, since the whole reroute lays them anew (lane-base-10: 0.469 ns at SS on a 118 um net).
+# Nets of at most this many loads whose far load lies over the bound, and whose slew is over the
+# share of the limit, get that buffer too, since the whole reroute lays them anew (lane-base-10:
+# 0.469 ns at SS on a 118 um net). On the placement's estimate of the filled database of
+# lane-base-11, 673 nets lay over 70 um, of which 105 over 150 ps and 14 over 200 ps.
 set eco_last_wire_um 70.0
 set eco_last_wire_loads 4
+set eco_last_wire_slew_share 0.5
 
 # STRIP
 # The strip revision is an ECO on the frozen base's databases: its floorplan is cut from the base's,

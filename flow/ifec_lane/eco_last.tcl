@@ -100,11 +100,12 @@ foreach net [$block getNets] {
   }
 }
 # LONG NETS
-# A net of few loads whose far load lies over the bound from its driver gets the same buffer,
-# whatever its slew on this extraction: the whole reroute below lays such nets anew, and in
+# A net of few loads whose far load lies over the bound from its driver, and whose slew is over
+# half the limit, gets the same buffer: the whole reroute below lays such nets anew, and in
 # lane-base-10 it laid a 2-pin net from a placement repair BUFx3 (118 um) out to 0.469 ns at SS,
 # after this repair had seen it within the limit.
 set wire_bound [ord::microns_to_dbu $eco_last_wire_um]
+set wire_slew_ps [expr {320.0 * $eco_last_wire_slew_share}]
 set long_nets 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $over $net]} continue
@@ -128,15 +129,19 @@ foreach net [$block getNets] {
   }
   if {$far <= $wire_bound} continue
   set entries {}
+  set worst 0.0
   foreach iterm $loads {
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    lappend entries [list $iterm $name [get_property [get_pins $name] slew_max]]
+    set slew [get_property [get_pins $name] slew_max]
+    set worst [expr {max($worst, $slew)}]
+    lappend entries [list $iterm $name $slew]
   }
+  if {$worst <= $wire_slew_ps} continue
   dict set over $net [list $driver $entries]
   incr long_nets
 }
-stage_report $report [format "long nets (at most %d loads, far load over %.0f um): %d" \
-  $eco_last_wire_loads $eco_last_wire_um $long_nets]
+stage_report $report [format "long nets (at most %d loads, far load over %.0f um, slew over %.0f ps): %d" \
+  $eco_last_wire_loads $eco_last_wire_um $wire_slew_ps $long_nets]
 
 set added 0
 dict for {net entry} $over {
