@@ -224,13 +224,25 @@ typical-only view, so these are estimates.
      - 0
      - 4,041 um2 in 1472.3 x 189.0 um
 
+   * - ``lane-base-11``
+     - ``be6bcef`` to ``c2f7247``; ``lane-base-10``'s flow rebuilt from synthesis, the last ECO's long-net buffers, the second ECO round's whole reroute
+     - ECO round 1 (see its record)
+     - 37,419 at global route
+     - +4.6 ps (global route); +6.8 ps (flow's extraction, before the ECO)
+     - 0
+     - -8.2 ps (global route); -16.3 ps (FF, flow's extraction, before the ECO)
+     - 0
+     - 0
+     - 6,176 um2 in 171.7 x 85.9 um at global route
+
 Hold before the tree is taken against ideal clocks and is repaired only after clock tree
 synthesis. Every figure rests on the register files' typical-only view, so figures on paths through
 a RAM are estimates.
 
 The strip revision is listed apart. Its runs start from the base's databases of ``lane-base-6``
 and stop before detailed routing. Records: :doc:`lane-strip-1`, :doc:`lane-strip-2` (with
-``lane-strip-3``).
+``lane-strip-3``), :doc:`lane-strip-4`. From ``lane-strip-4`` on, the strip takes the base's scan chains
+from its clock-tree stage and starts from ``lane-base-11``'s databases.
 
 .. list-table:: Strip revision of the partition
    :header-rows: 1
@@ -275,7 +287,17 @@ and stop before detailed routing. Records: :doc:`lane-strip-1`, :doc:`lane-strip
      - 0
      - not run
      - 6,220 um2 in 171.7 x 80.2 um
+   * - ``lane-strip-4``
+     - ``c970072``; chains from the base's clock-tree stage, on ``lane-base-11``
+     - global route, stopped on overflow after its second repair round
+     - 35,604 after the tree
+     - +24.9 ps (route parasitics, round 1)
+     - 0
+     - -14.5 ps (FF, round 1)
+     - 441 (band over the east macros)
+     - not run
+     - not reached
 
 Records: :doc:`lane-base-1`, :doc:`lane-base-4`, :doc:`lane-base-5`, :doc:`lane-base-6`, :doc:`top-base-6`,
 :doc:`top-base-7`, :doc:`top-base-8`, :doc:`top-base-9`, :doc:`top-base-10`, :doc:`lane-base-7` (with ``lane-base-8``), :doc:`top-base-11`,
-:doc:`lane-base-9`, :doc:`lane-base-10`, :doc:`top-base-12`, :doc:`top-base-13`.
+:doc:`lane-base-9`, :doc:`lane-base-10`, :doc:`top-base-12`, :doc:`top-base-13`, :doc:`lane-base-11`.

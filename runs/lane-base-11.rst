@@ -1,0 +1,77 @@
+lane-base-11: the partition rebuilt from synthesis, with the last ECO's bound on long nets
+=========================================================================================
+
+The partition's whole flow from synthesis on a new machine with an empty build folder
+(``make lane VARIANT=base``, eight threads), started on commit ``be6bcef`` with the last ECO
+round's long-net buffering of commit ``c970072`` and ``821a5a6`` in the working tree; the later
+stages ran on the scripts of the commits named below. Against ``lane-base-10`` it changes:
+
+- the last ECO round also buffers each net of at most four loads whose far load lies over 70 um
+  from its driver and whose slew is over half the limit on the extraction (``lane-base-10`` left
+  one such net, a 118 um two-pin net from a placement repair ``BUFx3``, at 0.469 ns after the
+  round's whole reroute);
+- the second ECO round routes every signal wire from fresh global routes from the start
+  (commit ``7b22765``), since its local reroute stopped on ``DRT-1231`` and ``DRT-0206`` in
+  ``lane-base-10`` before the same whole reroute made the database.
+
+Figures
+-------
+
+.. list-table:: Setup and hold WNS, all corners, 5 % derates
+   :header-rows: 1
+
+   * - Stage
+     - lane-base-10
+     - lane-base-11
+   * - Synthesis, cells
+     - 29,114
+     - 29,114
+   * - Placement, setup / hold (ideal clocks)
+     - +82.6 / -13.9 ps
+     - +82.6 / -13.9 ps
+   * - Clock tree and repair
+     - +39.7 / -9.8 ps
+     - +39.7 / -9.8 ps
+   * - Drop estimate after the tree, VDD / VSS
+     - 0.60 / 0.57 %
+     - 0.599 / 0.573 %
+   * - Global route, before repair
+     - -106.7 / -14.9 ps
+     - -106.7 / -14.9 ps
+   * - Global route, after repair (last round)
+     - +1.9 / -2.9 ps
+     - +4.6 / -8.2 ps (round 1: +6.8 / -3.4 ps)
+   * - Global route, cells / area / overflow
+     - 
+     - 37,419 / 6,176.3 um2 / 0
+   * - Detailed route
+     - 8 rounds to 0 violations (40 minutes)
+     - 8 rounds to 0 violations (65 minutes)
+   * - ECO round 1, flow's extraction before it, setup SS / hold FF
+     - +0.6 / -6.4 ps
+     - +6.8 / -16.3 ps
+
+Up to the first global route the run repeats ``lane-base-10`` exactly; its global-route repair
+rounds end elsewhere (+4.6 / -8.2 ps against +1.9 / -2.9 ps), although none of the global-route
+stage's inputs in the repository (``grt.tcl``, ``func.sdc``, the kit scripts and its sections of
+``config.tcl``) changed between the two runs. The cause was not found (the machine and its
+OpenROAD build are new, which was not compared further), and the layout from there is a new one. Detailed routing fell as follows::
+
+   22275  4948  4484  256  16  1  1  0
+
+ECO
+---
+
+The first round found the flow's extraction of the filled database at +6.8 ps setup at SS and
+-16.3 ps hold at FF, upsized two leaf buffers (worst clock pin slew 60.9 ps), moved 146 of the 812
+port registers to a leaf nearer the registers' mean clock arrival (318.1 ps), changed 417 cells
+and routed all 39,247 signal nets again from fresh global routes, to no violations (71 minutes).
+
+Its session then stopped with ``can not find channel named "file4"`` after writing
+``9_eco.odb``. OpenROAD reads a script incrementally, and ``eco.tcl`` was rewritten (commit
+``7b22765``, the second round's routing) while this round ran: the session's reader, at its old
+offset, took a stretch of the script's tail a second time and failed on a channel closed already.
+``9_eco.odb`` was written before that and reads back whole (183,295 instances). Since the change
+lies inside the second round's branch of the script, the first round's key was stamped again for
+the new script and its database kept, rather than routed again. From here on no script of a
+running stage is edited.
