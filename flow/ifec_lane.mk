@@ -171,7 +171,7 @@ $(LANE_DIR)/10_eco.odb: $(LANE_KEYS)/eco_2
 lane-eco-last: $(LANE_DIR)/11_eco.odb
 
 $(LANE_KEYS)/eco_last: $(LANE_DIR)/10_eco.odb FORCE
-	@$(call lane_settings,SYNTHESIS|PLACEMENT|GLOBAL ROUTE|DETAILED ROUTE|FILL|ECO|LAST ECO) | $(STAMP) $@ - \
+	@$(call lane_settings,SYNTHESIS|PLACEMENT|CLOCK TREE|GLOBAL ROUTE|DETAILED ROUTE|FILL|ECO|LAST ECO) | $(STAMP) $@ - \
 	  $(LANE_DIR)/10_eco.odb flow/ifec_lane/eco_last.tcl flow/ifec_lane/func.sdc $(LANE_COMMON)
 
 $(LANE_DIR)/11_eco.odb: $(LANE_KEYS)/eco_last

@@ -71,6 +71,72 @@ stage_report $report "port nets held with their cells: $port_nets"
 remove_fillers
 global_route -start_incremental
 
+# CLOCK SLEW
+# The first round's port-register move can crowd a leaf, and its whole reroute lays the leaf nets
+# anew: in lane-base-11 a BUFx8 leaf took 71 sinks, the output registers rsd_data among them,
+# and 107 ps of clock slew at SS on the extraction (60 ps is the bound at TT), which the second
+# round, moving no clocks, kept. The flops of a leaf over the bound get a copy of the leaf's driver
+# beside them, on the same input net, so that their arrival stays that of the leaf.
+set clock_splits 0
+set far_sinks {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {[$inst findITerm SI] eq "NULL" || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  if {[get_property [get_pins "[$inst getName]/CLK"] slew_max] < $eco_sink_slew_ps} continue
+  dict lappend far_sinks [$clock_pin getNet] $inst
+}
+dict for {clock insts} $far_sinks {
+  set driver ""
+  foreach iterm [$clock getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    stage_report $report "clock slew on [$clock getName]: its driver is no buffer, left as it is"
+    continue
+  }
+  # The flops over the bound go in groups of at most a leaf's cluster size, west to east, each
+  # group to its own copy at its centre.
+  set insts [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $insts]
+  set groups [expr {([llength $insts] + $clock_cluster_size - 1) / $clock_cluster_size}]
+  set per [expr {([llength $insts] + $groups - 1) / $groups}]
+  set sinks [expr {[llength [$clock getITerms]] - 1}]
+  for {set first 0} {$first < [llength $insts]} {incr first $per} {
+    set group [lrange $insts $first [expr {$first + $per - 1}]]
+    set x 0
+    set y 0
+    foreach inst $group {
+      lassign [$inst getLocation] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+    }
+    set buffer [odb::dbInst_create $block [$driver getMaster] "clkbuf_eco_last_$clock_splits"]
+    set net [odb::dbNet_create $block "clknet_eco_last_$clock_splits"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    foreach inst $group {
+      set iterm [$inst findITerm CLK]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr clock_splits
+  }
+  stage_report $report [format "clock slew on %s (%s, %d sinks): %d flops over %.0f ps moved to %d copies of its driver" \
+    [$clock getName] [[$driver getMaster] getName] $sinks [llength $insts] $eco_sink_slew_ps $groups]
+  # A leaf left without sinks goes, with its net.
+  if {[llength [$clock getITerms]] == 1} {
+    set name [$driver getName]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $clock
+    stage_report $report "clock leaf $name left without sinks, removed"
+  }
+}
+stage_report $report "leaf copies added: $clock_splits"
+
 # SLEW
 # Signal load pins over the share of the limit at SS on the extraction. Each such net gets one
 # buffer halfway from its driver to the farthest of those pins, driving them all.
