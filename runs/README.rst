@@ -241,7 +241,7 @@ a RAM are estimates.
 
 The strip revision is listed apart. Its runs start from the base's databases of ``lane-base-6``
 and stop before detailed routing. Records: :doc:`lane-strip-1`, :doc:`lane-strip-2` (with
-``lane-strip-3``), :doc:`lane-strip-4`. From ``lane-strip-4`` on, the strip takes the base's scan chains
+``lane-strip-3``), :doc:`lane-strip-4` (with ``lane-strip-5``). From ``lane-strip-4`` on, the strip takes the base's scan chains
 from its clock-tree stage and starts from ``lane-base-11``'s databases.
 
 .. list-table:: Strip revision of the partition
@@ -297,6 +297,16 @@ from its clock-tree stage and starts from ``lane-base-11``'s databases.
      - 441 (band over the east macros)
      - not run
      - not reached
+   * - ``lane-strip-5``
+     - ``c2f7247``; ``lane-strip-4`` with the band over the east macros capped at 55 % in global placement
+     - clock tree, stopped in legalisation after 4,190 hold buffers (two flops unplaced)
+     - 34,548 placed
+     - +47.5 ps placed
+     - 0
+     - -13.7 ps placed
+     - not reached
+     - not run
+     - 5,717 um2 placed, in 171.7 x 80.2 um
 
 Records: :doc:`lane-base-1`, :doc:`lane-base-4`, :doc:`lane-base-5`, :doc:`lane-base-6`, :doc:`top-base-6`,
 :doc:`top-base-7`, :doc:`top-base-8`, :doc:`top-base-9`, :doc:`top-base-10`, :doc:`lane-base-7` (with ``lane-base-8``), :doc:`top-base-11`,

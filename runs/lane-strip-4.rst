@@ -42,3 +42,23 @@ under the macros are gone and their cells moved above them.
 
 The next run (``lane-strip-5``) caps that band at 55 % during global placement, the base's share,
 as ``lane-strip-2`` did for the input band at the north-west corner.
+
+lane-strip-5: the east band capped, stopped at the clock tree
+-------------------------------------------------------------
+
+The same run with the band of 45 x 6 um above the east macros capped at 55 % during global
+placement (commit ``c2f7247``). The cap cost placement 20 ps of setup (+47.5 ps against +68.2 ps,
+hold -13.7 ps, 34,548 cells, 57.2 % of the free area), and after the tree the hold repair found
+1,662 endpoints (worst -90.5 ps at ``u_path_select.command_hold``), inserted 4,190 hold buffers
+(3,152 in ``lane-strip-4``), and legalisation then left two flops unplaced::
+
+   [INFO DPL-0035]  u_decoder_b.data_pipe\[15\]\[66\]$_DFF_P_
+   [INFO DPL-0035]  u_decoder_b.data_pipe\[15\]\[68\]$_DFF_P_
+   [ERROR DPL-0036] Detailed placement failed.
+
+So the cap moved the crowding rather than removing it: the strip's frozen netlist with the base's
+scan chains needs about 4,000 hold buffers after the tree and 1,500 more at global routing, which
+the 9 % smaller free area does not hold where the base placed them. Not yet tried: a cap that
+keeps the band's cells but spreads the hold buffers (hold repair after legalising with a padding),
+and the hold margin of the tree stage (10 ps, kept for the flat top) at the strip. The strip is
+not routed in this session.
