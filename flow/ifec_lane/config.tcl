@@ -143,12 +143,6 @@ set strip_m6_offset 0.243              ;# the base's 0.513 less the strip's 5.67
 # 14 % of its area. Its placement density is capped at the base's share there (run lane-strip-1).
 set strip_input_band {80.0 18.0}       ;# um from the core's west edge, um down from its north edge
 set strip_input_density 50             ;# percent, during global placement
-# The band above the east macros (FIFO stack and the deinterleaver's east pairs) took the cells of
-# the rows that the strip removed under them: 67 % of it filled at placement against the base's
-# 54.5 %, and global routing overflowed there after its second repair round (441 overflows at
-# x 130 to 172 um, run lane-strip-4). Its density is capped at the base's share there.
-set strip_east_band {45.0 6.0}         ;# um from the core's east edge, um above the macros' top
-set strip_east_density 55              ;# percent, during global placement
 if {$variant eq "strip"} {
   set threads $strip_threads
 

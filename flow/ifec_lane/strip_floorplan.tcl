@@ -111,22 +111,6 @@ set band [odb::dbBlockage_create $block [$core xMin] [expr {[$core yMax] - [ord:
   [expr {[$core xMin] + [ord::microns_to_dbu $band_width]}] [$core yMax]]
 $band setMaxDensity $strip_input_density
 
-# EAST BAND
-# The same over the band above the east macros, from the highest macro top under it.
-lassign $strip_east_band east_width east_depth
-set east_x0 [expr {[$core xMax] - [ord::microns_to_dbu $east_width]}]
-set east_y0 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [[$inst getBBox] xMax] > $east_x0} {
-    set east_y0 [expr {max($east_y0, [[$inst getBBox] yMax])}]
-  }
-}
-if {$east_y0 == 0} {
-  error "no macro under the east band"
-}
-set east [odb::dbBlockage_create $block $east_x0 $east_y0 [$core xMax] [expr {$east_y0 + [ord::microns_to_dbu $east_depth]}]]
-$east setMaxDensity $strip_east_density
-
 # CHECKS
 set placed 0
 set outside 0
@@ -158,7 +142,6 @@ stage_report $report \
   [format "utilisation: %.1f %% (cells and taps %.1f um2)" [expr {100.0 * $cell_area / $free}] $cell_area] \
   "rows removed: $rows_removed, taps removed: $taps_removed, south pin shapes moved: $moved" \
   [format "input band: %.1f x %.1f um at the north-west corner, capped at %d %%" $band_width $band_depth $strip_input_density] \
-  [format "east band: %.1f x %.1f um above the east macros (y %.3f um), capped at %d %%" $east_width $east_depth [um $east_y0] $strip_east_density] \
   [format "macro row: %.3f um above the core's south edge" [um [expr {$macro_bottom - $core_south}]]]
 
 write_db $build_dir/2_floorplan.odb
