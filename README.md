@@ -71,11 +71,12 @@ The partition's ECO runs in three rounds on the filled database, each against th
 extraction, which gave sign-off's slack and slew figures in every run so far. The first moves port
 registers towards the registers' mean clock arrival and far clock sinks to nearer leaves, always
 within their own clock gate, repairs slew, setup and hold, and routes every signal wire again from
-fresh global routes. The second repairs what those routes left; the last buffers each net over 90 %
-of the slew limit halfway to its far load and repairs hold at a 10 ps margin. A local reroute on
-the incremental guides stopped on port nets (DRT-0206) in every trial, so the rounds fall back to,
-or use, a whole reroute, and each whole reroute can lay a long net anew after its repair
-(`lane-base-10` records the attempts).
+fresh global routes. The second repairs what those routes left and routes every wire again the
+same way (a local reroute on the incremental guides stopped on port nets, DRT-0206, in every
+trial). The last splits clock leaves whose flops are over the clock slew bound onto copies of the
+leaf's driver, buffers each net over 90 % of the slew limit, and each net of at most four loads
+over 70 um long and over half the limit, halfway to its far load, repairs hold at a 10 ps margin
+and routes every wire again (`lane-base-10` and `lane-base-11` record why).
 
 Own checks on the final database of `lane-base-10`: scan shift through the 16 chains of 706 bits
 passes and the SLVT share is 0.1 %. On `top-base-12`: scan shift through the 20 chains of 5,200
