@@ -56,12 +56,14 @@ foreach inst [$block getInsts] {
 # (rx_soft[341] in the second round of lane-base-10, rx_soft[182] and rx_soft[191] in this round's
 # first trial). Hold at the ports is repaired behind their first cells.
 set port_nets 0
+set held {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isSpecial]} continue
   set_dont_touch [get_nets [$net getName]]
   foreach iterm [$net getITerms] {
     set_dont_touch [get_cells [[$iterm getInst] getName]]
+    dict set held [$iterm getInst] 1
   }
   incr port_nets
 }
@@ -138,7 +140,8 @@ dict for {clock insts} $far_sinks {
 stage_report $report "leaf copies added: $clock_splits"
 
 # SLEW
-# Signal load pins over the share of the limit at SS on the extraction. Each such net gets one
+# Signal load pins over the share of the limit at SS on the extraction. Pins of held cells take
+# no buffer (RSZ-3006 on the port buffer output4351 in lane-base-11's first try of this round). Each such net gets one
 # buffer halfway from its driver to the farthest of those pins, driving them all.
 set limit_ps [expr {320.0 * $eco_last_slew_share}]
 set over {}
@@ -150,7 +153,7 @@ foreach net [$block getNets] {
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     if {[$iterm isOutputSignal]} {
       set driver $iterm
-    } elseif {[$iterm isInputSignal]} {
+    } elseif {[$iterm isInputSignal] && ![dict exists $held [$iterm getInst]]} {
       set slew [get_property [get_pins $name] slew_max]
       if {$slew > $limit_ps} {
         lappend loads [list $iterm $name $slew]
@@ -181,7 +184,7 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
-    } elseif {[$iterm isInputSignal]} {
+    } elseif {[$iterm isInputSignal] && ![dict exists $held [$iterm getInst]]} {
       lappend loads $iterm
     }
   }
