@@ -226,11 +226,11 @@ typical-only view, so these are estimates.
 
    * - ``lane-base-11``
      - ``be6bcef`` to ``c2f7247``; ``lane-base-10``'s flow rebuilt from synthesis, the last ECO's long-net buffers, the second ECO round's whole reroute
-     - ECO round 1 (see its record)
+     - last ECO round (see its record)
      - 37,419 at global route
-     - +4.6 ps (global route); +6.8 ps (flow's extraction, before the ECO)
+     - +4.6 ps (global route); +11.9 ps (flow's extraction, after ECO round 2)
      - 0
-     - -8.2 ps (global route); -16.3 ps (FF, flow's extraction, before the ECO)
+     - -8.2 ps (global route); +1.1 ps (FF, flow's extraction, after ECO round 2)
      - 0
      - 0
      - 6,176 um2 in 171.7 x 85.9 um at global route

@@ -75,3 +75,31 @@ offset, took a stretch of the script's tail a second time and failed on a channe
 lies inside the second round's branch of the script, the first round's key was stamped again for
 the new script and its database kept, rather than routed again. From here on no script of a
 running stage is edited.
+
+The second round, on the extraction of ``9_eco.odb`` (+2.3 ps setup at SS, -6.3 ps hold at FF),
+changed 82 cells and routed every signal wire again from fresh global routes from the start, to no
+violations in eight passes (66 minutes)::
+
+   22870  5055  4477  211  11  7  7  0
+
+It also reported 107.2 ps of clock slew at SS: the first round's port-register move had put 71
+sinks, the output registers ``rsd_data[139]`` to ``rsd_data[167]`` among them, on one ``BUFx8``
+leaf (``clkbuf_leaf_151_clk_lane_regs``), and the second round moves no clocks. The last round now
+splits such leaves (commit ``34244b0``).
+
+The flow's extraction of the second round's result, ``10_eco.odb``, reads +11.9 ps setup at SS and
++1.1 ps hold at FF, and slew up to 410.8 ps at SS (``_33153_/A2``, 127 um from its ``BUFx3``
+driver ``place2314``) with six more pins near or over the limit, all on nets of 95 to 151 um.
+
+Last ECO round
+--------------
+
+Its first try split two clock leaves (``clknet_leaf_151_clk_lane_regs`` into four copies of its
+driver, the old leaf removed; two flops of ``clknet_leaf_19_u_cw_gearbox.clk_b`` onto one copy),
+found 157 long nets over 70 um and 160 ps, and stopped while buffering them::
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'output4351/A' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net _01697_
+
+``output4351`` is a port buffer, which the round holds. The round now leaves the pins of held
+cells out of both buffer kinds (commit ``64c13a4``) and was run again.

@@ -10,19 +10,23 @@ port. A mode switch in either direction loses, repeats and corrupts no codeword.
 
 ![Top after routing and fill, run top-base-12](runs/top-base-12.png)
 
-**Status: not signed off.** The partition (`lane-base-10`, routed without violations, then three
-ECO rounds) passes 25 sign-off checks on its final database: setup and hold at every corner and
-mode, port skew, clock slew, IR drop within its 0.75 % share, LVS, DRC and equivalence. One slew
-pin is open (0.469 ns at SS against 0.32 ns), on a two-pin net from a placement repair buffer that
-the last round's whole reroute laid longer; so `ifec_lane-base` gives SIGNOFF FAIL. The top
-(`top-base-13`) was laid out against those final views and routed without violations; its ECO
-showed that the SPEF reader had dropped 181 clock nets' parasitics in every session before the
-final stage (their nets share their buffers' names), which hid 40 ps of hold at FF; the nets are
-now renamed first and the ECO repairs on the true extraction. Sign-off has not yet judged the top
-of this run. The strip revision's partition is being laid out again from the base's final
-database, through the base's stages to views. The RTL is frozen (see RTL freeze). Each miss is
-listed in `signoff/pending`. The figures below come from the runs named in the table (records in
-`runs/`), made on the flow up to commit `e090b1b`.
+**Status: not signed off.** The partition's last complete run, `lane-base-10` (routed without
+violations, then three ECO rounds), passed 25 sign-off checks on its final database: setup and
+hold at every corner and mode, port skew, clock slew, IR drop within its 0.75 % share, LVS, DRC
+and equivalence; one slew pin stayed open (0.469 ns at SS against 0.32 ns), on a long two-pin net
+that the last round's whole reroute laid. Its build was lost with its machine, so the partition
+is being laid out again from synthesis (`lane-base-11`), with the last round now buffering long
+nets of few loads and splitting crowded clock leaves; that run is in its last ECO round, not yet
+judged by sign-off. The top (`top-base-13`, against `lane-base-10`'s views) was routed without
+violations and repaired by its ECO (setup +4.7 ps at SS, hold +1.9 ps at FF on its own
+extraction) but never judged by sign-off, and must be laid out again against the new partition.
+The strip revision's partition has not been routed: `lane-strip-4` overflowed in global routing
+over the east macros and `lane-strip-5` stopped in legalisation after the tree. The top's strip
+revision has a floorplan (tried on a copy of the early abstract) and no run. Release 1.0 is not
+made. The RTL is frozen (see RTL freeze). Each miss is listed in `signoff/pending`. The figures
+below come from the runs named in the table (records in `runs/`), made on the flow up to commit
+`e090b1b` unless the table names `lane-base-11`. `make ci` passed in a clean clone with an empty
+HOME in 27 minutes (commit `be6bcef`, beside a partition run).
 
 ## Targets
 
