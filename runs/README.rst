@@ -226,14 +226,14 @@ typical-only view, so these are estimates.
 
    * - ``lane-base-11``
      - ``be6bcef`` to ``c2f7247``; ``lane-base-10``'s flow rebuilt from synthesis, the last ECO's long-net buffers, the second ECO round's whole reroute
-     - last ECO round (see its record)
-     - 37,419 at global route
-     - +4.6 ps (global route); +11.9 ps (flow's extraction, after ECO round 2)
+     - GDS and views, whole sign-off (25 passed; hold -1.0 ps at FF, port skew and clock slew open)
+     - 38,197
+     - +8.7 ps (flow's extraction); met in sign-off
      - 0
-     - -8.2 ps (global route); +1.1 ps (FF, flow's extraction, after ECO round 2)
+     - -1.0 ps (FF, flow's extraction and sign-off)
      - 0
      - 0
-     - 6,176 um2 in 171.7 x 85.9 um at global route
+     - 6,246 um2 in 171.7 x 85.9 um
 
 Hold before the tree is taken against ideal clocks and is repaired only after clock tree
 synthesis. Every figure rests on the register files' typical-only view, so figures on paths through

@@ -103,3 +103,42 @@ found 157 long nets over 70 um and 160 ps, and stopped while buffering them::
 
 ``output4351`` is a port buffer, which the round holds. The round now leaves the pins of held
 cells out of both buffer kinds (commit ``64c13a4``) and was run again.
+
+The second try (commit ``64c13a4``) split the same two leaves into five copies, buffered 157 nets
+(six over 90 % of the slew limit, 151 long nets over 70 um and 160 ps), repaired hold at a 10 ps
+margin (+10.0 ps on the placement's estimate), changed 434 cells and routed all 39,318 signal nets
+again, to no violations in eight passes::
+
+   22981  5276  4775  215  34  6  6  0
+
+The flow's extraction of the final database reads +8.7 ps setup at SS and -1.0 ps hold at FF on
+one endpoint; 38,197 cells, 6,246.2 um2, 18 SLVT cells.
+
+.. image:: lane-base-11.png
+
+The picture was drawn by ``flow/common/layout_image.py`` from the final DEF.
+
+Sign-off of the final database
+------------------------------
+
+``signoff run signoff/ifec_lane.toml -j 12 --record`` on the final database, GDS and views
+(flow of commit ``64c13a4``), 19 minutes beside the own checks: 25 checks passed, among them
+``ir``, ``lvs``, ``drc``, ``equiv``, ``routing``, ``gatesim`` and ``electrical``'s slew items
+(``electrical`` failed only on its pending row of ``lane-base-10``, which no longer fails).
+Open::
+
+   fail hold/func/FF: -0.001027 ns (at least 0), u_aligner.stage_out[539]$_DFF_P_/QN to al_soft[539]$_DFF_P_/D; 1 of 21737 endpoints miss
+   fail hold/shift/FF: -0.001027 ns (at least 0), the same endpoint
+   fail port_skew/func/SS/clk_lane: 0.047933 ns (at most 0.04231), rsd_data[171]$_DFF_P_/CLK at 0.3651, mean 0.3172; 22 of 832 port registers over
+   fail slew/func/TT: 62.593 ps (at most 60), plain_data[38]$_DFF_P_/CLK; 8 of 10272 pins over
+
+So the long-net buffers closed the slew that ``lane-base-10`` left, and the clock split opened port
+skew: the copies of ``clkbuf_leaf_151`` stand at their flops' centres, further from the leaf's
+input net, and clock the output registers about 48 ps after the registers' mean arrival. The
+split should keep the leaf's arrival (a copy beside the old leaf, or the sinks regrouped under the
+old leaf and one copy there), and the hold endpoint needs the round's repair to count the
+reroute's drift; neither was run in this session.
+
+Own checks on the final database: ``make scan-shift-lane`` passes (16 chains, 706 bits each,
+1,349 cycles: each chain's 642 flops and a margin of 64 bits), and ``make vt-share-lane`` passes
+(SLVT 0.0 % of cells, 18 cells).
