@@ -15,9 +15,11 @@ violations, then three ECO rounds), passed 25 sign-off checks on its final datab
 hold at every corner and mode, port skew, clock slew, IR drop within its 0.75 % share, LVS, DRC
 and equivalence; one slew pin stayed open (0.469 ns at SS against 0.32 ns), on a long two-pin net
 that the last round's whole reroute laid. Its build was lost with its machine, so the partition
-is being laid out again from synthesis (`lane-base-11`), with the last round now buffering long
-nets of few loads and splitting crowded clock leaves; that run is in its last ECO round, not yet
-judged by sign-off. The top (`top-base-13`, against `lane-base-10`'s views) was routed without
+was laid out again from synthesis (`lane-base-11`), with the last round now buffering long nets
+of few loads and splitting crowded clock leaves. Its sign-off (recorded) passes 25 checks, slew
+now among them, and leaves hold -1.0 ps at FF on one endpoint, port skew 47.9 ps on 22 output
+registers and clock slew 62.6 ps at TT on 8 pins open: the clock-leaf split moved the output
+registers' clock later. `ifec_lane-base` gives SIGNOFF FAIL. The top (`top-base-13`, against `lane-base-10`'s views) was routed without
 violations and repaired by its ECO (setup +4.7 ps at SS, hold +1.9 ps at FF on its own
 extraction) but never judged by sign-off, and must be laid out again against the new partition.
 The strip revision's partition has not been routed: `lane-strip-4` overflowed in global routing
@@ -32,8 +34,8 @@ HOME in 27 minutes (commit `be6bcef`, beside a partition run).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Lane clock, setup at SS 0.63 V 100 C, 5 % OCV, 25 ps uncertainty | 0.8462 ns | lane met in sign-off (+19.5 ps on the flow's extraction); top -3.4 ps on the true extraction before its ECO, not judged by sign-off | lane-base-10, top-base-13 | met in the lane, open at the top |
-| Hold at SS and FF, 8 ps uncertainty | no violation | lane met in sign-off (+1.9 ps at FF on the flow's extraction); top -39.8 ps at FF before its ECO (east stages to the centre), not judged by sign-off | lane-base-10, top-base-13 | met in the lane, open at the top |
+| Lane clock, setup at SS 0.63 V 100 C, 5 % OCV, 25 ps uncertainty | 0.8462 ns | lane met in sign-off (lane-base-11: +8.7 ps on the flow's extraction; lane-base-10: +19.5 ps); top -3.4 ps on the true extraction before its ECO, not judged by sign-off | lane-base-11, lane-base-10, top-base-13 | met in the lane, open at the top |
+| Hold at SS and FF, 8 ps uncertainty | no violation | lane-base-11: -1.0 ps at FF on one endpoint in sign-off (lane-base-10 met, +1.9 ps); top -39.8 ps at FF before its ECO (east stages to the centre), not judged by sign-off | lane-base-10, top-base-13 | met in the lane, open at the top |
 | Throughput, eight lanes | at least 1700 Gb/s | 1700.2 Gb/s | bench `workload` | met in RTL and gate simulation of the lane |
 | Lane latency, either mode | at most 127 cycles | 118 cycles | bench `workload` | met in RTL simulation |
 | Lock and switches both ways, all lanes, shortened marker spacing, under 50,000 cycles | pass | pass, 3,139 cycles at G = 1 | bench `switch_back` | met in RTL simulation |
@@ -68,6 +70,7 @@ table or a failing test, written in its commit. Changes since the first full-siz
 | `ifec_lane` | lane-base-6 | SIGNOFF FAIL, 23 passed | slack, electrical, clocks, ir |
 | `ifec_lane` | lane-base-10, before the ECO | SIGNOFF FAIL, 23 passed (not recorded) | slack (hold -6.4 ps at FF), electrical (slew on 3 pins), clocks (port skew 47.7 ps on 9 registers, clock slew 108.7 ps at TT on 2 pins); ir failed only on its stale pending row |
 | `ifec_lane` | lane-base-10, final (after the last ECO round, flow of `e090b1b`) | SIGNOFF FAIL, 25 passed, recorded | electrical (slew 0.469 ns on one pin); slack and clocks failed only on their stale pending rows, since removed |
+| `ifec_lane` | lane-base-11, final (flow of `64c13a4`) | SIGNOFF FAIL, 25 passed, recorded | slack (hold -1.0 ps at FF, one endpoint), clocks (port skew 47.9 ps on 22 output registers, clock slew 62.6 ps at TT on 8 pins); electrical failed only on its stale pending row, since removed |
 | `ifec_top` | top-base-11 | SIGNOFF FAIL, 17 passed, routing not run | slack, electrical, clocks, lvs (two shorts), ir (VSS 20.6 %), levels |
 | `ifec_top` | top-base-12 | not judged: the run was killed for memory after its first checks (size, structure, equiv, design, rtl, bench, gatesim, coverage, mutants and placement passed) | |
 
@@ -82,7 +85,8 @@ leaf's driver, buffers each net over 90 % of the slew limit, and each net of at 
 over 70 um long and over half the limit, halfway to its far load, repairs hold at a 10 ps margin
 and routes every wire again (`lane-base-10` and `lane-base-11` record why).
 
-Own checks on the final database of `lane-base-10`: scan shift through the 16 chains of 706 bits
+Own checks on the final database of `lane-base-11`: scan shift through the 16 chains of 642
+flops passes and the SLVT share is 0.0 %. Own checks on the final database of `lane-base-10`: scan shift through the 16 chains of 706 bits
 passes and the SLVT share is 0.1 %. On `top-base-12`: scan shift through the 20 chains of 5,200
 bits and the channel and pin-side check pass, and flat timing fails (setup -14.0 ps only inside
 the partitions, `lane-base-6`'s own miss; hold -19.8 ps at SS and -41.1 ps at FF on the east
@@ -126,17 +130,17 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs
 
 ## Open items
 
-- Partition: one slew pin (0.469 ns at SS) on a long net that the last ECO's whole reroute laid.
-  The placement's repairs leave two-pin nets of about 120 um from `BUFx3` buffers within the limit
-  on their estimate only; a bound on wire length there needs a new layout (`lane-base-10`).
-- Top: the ECO of `top-base-13` on the true extraction, its final database and GDS with the
-  partition's final GDS, and a whole sign-off run (routing included), which memory allows only
-  with no partition route beside it; flat timing, scan shift and the channel check on it.
-- Strip revision: its partition from the base's final database through routing, the ECO rounds,
-  views and GDS, its whole sign-off run and the pin check on its final abstract; the top's strip
-  revision, which places each strip partition 5.67 um higher. Keeping the base's scan chain order
-  gave 643 hold buffers to shift inputs alone after the tree (`lane-strip-2`), and its tree stage
-  did not repeat exactly at four threads (`lane-strip-3`); it now runs at eight.
+- Partition (`lane-base-11`): hold -1.0 ps at FF on one endpoint, and port skew and clock slew after the last round's clock-leaf split, whose copies should keep the leaf's arrival; the slew of `lane-base-10` is closed by the long-net buffers.
+- Top: to be laid out again against the partition's new views; `top-base-13` (against
+  `lane-base-10`) was never judged by sign-off. Flat timing, scan shift and the channel check
+  follow on it.
+- Strip revision: its partition overflowed in global routing over the east macros
+  (`lane-strip-4`), and capping that band moved the crowding into legalisation after the tree
+  (`lane-strip-5`); the frozen netlist with the base's scan chains needs about 5,500 hold
+  buffers, which the 9 % smaller free area does not hold where the base placed them. The top's
+  strip revision has a floorplan only. `make signoff` of both revisions from one checkout takes
+  longer than one working session at today's run times (each whole reroute of the partition about
+  an hour).
 - Release 1.0 and the hand-off views of both revisions are not made.
 - The hold repair did not use the `HB*xp67` delay cells that it was given (`lane-base-9`).
 - The partition is 12 % over its cell estimate: about 8,500 of its cells are the inverters that
