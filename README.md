@@ -35,7 +35,7 @@ HOME in 27 minutes (commit `be6bcef`, beside a partition run).
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Lane clock, setup at SS 0.63 V 100 C, 5 % OCV, 25 ps uncertainty | 0.8462 ns | lane met in sign-off (lane-base-11: +8.7 ps on the flow's extraction; lane-base-10: +19.5 ps); top -3.4 ps on the true extraction before its ECO, not judged by sign-off | lane-base-11, lane-base-10, top-base-13 | met in the lane, open at the top |
-| Hold at SS and FF, 8 ps uncertainty | no violation | lane-base-11: -1.0 ps at FF on one endpoint in sign-off (lane-base-10 met, +1.9 ps); top -39.8 ps at FF before its ECO (east stages to the centre), not judged by sign-off | lane-base-10, top-base-13 | met in the lane, open at the top |
+| Hold at SS and FF, 8 ps uncertainty | no violation | lane-base-11: -1.0 ps at FF on one endpoint in sign-off (lane-base-10 met, +1.9 ps); top -39.8 ps at FF before its ECO (east stages to the centre), not judged by sign-off | lane-base-11, lane-base-10, top-base-13 | open in the lane (1 ps) and at the top |
 | Throughput, eight lanes | at least 1700 Gb/s | 1700.2 Gb/s | bench `workload` | met in RTL and gate simulation of the lane |
 | Lane latency, either mode | at most 127 cycles | 118 cycles | bench `workload` | met in RTL simulation |
 | Lock and switches both ways, all lanes, shortened marker spacing, under 50,000 cycles | pass | pass, 3,139 cycles at G = 1 | bench `switch_back` | met in RTL simulation |
