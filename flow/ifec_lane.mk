@@ -135,11 +135,14 @@ $(LANE_DIR)/8_fill.odb: $(LANE_KEYS)/fill
 	@cat $(LANE_DIR)/reports/fill.txt
 
 # ECO
-# Two rounds on the filled database, against the flow's own extraction of each input (or sign-off's,
-# where ECO_SPEF_DIR names its parasitics folder): the first routes every signal wire again, the
-# second repairs what those routes left and reroutes only the nets it touches. The last ECO
-# (below) works on the second's result.
-lane-eco: $(LANE_DIR)/10_eco.odb
+# Two rounds on the routed database, each against the flow's own extraction of its input (made in
+# a session of its own, since extraction drops the router's patches from the database it reads).
+# The first (eco.tcl, or against sign-off's extraction where ECO_SPEF_DIR names its parasitics
+# folder) moves port registers and crowded sinks between clock leaves, repairs, and routes every
+# signal wire again. The last (eco_last.tcl) splits leaves over the clock slew bound, buffers
+# nets over the slew limit and long nets, repairs setup and hold with a margin for the reroute,
+# and routes every signal wire again. final.odb comes from it.
+lane-eco: $(LANE_DIR)/9_eco.odb
 LANE_ECO_SCRIPTS = flow/ifec_lane/eco.tcl flow/ifec_lane/eco_parasitics.tcl flow/ifec_lane/func.sdc flow/common/scan.tcl
 lane_eco_settings = { $(call lane_settings,SYNTHESIS|PLACEMENT|GLOBAL ROUTE|DETAILED ROUTE|FILL|ECO); echo "ECO_SPEF_DIR=$(ECO_SPEF_DIR)"; }
 
@@ -154,25 +157,12 @@ $(LANE_DIR)/9_eco.odb: $(LANE_KEYS)/eco
 	  || { tail -20 $(LANE_DIR)/logs/eco.log; exit 1; }
 	@cat $(LANE_DIR)/reports/eco_1.txt
 
-$(LANE_KEYS)/eco_2: $(LANE_DIR)/9_eco.odb FORCE
-	@$(lane_eco_settings) | $(STAMP) $@ - $(LANE_DIR)/9_eco.odb $(LANE_ECO_SCRIPTS) $(LANE_COMMON)
-
-$(LANE_DIR)/10_eco.odb: $(LANE_KEYS)/eco_2
-	ECO_ROUND=2 $(LANE_OPENROAD) flow/ifec_lane/eco_parasitics.tcl > $(LANE_DIR)/logs/eco_2_parasitics.log 2>&1 \
-	  || { tail -20 $(LANE_DIR)/logs/eco_2_parasitics.log; exit 1; }
-	ECO_ROUND=2 $(LANE_OPENROAD) flow/ifec_lane/eco.tcl > $(LANE_DIR)/logs/eco_2.log 2>&1 \
-	  || { tail -20 $(LANE_DIR)/logs/eco_2.log; exit 1; }
-	@cat $(LANE_DIR)/reports/eco_2.txt
-
 # LAST ECO
-# A third round on the second's result, against the flow's extraction of it (made in a session of
-# its own): a buffer on each net over the slew limit, setup and hold repair, and only the touched
-# nets routed again. final.odb comes from it.
 lane-eco-last: $(LANE_DIR)/11_eco.odb
 
-$(LANE_KEYS)/eco_last: $(LANE_DIR)/10_eco.odb FORCE
+$(LANE_KEYS)/eco_last: $(LANE_DIR)/9_eco.odb FORCE
 	@$(call lane_settings,SYNTHESIS|PLACEMENT|CLOCK TREE|GLOBAL ROUTE|DETAILED ROUTE|FILL|ECO|LAST ECO) | $(STAMP) $@ - \
-	  $(LANE_DIR)/10_eco.odb flow/ifec_lane/eco_last.tcl flow/ifec_lane/func.sdc $(LANE_COMMON)
+	  $(LANE_DIR)/9_eco.odb flow/ifec_lane/eco_last.tcl flow/ifec_lane/func.sdc $(LANE_COMMON)
 
 $(LANE_DIR)/11_eco.odb: $(LANE_KEYS)/eco_last
 	ECO_LAST_STEP=extract $(LANE_OPENROAD) flow/ifec_lane/eco_last.tcl > $(LANE_DIR)/logs/eco_last_parasitics.log 2>&1 \

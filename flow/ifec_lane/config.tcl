@@ -1,7 +1,7 @@
 set design ifec_lane
 set variant [expr {[info exists ::env(VARIANT)] ? $::env(VARIANT) : "base"}]
 set build_dir build/ifec_lane/$variant
-set threads 8
+set threads 12
 
 # SYNTHESIS
 set rtl_files [expr {[info exists ::env(RTL_FILES)] ? $::env(RTL_FILES) : [concat rtl/ifec_pkg.sv [lsort [glob rtl/lib/*.sv]] [lsort [glob rtl/lane/*.sv]]]}]
@@ -106,19 +106,20 @@ set eco_leaf_buffer BUFx12f_ASAP7_75t_L
 set eco_reroute_um 2.0                 ;# around each changed cell
 set eco_port_skew_share 0.9            ;# of the port-register skew bound, 5 % of the period
 set eco_leaf_reach_um 20.0             ;# from a port register to the leaf it may move to
+set eco_leaf_max_sinks 30              ;# sinks on a leaf that takes moved registers, 1.5 clusters
 set eco_sink_slew_ps 66                ;# at SS, the 60 ps bound at TT with the corners' ratio
 set eco_sink_arrival_ps 10             ;# between the old and the new leaf's driver
 set eco_route_attempts 4
 set eco_reroute_all 1                  ;# every signal wire routed again, from fresh global routes
 
 # LAST ECO
-# A third round on the second's result, for what its routes left (run lane-base-10: two nets over
-# the slew limit after the second round's full reroute, one scan path 1 ps short of hold at FF).
+# The last round, on the first round's result, for what its routes left (run lane-base-10: two nets
+# over the slew limit after a full reroute, one scan path 1 ps short of hold at FF).
 # A net over the limit on the extraction gets a buffer halfway from its driver to its far load.
 set eco_last_buffer BUFx6f_ASAP7_75t_L
 set eco_last_slew_share 0.9            ;# of the 320 ps limit, on the extraction
-set eco_last_setup_margin 5            ;# ps
-set eco_last_hold_margin 10            ;# ps
+set eco_last_setup_margin 10           ;# ps: the whole reroute after it lowered setup by about 3 ps (lane-base-11)
+set eco_last_hold_margin 20            ;# ps: at 10 the whole reroute after it left -1.0 ps at FF (lane-base-11)
 set eco_last_buffer_percent 2
 # Nets of at most this many loads whose far load lies over the bound, and whose slew is over the
 # share of the limit, get that buffer too, since the whole reroute lays them anew (lane-base-10:
@@ -137,7 +138,8 @@ set strip_base_dir build/ifec_lane/base
 # strip takes them from that stage and need not wait for the base's routing and ECO.
 set strip_chain_stage 5_cts
 set strip_utilisation 0.55
-set strip_threads 8
+set strip_threads 3
+set strip_grt_repair_rounds 1
 set strip_m6_offset 0.243              ;# the base's 0.513 less the strip's 5.67 um, modulo 5.4 um
 # The band under the west north inputs gets the hold buffers of their ports after the tree, about
 # 14 % of its area. Its placement density is capped at the base's share there (run lane-strip-1).
@@ -149,4 +151,9 @@ if {$variant eq "strip"} {
   # The M6 straps are the block's supply pins on its east and west edges. Their offset counts from
   # the core's south edge, which moved, so it is set to keep each strap where the base has it.
   set m6_strap [lreplace $m6_strap 3 3 $strip_m6_offset]
+
+  # One repair round at global routing: in lane-strip-4 the first left no overflow (+24.9 ps setup,
+  # -14.5 ps hold on route parasitics) and the second's 108 hold buffers overflowed the band over
+  # the east macros. The ECO rounds on the routed database repair the hold that is left.
+  set grt_repair_rounds $strip_grt_repair_rounds
 }

@@ -2,22 +2,14 @@ source flow/common/views.tcl
 source flow/common/scan.tcl
 source flow/ifec_lane/config.tcl
 set_thread_count $threads
-# Two rounds: the first on the filled database routes every signal wire again, the second on the
-# first's result repairs what its new routes left and routes every signal wire again as well.
-set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set source_db [expr {$round == 1 ? "8_fill" : "9_eco"}]
-set target_db [expr {$round == 1 ? "9_eco" : "10_eco"}]
-# The second round repairs timing alone: moving clocks again after the new routes churned 82 port
-# registers and 7,005 nets in lane-base-10. Its route is whole from the start: a reroute of the
-# touched nets alone stopped on DRT-1231 and then DRT-0206 in lane-base-10's second round, as in
-# every trial of a local reroute, and the whole reroute that followed as its fallback made the
-# database; the two stopped attempts cost about half an hour.
-if {$round > 1} {
-  set eco_clock_slew_share 1e9
-  set eco_port_skew_share 1e9
-  set eco_sink_slew_ps 1e9
-}
-set report $build_dir/reports/eco_$round.txt
+# The first of two rounds: on the filled database it moves clocks, repairs, and routes every
+# signal wire again. The last round (eco_last.tcl) works on its result. A second round of this
+# script, which repaired timing alone and routed everything again, stood between them up to run
+# lane-base-11; the last round's repair covers its own (repair_design, setup and hold), and its
+# whole reroute took over an hour.
+set source_db 8_fill
+set target_db 9_eco
+set report $build_dir/reports/eco_1.txt
 file delete $report $build_dir/reports/eco_violations.rpt
 
 read_db $build_dir/$source_db.odb
@@ -156,7 +148,28 @@ set domains {}
 dict for {net leaf} $leaf_nets {
   dict set domains $net [scan_clock_domain $net]
 }
+# A leaf takes moved registers only up to a bound on its sinks: lane-base-11's first round put 51
+# port registers on one BUFx8 leaf of 20 sinks, whose clock slew then reached 107 ps at SS, and
+# splitting it in the last round clocked them 48 ps late.
+set leaf_sinks {}
+dict for {net leaf} $leaf_nets {
+  dict set leaf_sinks $net [expr {[llength [$net getITerms]] - 1}]
+}
+proc leaf_has_room {net} {
+  expr {[dict get $::leaf_sinks $net] < $::eco_leaf_max_sinks}
+}
+proc move_to_leaf {inst net} {
+  set clock [$inst findITerm CLK]
+  set old [$clock getNet]
+  $clock disconnect
+  $clock connect $net
+  if {[dict exists $::leaf_sinks $old]} {
+    dict incr ::leaf_sinks $old -1
+  }
+  dict incr ::leaf_sinks $net
+}
 set reclocked {}
+set full_leaves 0
 set reach [ord::microns_to_dbu $eco_leaf_reach_um]
 foreach inst $port_registers arrival $arrivals {
   if {abs($arrival - $mean) <= $bound} continue
@@ -171,17 +184,20 @@ foreach inst $port_registers arrival $arrivals {
     if {abs($leaf_x - $x) + abs($leaf_y - $y) > $reach} continue
     set error [expr {abs($leaf_arrival - $mean)}]
     if {$error < $best_error} {
+      if {![leaf_has_room $net]} {
+        incr full_leaves
+        continue
+      }
       set best $net
       set best_error $error
     }
   }
   if {$best ne ""} {
-    set clock [$inst findITerm CLK]
-    $clock disconnect
-    $clock connect $best
+    move_to_leaf $inst $best
     lappend reclocked $inst
   }
 }
+stage_report $report "leaves at $eco_leaf_max_sinks sinks passed over by port register moves: $full_leaves times"
 stage_report $report [format "port registers: %d, mean clock arrival %.1f ps, %d moved to another leaf" \
   [llength $port_registers] $mean [llength $reclocked]]
 
@@ -206,15 +222,14 @@ foreach inst [$block getInsts] {
     lassign $leaf leaf_x leaf_y leaf_arrival
     if {$net eq $clock || [dict get $domains $net] ne [dict get $domains $clock]} continue
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance && abs($leaf_arrival - $own_arrival) <= $eco_sink_arrival_ps} {
+    if {$distance < $best_distance && abs($leaf_arrival - $own_arrival) <= $eco_sink_arrival_ps
+        && [leaf_has_room $net]} {
       set best $net
       set best_distance $distance
     }
   }
   if {$best ne ""} {
-    set iterm [$inst findITerm CLK]
-    $iterm disconnect
-    $iterm connect $best
+    move_to_leaf $inst $best
     lappend reclocked $inst
     incr sinks_moved
   } else {
@@ -346,7 +361,7 @@ if {$eco_reroute_all} {
 # the route is run again. On any other stop, or once the attempts are spent, every signal wire is
 # destroyed and the whole block is routed again from the global routes: in run lane-base-6 the
 # second attempt stopped on DRT-0206 (a port net's pin not reached).
-set log_file [expr {$round == 1 ? "$build_dir/logs/eco.log" : "$build_dir/logs/eco_$round.log"}]
+set log_file $build_dir/logs/eco.log
 set full $eco_reroute_all
 for {set attempt 1} {[dict size $nets] > 0} {incr attempt} {
   if {![catch {detailed_route -output_drc $build_dir/reports/eco_violations.rpt \

@@ -1,12 +1,13 @@
-# Last ECO round, on the second round's result (10_eco.odb): buffers on nets that the extraction
-# shows over the slew limit and on long nets of few loads, then setup and hold repair, and every
-# signal wire routed again from fresh global routes.
+# Last ECO round, on the first round's result (9_eco.odb): copies of clock leaves over the clock
+# slew bound, buffers on nets that the extraction shows over the slew limit and on long nets of few
+# loads, then the resizer's design repair, setup and hold repair with margins for the reroute, and
+# every signal wire routed again from fresh global routes.
 # ECO_LAST_STEP=extract writes the extraction in a session of its own, since extraction drops the
 # router's patches from the database it reads.
 source flow/common/views.tcl
 source flow/ifec_lane/config.tcl
 set_thread_count $threads
-set source_db 10_eco
+set source_db 9_eco
 set target_db 11_eco
 
 read_db $build_dir/$source_db.odb
@@ -77,8 +78,11 @@ global_route -start_incremental
 # The first round's port-register move can crowd a leaf, and its whole reroute lays the leaf nets
 # anew: in lane-base-11 a BUFx8 leaf took 71 sinks, the output registers rsd_data among them,
 # and 107 ps of clock slew at SS on the extraction (60 ps is the bound at TT), which the second
-# round, moving no clocks, kept. The flops of a leaf over the bound get a copy of the leaf's driver
-# beside them, on the same input net, so that their arrival stays that of the leaf.
+# round, moving no clocks, kept. The flops of a leaf over the bound go, in at least two groups, to
+# copies of the leaf's driver on the same input net. The copies stand
+# beside the driver, so that the input net keeps its length and the flops their arrival: at the
+# groups' centres (lane-base-11) the copies lengthened the input net and clocked the output
+# registers rsd_data 48 ps after the registers' mean, over the port-skew bound.
 set clock_splits 0
 set far_sinks {}
 foreach inst [$block getInsts] {
@@ -98,27 +102,24 @@ dict for {clock insts} $far_sinks {
     stage_report $report "clock slew on [$clock getName]: its driver is no buffer, left as it is"
     continue
   }
-  # The flops over the bound go in groups of at most a leaf's cluster size, west to east, each
-  # group to its own copy at its centre.
+  # The flops over the bound go in at least two groups of at most half a leaf's cluster size, west
+  # to east, each group to its own copy, placed on the driver and legalised beside it. A single
+  # copy beside the driver that took every sink would only replace the leaf.
   set insts [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $insts]
-  set groups [expr {([llength $insts] + $clock_cluster_size - 1) / $clock_cluster_size}]
-  set per [expr {([llength $insts] + $groups - 1) / $groups}]
+  set half [expr {max(1, $clock_cluster_size / 2)}]
+  set groups [expr {max(2, ([llength $insts] + $half - 1) / $half)}]
+  set per [expr {max(1, ([llength $insts] + $groups - 1) / $groups)}]
+  set groups [expr {([llength $insts] + $per - 1) / $per}]
   set sinks [expr {[llength [$clock getITerms]] - 1}]
   for {set first 0} {$first < [llength $insts]} {incr first $per} {
     set group [lrange $insts $first [expr {$first + $per - 1}]]
-    set x 0
-    set y 0
-    foreach inst $group {
-      lassign [$inst getLocation] inst_x inst_y
-      incr x $inst_x
-      incr y $inst_y
-    }
+    lassign [$driver getLocation] x y
     set buffer [odb::dbInst_create $block [$driver getMaster] "clkbuf_eco_last_$clock_splits"]
     set net [odb::dbNet_create $block "clknet_eco_last_$clock_splits"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [[$driver findITerm A] getNet]
     [$buffer findITerm Y] connect $net
-    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     foreach inst $group {
       set iterm [$inst findITerm CLK]
@@ -238,7 +239,10 @@ dict for {net entry} $over {
 }
 stage_report $report "slew buffers added: $added"
 
-# TIMING
+# DESIGN AND TIMING
+# The resizer's repair of slew, capacitance and fanout, which the removed second round ran here;
+# the held port nets and cells keep theirs.
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $eco_last_setup_margin
 repair_timing -hold -hold_margin $eco_last_hold_margin -max_buffer_percent $eco_last_buffer_percent
 repair_timing -setup -setup_margin 0

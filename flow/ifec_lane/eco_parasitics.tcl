@@ -2,7 +2,7 @@ source flow/common/views.tcl
 source flow/ifec_lane/config.tcl
 set_thread_count $threads
 
-set source_db [expr {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) > 1 ? "9_eco" : "8_fill"}]
+set source_db 8_fill
 read_db $build_dir/$source_db.odb
 read_kit_libs [concat $synth_vt $other_vt] $macro_names
 
