@@ -10,7 +10,7 @@ LANE_COMMON = flow/common/kit.tcl flow/common/views.tcl
 lane_settings = awk -v keep='|$(1)|$(if $(filter strip,$(VARIANT)),STRIP|)' '/^\# [A-Z ]+$$/ { section = substr($$0, 3) } section == "" || index(keep, "|" section "|")' flow/ifec_lane/config.tcl
 
 .PHONY: lane lane-macro-libs lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-grt lane-drt lane-fill lane-eco lane-eco-last lane-final lane-gds \
-	lane-views lane-route-probe ci-lane-place check-floorplan-lane check-floorplan-lane-bad signoff-early-lane \
+	lane-views lane-views-eco lane-route-probe ci-lane-place check-floorplan-lane check-floorplan-lane-bad signoff-early-lane \
 	lane-clean FORCE
 
 # Everything the top and sign-off read: the final database, its GDS and the hand-off views.
@@ -164,9 +164,13 @@ $(LANE_KEYS)/eco_last: $(LANE_DIR)/9_eco.odb FORCE
 	@$(call lane_settings,SYNTHESIS|PLACEMENT|CLOCK TREE|GLOBAL ROUTE|DETAILED ROUTE|FILL|ECO|LAST ECO) | $(STAMP) $@ - \
 	  $(LANE_DIR)/9_eco.odb flow/ifec_lane/eco_last.tcl flow/ifec_lane/func.sdc $(LANE_COMMON)
 
-$(LANE_DIR)/11_eco.odb: $(LANE_KEYS)/eco_last
+# The first round's extraction, in a session of its own, which the last round and the early views
+# read.
+$(LANE_DIR)/eco_parasitics/9_eco.spef: $(LANE_DIR)/9_eco.odb flow/ifec_lane/eco_last.tcl
 	ECO_LAST_STEP=extract $(LANE_OPENROAD) flow/ifec_lane/eco_last.tcl > $(LANE_DIR)/logs/eco_last_parasitics.log 2>&1 \
 	  || { tail -20 $(LANE_DIR)/logs/eco_last_parasitics.log; exit 1; }
+
+$(LANE_DIR)/11_eco.odb: $(LANE_KEYS)/eco_last $(LANE_DIR)/eco_parasitics/9_eco.spef
 	$(LANE_OPENROAD) flow/ifec_lane/eco_last.tcl > $(LANE_DIR)/logs/eco_last.log 2>&1 \
 	  || { tail -20 $(LANE_DIR)/logs/eco_last.log; exit 1; }
 	@cat $(LANE_DIR)/reports/eco_last.txt
@@ -216,6 +220,23 @@ $(LANE_DIR)/views/ifec_lane_%.lib: $(LANE_DIR)/final.odb $(LANE_DIR)/views/views
 	  || { tail -20 $(LANE_DIR)/logs/views_$*.log; exit 1; }
 
 $(LANE_DIR)/views/ifec_lane.lef: $(LANE_DIR)/views/ifec_lane_typical.lib
+
+# Early views of the first ECO round's database, on its extraction, so that the top can be laid
+# out beside the last round: that round adds hold and slew buffers and clock-leaf copies and keeps
+# the pins. Sign-off of the top reads the final views.
+lane-views-eco: $(LANE_DIR)/views_eco/ifec_lane.lef $(LANE_DIR)/views_eco/ifec_lane_slow.lib $(LANE_DIR)/views_eco/ifec_lane_fast.lib
+
+$(LANE_DIR)/views_eco/views.sdc: flow/ifec_lane/func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(LANE_DIR)/views_eco/ifec_lane_%.lib: $(LANE_DIR)/9_eco.odb $(LANE_DIR)/eco_parasitics/9_eco.spef \
+	$(LANE_DIR)/views_eco/views.sdc flow/ifec_lane/views.tcl flow/ifec_lane/abstract_origin.tcl
+	VIEW_ROLE=$* VIEWS_DB=$(LANE_DIR)/9_eco.odb VIEWS_DIR=$(LANE_DIR)/views_eco VIEWS_SPEF=$(LANE_DIR)/eco_parasitics/9_eco.spef \
+	  $(LANE_OPENROAD) flow/ifec_lane/views.tcl > $(LANE_DIR)/logs/views_eco_$*.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/logs/views_eco_$*.log; exit 1; }
+
+$(LANE_DIR)/views_eco/ifec_lane.lef: $(LANE_DIR)/views_eco/ifec_lane_typical.lib
 
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 LANE_CELL_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
