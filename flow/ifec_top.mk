@@ -1,11 +1,14 @@
 TOP_DIR := build/ifec_top/$(VARIANT)
 TOP_KEYS := $(TOP_DIR)/keys
 TOP_RTL = rtl/ifec_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) rtl/lane/ifec_lane.sv $(sort $(wildcard rtl/top/*.sv))
-# The top is laid out against the partition's final abstract and timing models, which make builds
-# first: a top balanced to the early views of the global-routed partition (LANE_VIEWS=$(TOP_DIR)/lane_abstract,
-# make top-lane-abstract) would take a clock insertion that the routed partition does not have.
-# Sign-off reads the partition's final views.
-LANE_VIEWS ?= build/ifec_lane/$(VARIANT)/views
+# The top is laid out against the abstract and timing models of the partition's first ECO round
+# (make lane-views-eco), so that it can be built beside the partition's last round, which keeps the
+# pins and adds only hold and slew buffers and clock-leaf copies. Sign-off of the top reads the
+# partition's final views. A top balanced to the early views of the global-routed partition
+# (LANE_VIEWS=$(TOP_DIR)/lane_abstract, make top-lane-abstract) would take a clock insertion that
+# the routed partition does not have; LANE_VIEWS=build/ifec_lane/$(VARIANT)/views names the final
+# ones.
+LANE_VIEWS ?= build/ifec_lane/$(VARIANT)/views_eco
 LANE_GRT = build/ifec_lane/$(VARIANT)/6_grt.odb
 LANE_LEF ?= $(LANE_VIEWS)/ifec_lane.lef
 LANE_LIB_SLOW ?= $(LANE_VIEWS)/ifec_lane_slow.lib

@@ -2,9 +2,10 @@
 # make signoff: both revisions of both levels to GDS, the whole sign-off run of each of the four
 # configurations (recorded in runs/signoff.csv) and the own checks, then the hand-off views of
 # each revision. The strip partition is an ECO of the base's, and starts once the base's clock
-# tree is built (it takes the base's scan chains from there), beside the base partition's routing
-# and the base top; the strip top is then laid out beside the base's sign-off runs. A failing sign-off run or check does not stop the rest; the script fails at the
-# end if any did. A failing build stops it.
+# tree is built (it takes the base's scan chains from there), beside the base partition's routing;
+# the base top starts on the views of the base partition's first ECO round, beside its last round;
+# the strip top is then laid out beside the base's sign-off runs. A failing sign-off run or check
+# does not stop the rest; the script fails at the end if any did. A failing build stops it.
 set -u -o pipefail
 threads=${THREADS:-8}
 logs=build/signoff-all
@@ -30,8 +31,12 @@ own_checks() {  # variant
 build VARIANT=base lane-cts lane-macro-libs
 build VARIANT=strip lane &
 strip_lane=$!
+# The base top starts on the partition's first ECO round's views, beside the partition's last round.
+build VARIANT=base lane-views-eco
+build VARIANT=base top &
+base_top=$!
 build VARIANT=base lane
-build VARIANT=base top
+wait $base_top || { echo "FAIL build: make VARIANT=base top"; exit 1; }
 wait $strip_lane || { echo "FAIL build: make VARIANT=strip lane"; exit 1; }
 
 build VARIANT=strip top &
