@@ -31,12 +31,14 @@ own_checks() {  # variant
 build VARIANT=base lane-cts lane-macro-libs
 build VARIANT=strip lane &
 strip_lane=$!
-# The base top starts on the partition's first ECO round's views, beside the partition's last round.
+# The base top starts on the partition's first ECO round's views, beside the partition's last round,
+# up to its final database; its GDS takes the partition's final GDS, so it follows the partition.
 build VARIANT=base lane-views-eco
-build VARIANT=base top &
+build VARIANT=base top-final &
 base_top=$!
 build VARIANT=base lane
-wait $base_top || { echo "FAIL build: make VARIANT=base top"; exit 1; }
+wait $base_top || { echo "FAIL build: make VARIANT=base top-final"; exit 1; }
+build VARIANT=base top
 wait $strip_lane || { echo "FAIL build: make VARIANT=strip lane"; exit 1; }
 
 build VARIANT=strip top &
