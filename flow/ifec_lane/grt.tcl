@@ -63,8 +63,11 @@ for {set round 1} {$round <= $grt_repair_rounds} {incr round} {
 }
 global_connect
 
-# Incremental rounds give no error on overflow, so their reports must be empty.
-foreach file [glob -nocomplain $build_dir/reports/grt_congestion*.rpt] {
+# The incremental round gives no error on overflow, so its report must be empty. A full route stops
+# with GRT-0116 on overflow; its report file can list spots of the two-dimensional route that layer
+# assignment resolved (lane-strip-6: five spots of one track each over the east macros, with no
+# overflow in the final congestion report), and is kept for reading only.
+foreach file [glob -nocomplain $build_dir/reports/grt_congestion_design.rpt] {
   if {[file size $file] > 0} {
     error "global route overflows: $file"
   }
