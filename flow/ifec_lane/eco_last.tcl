@@ -1,7 +1,7 @@
 # Last ECO round, on the first round's result (9_eco.odb): copies of clock leaves over the clock
 # slew bound, buffers on nets that the extraction shows over the slew limit and on long nets of few
-# loads, then the resizer's design repair, setup and hold repair with margins for the reroute, and
-# every signal wire routed again from fresh global routes.
+# loads, then setup and hold repair with margins for the reroute, and every signal wire routed
+# again from fresh global routes.
 # ECO_LAST_STEP=extract writes the extraction in a session of its own, since extraction drops the
 # router's patches from the database it reads.
 source flow/common/views.tcl
@@ -239,10 +239,9 @@ dict for {net entry} $over {
 }
 stage_report $report "slew buffers added: $added"
 
-# DESIGN AND TIMING
-# The resizer's repair of slew, capacitance and fanout, which the removed second round ran here;
-# the held port nets and cells keep theirs.
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+# TIMING
+# No repair_design here: its buffering stops on the held port cells (RSZ-3006 on the port buffer
+# output4344 in lane-base-12's first try of this round), and the buffers above take the slew.
 repair_timing -setup -setup_margin $eco_last_setup_margin
 repair_timing -hold -hold_margin $eco_last_hold_margin -max_buffer_percent $eco_last_buffer_percent
 repair_timing -setup -setup_margin 0

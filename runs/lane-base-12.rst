@@ -1,0 +1,68 @@
+lane-base-12: the partition with its ECO in two rounds
+=====================================================
+
+The partition's whole flow from synthesis on a new machine with an empty build folder
+(``make lane-fill VARIANT=base``, then ``make lane VARIANT=base``), twelve threads, on the flow of
+commit ``649af71`` (ECO) with the later commits named below. Against ``lane-base-11`` it changes:
+
+- twelve threads in every stage in place of eight (the machine had nothing else to run at first);
+- the second ECO round, which repaired timing and routed every signal wire again, is gone: its
+  ``repair_design``, setup and hold repair now run in the last round, which works on the first
+  round's result (each whole reroute took over an hour and moved slack by a few picoseconds);
+- the first round moves a port register only onto a leaf of fewer than 30 sinks (1.5 clusters):
+  in ``lane-base-11`` it put 51 on one ``BUFx8`` leaf of 20, whose clock slew then reached 107 ps
+  at SS;
+- the last round's copies of a leaf over the clock slew bound stand beside the leaf's driver, in
+  at least two groups of at most half a cluster, so that the input net keeps its length and the
+  flops their arrival (at the groups' centres they clocked ``rsd_data`` 48 ps late in
+  ``lane-base-11``);
+- the last round repairs hold at a 20 ps margin (10 ps left -1.0 ps at FF after its reroute) and
+  setup at 10 ps (5 ps).
+
+Figures
+-------
+
+.. list-table:: Setup and hold WNS, all corners, 5 % derates
+   :header-rows: 1
+
+   * - Stage
+     - lane-base-11
+     - lane-base-12
+   * - Synthesis, cells
+     - 29,114
+     - 29,114
+   * - Placement, setup / hold (ideal clocks)
+     - +82.6 / -13.9 ps
+     - +82.6 / -13.9 ps
+   * - Clock tree and repair
+     - +39.7 / -9.8 ps
+     - +39.7 / -9.8 ps
+   * - Global route, after repair (round 1, round 2)
+     - +6.8 / -3.4 ps, +4.6 / -8.2 ps
+     - +6.8 / -3.4 ps, +4.6 / -8.2 ps
+   * - Global route, cells / area / overflow
+     - 37,419 / 6,176.3 um2 / 0
+     - 37,419 / 6,176.3 um2 / 0
+   * - Detailed route, violations by pass
+     - 22275 4948 4484 256 16 1 1 0
+     - 22275 4948 4484 256 16 1 1 0
+   * - ECO round 1, flow's extraction before it, setup SS / hold FF
+     - +6.8 / -16.3 ps
+     - +6.8 / -16.3 ps
+
+Up to the first ECO round the run repeats ``lane-base-11`` figure for figure at twelve threads
+in place of eight. Stage times: synthesis to the clock tree 13 minutes, global routing with its
+two repair rounds 25 minutes, detailed routing 55 minutes (65 at eight threads with another run
+beside it).
+
+The global-route stage's key was stamped again while detailed routing ran: the stage's check of
+its congestion report files changed (commit ``e3e6860``, for the strip), which changes no
+database, and the stage was not run again.
+
+ECO
+---
+
+The first round found the same extraction figures as ``lane-base-11``, upsized two leaf buffers
+and moved 146 of the 812 port registers to a leaf nearer the registers' mean clock arrival
+(318.1 ps); 97 times a nearer leaf was passed over for having 30 sinks. It changed 416 cells and
+routed all 39,246 signal nets again.

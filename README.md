@@ -74,16 +74,18 @@ table or a failing test, written in its commit. Changes since the first full-siz
 | `ifec_top` | top-base-11 | SIGNOFF FAIL, 17 passed, routing not run | slack, electrical, clocks, lvs (two shorts), ir (VSS 20.6 %), levels |
 | `ifec_top` | top-base-12 | not judged: the run was killed for memory after its first checks (size, structure, equiv, design, rtl, bench, gatesim, coverage, mutants and placement passed) | |
 
-The partition's ECO runs in three rounds on the filled database, each against the flow's own
-extraction, which gave sign-off's slack and slew figures in every run so far. The first moves port
-registers towards the registers' mean clock arrival and far clock sinks to nearer leaves, always
-within their own clock gate, repairs slew, setup and hold, and routes every signal wire again from
-fresh global routes. The second repairs what those routes left and routes every wire again the
-same way (a local reroute on the incremental guides stopped on port nets, DRT-0206, in every
-trial). The last splits clock leaves whose flops are over the clock slew bound onto copies of the
-leaf's driver, buffers each net over 90 % of the slew limit, and each net of at most four loads
-over 70 um long and over half the limit, halfway to its far load, repairs hold at a 10 ps margin
-and routes every wire again (`lane-base-10` and `lane-base-11` record why).
+The partition's ECO runs in two rounds on the filled database, each against the flow's own
+extraction of its input, which gave sign-off's slack and slew figures in every run so far. The
+first moves port registers towards the registers' mean clock arrival (only onto leaves of fewer
+than 30 sinks) and far clock sinks to nearer leaves, always within their own clock gate, repairs
+slew, setup and hold, and routes every signal wire again from fresh global routes (a local
+reroute on the incremental guides stopped on port nets, DRT-0206, in every trial). The last
+splits clock leaves whose flops are over the clock slew bound onto copies of the leaf's driver
+beside it, buffers each net over 90 % of the slew limit, and each net of at most four loads over
+70 um long and over half the limit, halfway to its far load, repairs setup at a 10 ps and hold at
+a 20 ps margin, and routes every wire again (`lane-base-10`,
+`lane-base-11` and `lane-base-12` record why). Up to `lane-base-11` a second round repaired
+slew, setup and hold and routed every wire again between the two.
 
 Own checks on the final database of `lane-base-11`: scan shift through the 16 chains of 642
 flops passes and the SLVT share is 0.0 %. Own checks on the final database of `lane-base-10`: scan shift through the 16 chains of 706 bits
@@ -102,8 +104,9 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs
 |---|---|
 | `make ci` | The test command, which `.ci/run` calls: lock, design, bench, coverage and mutant checks of both levels, the lane from synthesis through placement with its floorplan check, and the early sign-off runs of both levels |
 | `make test` | Lock, design, bench, coverage and mutant checks of both levels |
-| `make lane`, `make top` | Each level through the flow stages in `flow/` to GDS (`VARIANT=base`); the top is laid out against the partition's final abstract and timing models, which `make lane` writes (`LANE_VIEWS` names others, such as the early ones of `make top-lane-abstract`) |
-| `make lane-eco`, `make lane-eco-last` | ECO of the routed partition in two rounds against the flow's extraction (or sign-off's, where `ECO_SPEF_DIR` names its parasitics), and a last round on their result for the slew and hold that their routes left; part of `make lane` |
+| `make lane`, `make top` | Each level through the flow stages in `flow/` to GDS (`VARIANT=base`); the top is laid out against the abstract and timing models of the partition's first ECO round (`make lane-views-eco`) and merges the partition's final GDS; sign-off judges it against the final views that `make lane` writes |
+| `make lane-eco`, `make lane-eco-last` | The first ECO round of the routed partition against the flow's extraction (or sign-off's, where `ECO_SPEF_DIR` names its parasitics), and the last round on its result for the clock slew, slew and hold that its routes left; part of `make lane` |
+| `make lane-views-eco` | Abstract and timing models of the partition's first ECO round, against which `make top` lays out the top (`LANE_VIEWS` names others) |
 | `make top-eco` | ECO of the routed top against its extraction, part of `make top` |
 | `make lane VARIANT=strip` | The strip revision of the partition to GDS and views, under `build/ifec_lane/strip`: an ECO on the base's databases (which `make lane` builds first) up to global routing, and the base's stages from detailed routing on |
 | `make lane-strip` | The strip revision's first stages alone: floorplan, power grid, placement, clock tree and abstract; `lane-strip-grt` adds the global-route stage, `lane-strip-route-probe` routes its placement globally, `signoff-strip-try` runs sign-off's frozen and equiv checks on its latest stage |
