@@ -119,8 +119,10 @@ set eco_reroute_all 1                  ;# every signal wire routed again, from f
 set eco_last_buffer BUFx6f_ASAP7_75t_L
 set eco_last_slew_share 0.9            ;# of the 320 ps limit, on the extraction
 set eco_last_setup_margin 10           ;# ps: the whole reroute after it lowered setup by about 3 ps (lane-base-11)
-set eco_last_hold_margin 20            ;# ps: at 10 the whole reroute after it left -1.0 ps at FF (lane-base-11)
-set eco_last_buffer_percent 2
+# At 10 ps the whole reroute after the repair left -1.0 ps at FF (lane-base-11); at 20 ps the
+# repair ran out of buffers at 2 % of the cells (RSZ-0060 after 813, lane-base-12's second try).
+set eco_last_hold_margin 15            ;# ps
+set eco_last_buffer_percent 5
 # Nets of at most this many loads whose far load lies over the bound, and whose slew is over the
 # share of the limit, get that buffer too, since the whole reroute lays them anew (lane-base-10:
 # 0.469 ns at SS on a 118 um net). On the placement's estimate of the filled database of
