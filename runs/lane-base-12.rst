@@ -66,3 +66,32 @@ The first round found the same extraction figures as ``lane-base-11``, upsized t
 and moved 146 of the 812 port registers to a leaf nearer the registers' mean clock arrival
 (318.1 ps); 97 times a nearer leaf was passed over for having 30 sinks. It changed 416 cells and
 routed all 39,246 signal nets again.
+
+Last ECO round
+--------------
+
+On the flow's extraction of ``9_eco.odb`` the round found +5.7 ps setup at SS and -4.0 ps hold at
+FF, no clock leaf over the clock slew bound (the first round's cap on a leaf's sinks left none to
+split), 147 long nets of few loads over 70 um and half the slew limit, and 153 nets to buffer in
+all.
+
+Its first try (commit ``649af71``) then stopped in the resizer's design repair, which the removed
+second round had run and which this round took over::
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'output4344/A' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net _02330_
+
+The round holds the port cells, so the design repair goes (commit ``2fa8b83``); the round's own
+slew buffers closed slew in ``lane-base-11`` without it. The second try stopped in the hold repair
+at its 20 ps margin, which 2 % of the cells in new buffers did not cover::
+
+   [INFO RSZ-0032] Inserted 813 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+Between the tries a comment in ``eco.tcl`` was changed and the first round's key stamped anew for
+it, which started the first round again; that start was stopped within a minute, the comment put
+back, the key stamped again (it then equals the key that ``9_eco.odb`` was built under) and the
+database's date renewed, so that the first round's database stands as routed.
+
+The third try (commit ``8ceb154``) repairs hold at 15 ps, over the 11 ps by which the whole
+reroute moved the worst endpoint in ``lane-base-11``, with up to 5 % of the cells in new buffers.
