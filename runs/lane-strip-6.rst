@@ -43,3 +43,6 @@ Detailed routing
 
 At three threads the first pass took 80 minutes and left 29,297 violations (the base's:
 22,275).
+The run was stopped in its second pass, so that the top's detailed routing (``top-base-14``,
+about 21 GB) could start beside the base partition's last ECO round (about 19 GB) within the
+machine's memory; the strip's router held about 10 GB. The strip is not routed in this session.
