@@ -9,7 +9,7 @@ LANE_COMMON = flow/common/kit.tcl flow/common/views.tcl
 # only when that changes, so a stage reruns when its inputs changed in content.
 lane_settings = awk -v keep='|$(1)|$(if $(filter strip,$(VARIANT)),STRIP|)' '/^\# [A-Z ]+$$/ { section = substr($$0, 3) } section == "" || index(keep, "|" section "|")' flow/ifec_lane/config.tcl
 
-.PHONY: lane lane-macro-libs lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-grt lane-drt lane-fill lane-eco lane-eco-last lane-final lane-gds \
+.PHONY: lane lane-macro-libs lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-grt lane-drt lane-fill lane-eco lane-eco-last lane-eco-hold lane-final lane-gds \
 	lane-views lane-views-eco lane-route-probe ci-lane-place check-floorplan-lane check-floorplan-lane-bad signoff-early-lane \
 	lane-clean FORCE
 
@@ -175,12 +175,30 @@ $(LANE_DIR)/11_eco.odb: $(LANE_KEYS)/eco_last $(LANE_DIR)/eco_parasitics/9_eco.s
 	  || { tail -20 $(LANE_DIR)/logs/eco_last.log; exit 1; }
 	@cat $(LANE_DIR)/reports/eco_last.txt
 
+# HOLD ECO
+# Hold alone on the last round's routed result, against its extraction (made in a session of its
+# own), with only the touched nets routed again.
+lane-eco-hold: $(LANE_DIR)/12_eco.odb
+
+$(LANE_KEYS)/eco_hold: $(LANE_DIR)/11_eco.odb FORCE
+	@$(call lane_settings,SYNTHESIS|PLACEMENT|CLOCK TREE|GLOBAL ROUTE|DETAILED ROUTE|FILL|ECO|HOLD ECO) | $(STAMP) $@ - \
+	  $(LANE_DIR)/11_eco.odb flow/ifec_lane/eco_hold.tcl flow/ifec_lane/func.sdc $(LANE_COMMON)
+
+$(LANE_DIR)/eco_parasitics/11_eco.spef: $(LANE_DIR)/11_eco.odb flow/ifec_lane/eco_hold.tcl
+	ECO_HOLD_STEP=extract $(LANE_OPENROAD) flow/ifec_lane/eco_hold.tcl > $(LANE_DIR)/logs/eco_hold_parasitics.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/logs/eco_hold_parasitics.log; exit 1; }
+
+$(LANE_DIR)/12_eco.odb: $(LANE_KEYS)/eco_hold $(LANE_DIR)/eco_parasitics/11_eco.spef
+	$(LANE_OPENROAD) flow/ifec_lane/eco_hold.tcl > $(LANE_DIR)/logs/eco_hold.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/logs/eco_hold.log; exit 1; }
+	@cat $(LANE_DIR)/reports/eco_hold.txt
+
 # FINAL DATABASE
-# final.odb and the netlist, SDC and SPEF views, from the last ECO's database.
+# final.odb and the netlist, SDC and SPEF views, from the hold ECO's database.
 lane-final: $(LANE_DIR)/final.odb
 
-$(LANE_KEYS)/final: $(LANE_DIR)/11_eco.odb FORCE
-	@$(call lane_settings,SYNTHESIS) | $(STAMP) $@ - $(LANE_DIR)/11_eco.odb flow/ifec_lane/final.tcl \
+$(LANE_KEYS)/final: $(LANE_DIR)/12_eco.odb FORCE
+	@$(call lane_settings,SYNTHESIS) | $(STAMP) $@ - $(LANE_DIR)/12_eco.odb flow/ifec_lane/final.tcl \
 	  flow/ifec_lane/func.sdc $(LANE_COMMON)
 
 $(LANE_DIR)/final.odb: $(LANE_KEYS)/final

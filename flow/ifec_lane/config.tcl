@@ -131,6 +131,12 @@ set eco_last_wire_um 70.0
 set eco_last_wire_loads 4
 set eco_last_wire_slew_share 0.5
 
+# HOLD ECO
+# Hold alone on the last round's routed result, against its extraction, with only the touched nets
+# routed again (lane-base-12: the last round's whole reroute left two endpoints at -12.2 and
+# -1.3 ps at FF, after its repair had seen them over 15 ps).
+set eco_hold_fix_margin 5              ;# ps
+
 # STRIP
 # The strip revision is an ECO on the frozen base's databases: its floorplan is cut from the base's,
 # and its scan chains keep the order of the base's final database.

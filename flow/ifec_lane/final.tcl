@@ -6,7 +6,7 @@ file delete $report
 set views $build_dir/views
 file mkdir $views
 
-set source_db 11_eco.odb
+set source_db 12_eco.odb
 read_db $build_dir/$source_db
 read_kit_libs [concat $synth_vt $other_vt] $macro_names
 set block [ord::get_db_block]

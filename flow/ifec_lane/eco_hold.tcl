@@ -1,0 +1,183 @@
+# Hold ECO on the last round's result (11_eco.odb): the whole reroute of the last round moves the
+# clock wires too, and in lane-base-12 it left two endpoints short of hold at FF on the flow's
+# extraction (-12.2 ps on a scan hop, -1.3 ps behind rx_valid), after the round's repair had seen
+# them over its 15 ps margin. This round repairs hold alone against the extraction of the routed
+# database and routes only the nets it touches, so the clock wires stay as routed.
+# ECO_HOLD_STEP=extract writes the extraction in a session of its own, since extraction drops the
+# router's patches from the database it reads.
+source flow/common/views.tcl
+source flow/ifec_lane/config.tcl
+set_thread_count $threads
+set source_db 11_eco
+set target_db 12_eco
+
+read_db $build_dir/$source_db.odb
+read_kit_libs [concat $synth_vt $other_vt] $macro_names
+set block [ord::get_db_block]
+
+if {[info exists ::env(ECO_HOLD_STEP)] && $::env(ECO_HOLD_STEP) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  file mkdir $build_dir/eco_parasitics
+  write_spef $build_dir/eco_parasitics/$source_db.spef
+  exit
+}
+
+set report $build_dir/reports/eco_hold.txt
+file delete $report $build_dir/reports/eco_hold_violations.rpt
+
+# CONSTRAINTS
+# As in the flow: scan_en and test_mode free, their own paths cut.
+set ::clock_tree_built 1
+read_sdc flow/ifec_lane/func.sdc
+set_max_fanout $max_fanout [current_design]
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_false_path -from [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+set_dont_use $resize_dont_use
+kit_rc
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+read_spef -corner ss $build_dir/eco_parasitics/$source_db.spef
+read_spef -corner ff $build_dir/eco_parasitics/$source_db.spef
+
+proc hold_eco_slack {} {
+  format "setup WNS ss %.1f ps, hold WNS ss %.1f ps, hold WNS ff %.1f ps" \
+    [sta::format_time [sta::worst_slack_scene [sta::find_scene ss] max] 1] \
+    [sta::format_time [sta::worst_slack_scene [sta::find_scene ss] min] 1] \
+    [sta::format_time [sta::worst_slack_scene [sta::find_scene ff] min] 1]
+}
+stage_report $report "parasitics: the flow's extraction of $source_db.odb" "before: [hold_eco_slack]"
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Port nets and their cells are held, as in the last round, so that no port net is routed again:
+# the incremental guides left port pins unreached (DRT-0206) wherever one was.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isSpecial]} continue
+  set_dont_touch [get_nets [$net getName]]
+  foreach iterm [$net getITerms] {
+    set_dont_touch [get_cells [[$iterm getInst] getName]]
+  }
+}
+
+remove_fillers
+global_route -start_incremental
+
+# REPAIR
+# Hold alone, at a small margin; setup is then checked again without a margin.
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $eco_hold_fix_margin -max_buffer_percent 1
+set_dont_use $hold_cells
+repair_timing -setup -setup_margin 0
+
+# Unchanged cells stay where they are, so that only new and resized ones move.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+stage_report $report "after, on the placement's estimate of the changed nets: [hold_eco_slack]"
+
+# ROUTING
+# The signal nets of every changed cell are routed again, and those of the cells beside it, since a
+# new cell can take the access point of a neighbour's pin (DRT-1231). Clock nets stay.
+set reach [ord::microns_to_dbu $eco_reroute_um]
+set boxes {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+}
+set nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set near 0
+  foreach area $boxes {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+      set near 1
+      break
+    }
+  }
+  if {!$near} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]] == 0} {
+      dict set nets $net 1
+    }
+  }
+}
+foreach net [dict keys $nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+stage_report $report "changed cells: [llength $changed], nets routed again: [dict size $nets]"
+global_route -end_incremental -congestion_report_file $build_dir/reports/eco_hold_congestion.rpt
+if {[file exists $build_dir/reports/eco_hold_congestion.rpt] && [file size $build_dir/reports/eco_hold_congestion.rpt] > 0} {
+  error "global route overflows: $build_dir/reports/eco_hold_congestion.rpt"
+}
+
+# The router can stop on a pin without access point (DRT-1231) on a net that was not touched: the
+# wires of every signal net on its cell are destroyed too and the route runs again. Any other stop
+# ends the stage.
+set log_file $build_dir/logs/eco_hold.log
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $build_dir/reports/eco_hold_violations.rpt \
+      -droute_end_iter $drt_end_iteration -verbose 1} message]} {
+    break
+  }
+  set channel [open $log_file]
+  set text [read $channel]
+  close $channel
+  if {$attempt >= $eco_route_attempts || ![string match *DRT-1231* $message]
+      || ![regexp {.*DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+    error $message
+  }
+  set cell_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  set inst [$block findInst $cell_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ ""} $cell_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "DRT-1231 on $pin, whose cell is not in the database"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  stage_report $report "route attempt $attempt stopped on $pin; the wires of its cell are routed again"
+}
+set violations 0
+if {[file exists $build_dir/reports/eco_hold_violations.rpt]} {
+  set channel [open $build_dir/reports/eco_hold_violations.rpt]
+  set violations [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+stage_report $report "router violations: $violations"
+if {$violations} {
+  write_db $build_dir/$target_db-failed.odb
+  error "$violations router violations remain"
+}
+write_db $build_dir/$target_db.odb
