@@ -176,12 +176,12 @@ $(LANE_DIR)/11_eco.odb: $(LANE_KEYS)/eco_last $(LANE_DIR)/eco_parasitics/9_eco.s
 	@cat $(LANE_DIR)/reports/eco_last.txt
 
 # HOLD ECO
-# Hold alone on the last round's routed result, against its extraction (made in a session of its
-# own), with only the touched nets routed again.
+# Slew buffers and hold repair on the last round's routed result, against its extraction (made in
+# a session of its own), with only the touched nets routed again.
 lane-eco-hold: $(LANE_DIR)/12_eco.odb
 
 $(LANE_KEYS)/eco_hold: $(LANE_DIR)/11_eco.odb FORCE
-	@$(call lane_settings,SYNTHESIS|PLACEMENT|CLOCK TREE|GLOBAL ROUTE|DETAILED ROUTE|FILL|ECO|HOLD ECO) | $(STAMP) $@ - \
+	@$(call lane_settings,SYNTHESIS|PLACEMENT|CLOCK TREE|GLOBAL ROUTE|DETAILED ROUTE|FILL|ECO|LAST ECO|HOLD ECO) | $(STAMP) $@ - \
 	  $(LANE_DIR)/11_eco.odb flow/ifec_lane/eco_hold.tcl flow/ifec_lane/func.sdc $(LANE_COMMON)
 
 $(LANE_DIR)/eco_parasitics/11_eco.spef: $(LANE_DIR)/11_eco.odb flow/ifec_lane/eco_hold.tcl

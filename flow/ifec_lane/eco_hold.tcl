@@ -1,8 +1,9 @@
 # Hold ECO on the last round's result (11_eco.odb): the whole reroute of the last round moves the
 # clock wires too, and in lane-base-12 it left two endpoints short of hold at FF on the flow's
 # extraction (-12.2 ps on a scan hop, -1.3 ps behind rx_valid), after the round's repair had seen
-# them over its 15 ps margin. This round repairs hold alone against the extraction of the routed
-# database and routes only the nets it touches, so the clock wires stay as routed.
+# them over its 15 ps margin, and two pins over the slew limit. This round buffers the nets over
+# the slew limit and repairs hold against the extraction of the routed database, and routes only
+# the nets it touches, so the clock wires stay as routed.
 # ECO_HOLD_STEP=extract writes the extraction in a session of its own, since extraction drops the
 # router's patches from the database it reads.
 source flow/common/views.tcl
@@ -55,20 +56,65 @@ foreach inst [$block getInsts] {
 
 # Port nets and their cells are held, as in the last round, so that no port net is routed again:
 # the incremental guides left port pins unreached (DRT-0206) wherever one was.
+set held {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isSpecial]} continue
   set_dont_touch [get_nets [$net getName]]
   foreach iterm [$net getITerms] {
     set_dont_touch [get_cells [[$iterm getInst] getName]]
+    dict set held [$iterm getInst] 1
   }
 }
 
 remove_fillers
 global_route -start_incremental
 
+# SLEW
+# The whole reroute can lay a net anew far over the slew limit (lane-base-12: 0.442 ns at SS on
+# _33114_/A2 in sign-off of the last round's result). Each signal net with a load pin over the
+# last round's share of the limit gets one buffer halfway from its driver to the farthest such
+# pin, driving them all, as in the last round; pins of held cells are left out.
+set limit_ps [expr {320.0 * $eco_last_slew_share}]
+set added 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
+  set driver ""
+  set pins {}
+  set far 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} continue
+  set dx [[$driver getBBox] xCenter]
+  set dy [[$driver getBBox] yCenter]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [dict exists $held [$iterm getInst]]} continue
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set slew [get_property [get_pins $name] slew_max]
+    if {$slew <= $limit_ps} continue
+    lappend pins $name
+    set lx [[$iterm getBBox] xCenter]
+    set ly [[$iterm getBBox] yCenter]
+    set distance [expr {abs($lx - $dx) + abs($ly - $dy)}]
+    if {$distance >= $far} {
+      set far $distance
+      set mid [list [ord::dbu_to_microns [expr {($lx + $dx) / 2}]] [ord::dbu_to_microns [expr {($ly + $dy) / 2}]]]
+    }
+    stage_report $report [format "slew %s: %.1f ps on %s, %.1f um from its driver" [$net getName] $slew $name \
+      [ord::dbu_to_microns $distance]]
+  }
+  if {[llength $pins] == 0} continue
+  insert_buffer -buffer_cell $eco_last_buffer -net [$net getName] -load_pins $pins -location $mid \
+    -buffer_name eco_hold_slew_$added -net_name eco_hold_slew_net_$added
+  incr added
+}
+stage_report $report "slew buffers added: $added"
+
 # REPAIR
-# Hold alone, at a small margin; setup is then checked again without a margin.
+# Hold at a small margin; setup is then checked again without a margin.
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_fix_margin -max_buffer_percent 1
 set_dont_use $hold_cells
