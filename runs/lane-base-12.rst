@@ -95,3 +95,29 @@ database's date renewed, so that the first round's database stands as routed.
 
 The third try (commit ``8ceb154``) repairs hold at 15 ps, over the 11 ps by which the whole
 reroute moved the worst endpoint in ``lane-base-11``, with up to 5 % of the cells in new buffers.
+
+The third try (commit ``8ceb154``) added 153 slew and long-net buffers and 1,813 hold buffers
+(+16.0 ps setup, +15.0 ps hold at FF on the placement's estimate), changed 1,967 cells and routed
+all 39,240 signal nets again, to no violations. The flow's extraction of its result reads +18.1
+ps setup at SS and -12.2 ps hold at FF (TNS -13.5 ps; 39,650 cells, 6,351.0 um2, 15 SLVT
+cells)::
+
+   read_address[5]$_DFF_P_/QN to sts_marker_loss$_SDFF_PN0_/SI   -12.2 ps (launch clock 173.1 ps, capture 230.6 ps)
+   rx_valid to in_valid$_SDFF_PN0_/D                              -1.3 ps
+
+So the whole reroute, which lays the clock wires anew too, moved the scan hop by 27 ps against the
+repair's estimate. A sign-off trial on a copy of that final database (``-D variant=r11``, not
+recorded) read the same scan hop (-12.2 ps at FF in func and shift; the ``rx_valid`` path passes
+there) and two pins over the slew limit, ``_33114_/A2`` at 0.442 ns and ``_33120_/A2`` at 0.350 ns
+at SS, each at the end of a 123 um two-pin net that the reroute had laid anew.
+
+Hold ECO
+--------
+
+A fourth, local round on the routed result (``eco_hold.tcl``, commits ``5aba972`` and
+``c7749c2``): against its own extraction it buffers every signal net with a load over 90 % of the
+slew limit, repairs hold at a 5 ps margin, and routes again only the signal nets of the changed
+cells and of the cells within 2 um of them, port nets and clock wires left as routed. On this
+database it buffered four nets (the two above, ``_32811_/A2`` at 314 ps and a register-file data
+pin at 427 ps), added hold buffers for +5.0 ps at FF on the estimate of the changed nets, changed
+9 cells and routed 781 nets again.
