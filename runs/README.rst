@@ -235,6 +235,17 @@ typical-only view, so these are estimates.
      - 0
      - 6,246 um2 in 171.7 x 85.9 um
 
+   * - ``lane-base-12``
+     - ``649af71`` to ``c7749c2``; ECO in two rounds (leaves capped at 30 sinks, copies beside the leaf driver, hold margin 15 ps) and a local hold round
+     - GDS and views, whole sign-off (see its record)
+     - 39,659
+     - +18.0 ps (flow's extraction)
+     - 0
+     - +4.7 ps (FF, flow's extraction)
+     - 0
+     - 0
+     - 6,352 um2 in 171.7 x 85.9 um
+
 Hold before the tree is taken against ideal clocks and is repaired only after clock tree
 synthesis. Every figure rests on the register files' typical-only view, so figures on paths through
 a RAM are estimates.
@@ -307,7 +318,17 @@ from its clock-tree stage and starts from ``lane-base-11``'s databases.
      - not reached
      - not run
      - 5,717 um2 placed, in 171.7 x 80.2 um
+   * - ``lane-strip-6``
+     - ``e3e6860``; one repair round at global routing, on ``lane-base-12``
+     - detailed route, stopped in its second pass (memory for the top)
+     - 37,318 after global routing
+     - +24.9 ps (route parasitics)
+     - 0
+     - -14.5 ps (FF, route parasitics)
+     - 0
+     - 29,297 after the first pass
+     - 6,161 um2 in 171.7 x 80.2 um
 
 Records: :doc:`lane-base-1`, :doc:`lane-base-4`, :doc:`lane-base-5`, :doc:`lane-base-6`, :doc:`top-base-6`,
 :doc:`top-base-7`, :doc:`top-base-8`, :doc:`top-base-9`, :doc:`top-base-10`, :doc:`lane-base-7` (with ``lane-base-8``), :doc:`top-base-11`,
-:doc:`lane-base-9`, :doc:`lane-base-10`, :doc:`top-base-12`, :doc:`top-base-13`, :doc:`lane-base-11`.
+:doc:`lane-base-9`, :doc:`lane-base-10`, :doc:`top-base-12`, :doc:`top-base-13`, :doc:`lane-base-11`, :doc:`lane-base-12`, :doc:`lane-strip-6`.

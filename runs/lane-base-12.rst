@@ -121,3 +121,11 @@ cells and of the cells within 2 um of them, port nets and clock wires left as ro
 database it buffered four nets (the two above, ``_32811_/A2`` at 314 ps and a register-file data
 pin at 427 ps), added hold buffers for +5.0 ps at FF on the estimate of the changed nets, changed
 9 cells and routed 781 nets again.
+It routed them to no violations in seven passes (2,140, 197, 114, ... 1, 0; about 20 minutes with
+the top's router beside it). The flow's extraction of the final database reads +18.0 ps setup at
+SS, +34.2 ps hold at SS and +4.7 ps hold at FF, no negative slack; 39,659 cells, 6,351.9 um2, 15
+SLVT cells.
+
+.. image:: lane-base-12.png
+
+The picture was drawn by ``flow/common/layout_image.py`` from the final DEF.

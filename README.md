@@ -10,25 +10,22 @@ port. A mode switch in either direction loses, repeats and corrupts no codeword.
 
 ![Top after routing and fill, run top-base-12](runs/top-base-12.png)
 
-**Status: not signed off.** The partition's last complete run, `lane-base-10` (routed without
-violations, then three ECO rounds), passed 25 sign-off checks on its final database: setup and
-hold at every corner and mode, port skew, clock slew, IR drop within its 0.75 % share, LVS, DRC
-and equivalence; one slew pin stayed open (0.469 ns at SS against 0.32 ns), on a long two-pin net
-that the last round's whole reroute laid. Its build was lost with its machine, so the partition
-was laid out again from synthesis (`lane-base-11`), with the last round now buffering long nets
-of few loads and splitting crowded clock leaves. Its sign-off (recorded) passes 25 checks, slew
-now among them, and leaves hold -1.0 ps at FF on one endpoint, port skew 47.9 ps on 22 output
-registers and clock slew 62.6 ps at TT on 8 pins open: the clock-leaf split moved the output
-registers' clock later. `ifec_lane-base` gives SIGNOFF FAIL. The top (`top-base-13`, against `lane-base-10`'s views) was routed without
-violations and repaired by its ECO (setup +4.7 ps at SS, hold +1.9 ps at FF on its own
-extraction) but never judged by sign-off, and must be laid out again against the new partition.
-The strip revision's partition has not been routed: `lane-strip-4` overflowed in global routing
-over the east macros and `lane-strip-5` stopped in legalisation after the tree. The top's strip
-revision has a floorplan (tried on a copy of the early abstract) and no run. Release 1.0 is not
-made. The RTL is frozen (see RTL freeze). Each miss is listed in `signoff/pending`. The figures
-below come from the runs named in the table (records in `runs/`), made on the flow up to commit
-`e090b1b` unless the table names `lane-base-11`. `make ci` passed in a clean clone with an empty
-HOME in 27 minutes (commit `be6bcef`, beside a partition run).
+**Status: not signed off.** The partition was laid out again from synthesis in `lane-base-12`
+(flow of commit `c7749c2`), with its ECO cut to two rounds and a local hold round after them:
+the first round moves port registers only onto leaves of fewer than 30 sinks, so that no leaf
+needs splitting; the last round's whole reroute left a scan hop at -12.2 ps of hold and two
+long nets over the slew limit, which the local hold round (`eco_hold.tcl`) closed without
+touching the clock wires. Its final database reads +18.0 ps setup at SS and +4.7 ps hold at FF on
+the flow's extraction. Its whole sign-off run is recorded in `runs/lane-base-12.rst`; the table
+below gives its verdict. The top's run against this partition's first-ECO-round views
+(`top-base-14`) was still in detailed routing when these figures were written, and has no
+sign-off; `top-base-13` (against `lane-base-10`'s views) was never judged by sign-off either. The
+strip revision's partition routed globally without overflow with one repair round
+(`lane-strip-6`) and was stopped in detailed routing to leave the top room in memory. The top's
+strip revision has a floorplan only. Release 1.0 is not made. The RTL is frozen (see RTL freeze).
+Each miss is listed in `signoff/pending`. The figures below come from the runs named in the table
+(records in `runs/`). `make ci` passed in a clean clone with an empty HOME in 32 minutes (commit
+`315c02b`, beside a partition run).
 
 ## Targets
 
