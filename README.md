@@ -31,21 +31,21 @@ Each miss is listed in `signoff/pending`. The figures below come from the runs n
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Lane clock, setup at SS 0.63 V 100 C, 5 % OCV, 25 ps uncertainty | 0.8462 ns | lane met in sign-off (lane-base-11: +8.7 ps on the flow's extraction; lane-base-10: +19.5 ps); top -3.4 ps on the true extraction before its ECO, not judged by sign-off | lane-base-11, lane-base-10, top-base-13 | met in the lane, open at the top |
-| Hold at SS and FF, 8 ps uncertainty | no violation | lane-base-11: -1.0 ps at FF on one endpoint in sign-off (lane-base-10 met, +1.9 ps); top -39.8 ps at FF before its ECO (east stages to the centre), not judged by sign-off | lane-base-11, lane-base-10, top-base-13 | open in the lane (1 ps) and at the top |
+| Lane clock, setup at SS 0.63 V 100 C, 5 % OCV, 25 ps uncertainty | 0.8462 ns | lane met in sign-off, +18.0 ps; top -3.4 ps on the true extraction before its ECO, not judged by sign-off | lane-base-12, top-base-13 | met in the lane, open at the top |
+| Hold at SS and FF, 8 ps uncertainty | no violation | lane met in sign-off, +5.1 ps at FF; top -39.8 ps at FF before its ECO (east stages to the centre), not judged by sign-off | lane-base-12, top-base-13 | met in the lane, open at the top |
 | Throughput, eight lanes | at least 1700 Gb/s | 1700.2 Gb/s | bench `workload` | met in RTL and gate simulation of the lane |
 | Lane latency, either mode | at most 127 cycles | 118 cycles | bench `workload` | met in RTL simulation |
 | Lock and switches both ways, all lanes, shortened marker spacing, under 50,000 cycles | pass | pass, 3,139 cycles at G = 1 | bench `switch_back` | met in RTL simulation |
 | Partition cells | about 26,000 | 29,098 after synthesis (`LRP_COUNT` 1) | lane-base-6 | 12 % over the estimate |
 | Top cells | about 13,000 | 13,095 after synthesis; port, repair and clock buffers come on top (36,049 routed) | top-base-11 | |
 | Partition utilisation | 50 % base, 55 % strip | base 50.0 % of the free area at floorplan; strip 54.8 % of its free area (frozen netlist, placed), 21 rows (5.67 um) less | lane-base-6, lane-strip-2 | strip met, routed globally only |
-| SLVT share | at most 32 % | lane 0.1 % on its final database, top 0 % | lane-base-10, top-base-10 | met |
+| SLVT share | at most 32 % | lane 0.0 % (15 cells) on its final database, top 0 % | lane-base-12, top-base-10 | met |
 | Channels between partitions | at most 10 um | 8.046 um | top-base-11 | met |
-| Static IR drop | 0.75 % lane, 2.25 % top | lane within its share in sign-off of the final database (0.59 % VDD, 0.57 % VSS before the ECO); top not judged since its VSS rail in the south channel was fed (VSS 20.6 % in top-base-11) | lane-base-10, top-base-11 | met in the lane, open at the top |
-| Power, lane | | 57.5 mW (sign-off, workload activity) | lane-base-10 | estimate: RAM power from the specification |
-| DRC, LVS | no class of error beyond a stock block's | lane: both pass on the final GDS; top: DRC passed and LVS had two shorts in top-base-11, whose cause is fixed since top-base-12 (router without violations in top-base-12 and top-base-13), not judged | lane-base-10, top-base-11, top-base-13 | open at the top |
-| Layers | lane M1-M6, top M7, M8-M9 power | lane routing check passes | lane-base-10 | |
-| Port budgets | 300 ps in, 380 ps out, 4 ns register port | lane: met in sign-off; top: not judged | lane-base-10, top-base-13 | open at the top |
+| Static IR drop | 0.75 % lane, 2.25 % top | lane within its share in sign-off of the final database (0.60 % VDD, 0.57 % VSS on the tree's estimate); top not judged since its VSS rail in the south channel was fed (VSS 20.6 % in top-base-11) | lane-base-12, top-base-11 | met in the lane, open at the top |
+| Power, lane | | 58.1 mW (sign-off, workload activity) | lane-base-12 | estimate: RAM power from the specification |
+| DRC, LVS | no class of error beyond a stock block's | lane: both pass on the final GDS; top: DRC passed and LVS had two shorts in top-base-11, whose cause is fixed since top-base-12 (router without violations in top-base-12 and top-base-13), not judged | lane-base-12, top-base-11, top-base-13 | open at the top |
+| Layers | lane M1-M6, top M7, M8-M9 power | lane routing check passes | lane-base-12 | |
+| Port budgets | 300 ps in, 380 ps out, 4 ns register port | lane: met in sign-off, port skew within its bound; top: not judged | lane-base-12, top-base-13 | open at the top |
 
 ## RTL freeze
 
@@ -68,6 +68,7 @@ table or a failing test, written in its commit. Changes since the first full-siz
 | `ifec_lane` | lane-base-10, before the ECO | SIGNOFF FAIL, 23 passed (not recorded) | slack (hold -6.4 ps at FF), electrical (slew on 3 pins), clocks (port skew 47.7 ps on 9 registers, clock slew 108.7 ps at TT on 2 pins); ir failed only on its stale pending row |
 | `ifec_lane` | lane-base-10, final (after the last ECO round, flow of `e090b1b`) | SIGNOFF FAIL, 25 passed, recorded | electrical (slew 0.469 ns on one pin); slack and clocks failed only on their stale pending rows, since removed |
 | `ifec_lane` | lane-base-11, final (flow of `64c13a4`) | SIGNOFF FAIL, 25 passed, recorded | slack (hold -1.0 ps at FF, one endpoint), clocks (port skew 47.9 ps on 22 output registers, clock slew 62.6 ps at TT on 8 pins); electrical failed only on its stale pending row, since removed |
+| `ifec_lane` | lane-base-12, final (after the hold ECO, flow of `c7749c2`) | SIGNOFF FAIL, 26 passed, recorded | slack and clocks only on their stale pending rows (both pass), since removed; a second run follows below |
 | `ifec_top` | top-base-11 | SIGNOFF FAIL, 17 passed, routing not run | slack, electrical, clocks, lvs (two shorts), ir (VSS 20.6 %), levels |
 | `ifec_top` | top-base-12 | not judged: the run was killed for memory after its first checks (size, structure, equiv, design, rtl, bench, gatesim, coverage, mutants and placement passed) | |
 
@@ -84,8 +85,9 @@ a 20 ps margin, and routes every wire again (`lane-base-10`,
 `lane-base-11` and `lane-base-12` record why). Up to `lane-base-11` a second round repaired
 slew, setup and hold and routed every wire again between the two.
 
-Own checks on the final database of `lane-base-11`: scan shift through the 16 chains of 642
-flops passes and the SLVT share is 0.0 %. Own checks on the final database of `lane-base-10`: scan shift through the 16 chains of 706 bits
+Own checks on the final database of `lane-base-12`: scan shift through the 16 chains of 642
+flops (706 bits each, 1,349 cycles) passes and the SLVT share is 0.0 % (15 cells). On
+`lane-base-11`: scan shift passes and the SLVT share is 0.0 %. Own checks on the final database of `lane-base-10`: scan shift through the 16 chains of 706 bits
 passes and the SLVT share is 0.1 %. On `top-base-12`: scan shift through the 20 chains of 5,200
 bits and the channel and pin-side check pass, and flat timing fails (setup -14.0 ps only inside
 the partitions, `lane-base-6`'s own miss; hold -19.8 ps at SS and -41.1 ps at FF on the east
@@ -130,18 +132,25 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs
 
 ## Open items
 
-- Partition (`lane-base-11`): hold -1.0 ps at FF on one endpoint, and port skew and clock slew after the last round's clock-leaf split, whose copies should keep the leaf's arrival; the slew of `lane-base-10` is closed by the long-net buffers.
-- Top: to be laid out again against the partition's new views; `top-base-13` (against
-  `lane-base-10`) was never judged by sign-off. Flat timing, scan shift and the channel check
-  follow on it.
-- Strip revision: its partition overflowed in global routing over the east macros
-  (`lane-strip-4`), and capping that band moved the crowding into legalisation after the tree
-  (`lane-strip-5`); the frozen netlist with the base's scan chains needs about 5,500 hold
-  buffers, which the 9 % smaller free area does not hold where the base placed them. The top's
-  strip revision has a floorplan only. `make signoff` of both revisions from one checkout takes
-  longer than one working session at today's run times (each whole reroute of the partition about
-  an hour).
+- Top: `top-base-14` (against `lane-base-12`'s first-ECO-round views) was in detailed routing at
+  the end of this work and has no sign-off; at global routing after its repair it read -16.7 ps
+  setup at SS and -7.0 ps hold at FF, which its ECO on the routed database is to repair. Flat
+  timing, scan shift and the channel check follow on it. No top has been judged by sign-off since
+  `top-base-11`.
+- Strip revision: its partition routes globally without overflow with one repair round
+  (`lane-strip-6`), but has not been routed in detail; the top's strip revision has a floorplan
+  only. `make signoff` of both revisions from one checkout takes longer than one working session
+  at today's run times (the partition about four and a half hours, the top about three more, now
+  partly beside it).
 - Release 1.0 and the hand-off views of both revisions are not made.
 - The hold repair did not use the `HB*xp67` delay cells that it was given (`lane-base-9`).
 - The partition is 12 % over its cell estimate: about 8,500 of its cells are the inverters that
   the kit's inverting scan flops need.
+- Each whole reroute of the partition lays the clock wires anew and moves hold by up to 27 ps
+  against the repair's estimate (`lane-base-12`), so the flow closes with a local hold round; the
+  slew buffering of that round repeats the last round's code (`eco_hold.tcl`, `eco_last.tcl`).
+- Stage keys stamped again without a rerun, where only a check or a comment had changed: the
+  global-route and first ECO round keys of `lane-base-12`, and earlier of `lane-base-10` and
+  `lane-base-11` (each record says which).
+- The locked size limit allows 1.5 times the planned cells, which is twice the specification's
+  estimate for each level.
