@@ -246,6 +246,17 @@ typical-only view, so these are estimates.
      - 0
      - 6,352 um2 in 171.7 x 85.9 um
 
+   * - ``top-base-14``
+     - ``315c02b``; against the first-ECO-round views of ``lane-base-12``
+     - detailed route (first pass 8,181 violations), no sign-off
+     - 32,583 at global routing
+     - -16.7 ps (global route, after its repair)
+     - -1.82 ns
+     - -7.0 ps (FF, global route)
+     - 0
+     - not reached
+     - 4,188 um2 in 1472.3 x 189.0 um
+
 Hold before the tree is taken against ideal clocks and is repaired only after clock tree
 synthesis. Every figure rests on the register files' typical-only view, so figures on paths through
 a RAM are estimates.
@@ -331,4 +342,4 @@ from its clock-tree stage and starts from ``lane-base-11``'s databases.
 
 Records: :doc:`lane-base-1`, :doc:`lane-base-4`, :doc:`lane-base-5`, :doc:`lane-base-6`, :doc:`top-base-6`,
 :doc:`top-base-7`, :doc:`top-base-8`, :doc:`top-base-9`, :doc:`top-base-10`, :doc:`lane-base-7` (with ``lane-base-8``), :doc:`top-base-11`,
-:doc:`lane-base-9`, :doc:`lane-base-10`, :doc:`top-base-12`, :doc:`top-base-13`, :doc:`lane-base-11`, :doc:`lane-base-12`, :doc:`lane-strip-6`.
+:doc:`lane-base-9`, :doc:`lane-base-10`, :doc:`top-base-12`, :doc:`top-base-13`, :doc:`lane-base-11`, :doc:`lane-base-12`, :doc:`lane-strip-6`, :doc:`top-base-14`.
