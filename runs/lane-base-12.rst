@@ -129,3 +129,30 @@ SLVT cells.
 .. image:: lane-base-12.png
 
 The picture was drawn by ``flow/common/layout_image.py`` from the final DEF.
+
+Sign-off of the final database
+------------------------------
+
+``signoff run signoff/ifec_lane.toml -j 8 --record`` on the final database, GDS and views (flow of
+commit ``c7749c2``), about 21 minutes beside the top's router: 26 checks passed, among them
+``electrical`` (slew now within the limit), ``ir``, ``lvs``, ``drc``, ``equiv``, ``routing``,
+``gatesim``, ``rtl`` and ``mutants``. ``slack`` and ``clocks`` failed only on their pending rows
+of ``lane-base-11``, which no longer fail::
+
+   fail pending/*: nothing fails under the pending row ifec_lane:slack: remove the row
+   fail pending/*: nothing fails under the pending row ifec_lane:clocks: remove the row
+
+Both rows were removed (commit ``aec4ba5``) and the whole run repeated, at ``-j 10``::
+
+   SIGNOFF PASS ifec_lane-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Sign-off's figures (``runs/signoff.csv``): setup +18.0 ps, hold +5.1 ps, 6,351.9 um2 of cells,
+58.1 mW. Port skew and clock slew pass without any leaf copy: the first round's cap of 30 sinks
+left no leaf over the clock slew bound.
+
+Own checks on the final database: ``make scan-shift-lane`` passes (16 chains, 706 bits each,
+1,349 cycles) and ``make vt-share-lane`` passes (SLVT 0.0 % of cells, 15 cells).
+
+A sign-off trial on a copy of the last round's result, before the hold ECO (``-D variant=r11``,
+not recorded), was stopped after 16 checks to leave the routers memory (44 of 47 GB in use); its
+slack and slew findings are given above.

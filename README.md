@@ -16,8 +16,9 @@ the first round moves port registers only onto leaves of fewer than 30 sinks, so
 needs splitting; the last round's whole reroute left a scan hop at -12.2 ps of hold and two
 long nets over the slew limit, which the local hold round (`eco_hold.tcl`) closed without
 touching the clock wires. Its final database reads +18.0 ps setup at SS and +4.7 ps hold at FF on
-the flow's extraction. Its whole sign-off run is recorded in `runs/lane-base-12.rst`; the table
-below gives its verdict. The top's run against this partition's first-ECO-round views
+the flow's extraction. Its whole sign-off run gives **SIGNOFF PASS for `ifec_lane-base`** (28 checks passed, commit
+`aec4ba5`, recorded), and the own scan-shift and SLVT checks pass on it. The base level of the
+partition is signed off; the top, and so the block, is not. The top's run against this partition's first-ECO-round views
 (`top-base-14`) was still in detailed routing when these figures were written, and has no
 sign-off; `top-base-13` (against `lane-base-10`'s views) was never judged by sign-off either. The
 strip revision's partition routed globally without overflow with one repair round
@@ -69,6 +70,7 @@ table or a failing test, written in its commit. Changes since the first full-siz
 | `ifec_lane` | lane-base-10, final (after the last ECO round, flow of `e090b1b`) | SIGNOFF FAIL, 25 passed, recorded | electrical (slew 0.469 ns on one pin); slack and clocks failed only on their stale pending rows, since removed |
 | `ifec_lane` | lane-base-11, final (flow of `64c13a4`) | SIGNOFF FAIL, 25 passed, recorded | slack (hold -1.0 ps at FF, one endpoint), clocks (port skew 47.9 ps on 22 output registers, clock slew 62.6 ps at TT on 8 pins); electrical failed only on its stale pending row, since removed |
 | `ifec_lane` | lane-base-12, final (after the hold ECO, flow of `c7749c2`) | SIGNOFF FAIL, 26 passed, recorded | slack and clocks only on their stale pending rows (both pass), since removed; a second run follows below |
+| `ifec_lane` | lane-base-12, final, second run after the stale rows went (commit `aec4ba5`) | **SIGNOFF PASS**, 28 passed, recorded | none |
 | `ifec_top` | top-base-11 | SIGNOFF FAIL, 17 passed, routing not run | slack, electrical, clocks, lvs (two shorts), ir (VSS 20.6 %), levels |
 | `ifec_top` | top-base-12 | not judged: the run was killed for memory after its first checks (size, structure, equiv, design, rtl, bench, gatesim, coverage, mutants and placement passed) | |
 
