@@ -93,7 +93,7 @@ commands that the plan now describes. Rows M1 to M8 are counterexamples of the m
      - At the partition's power density the top's IR drop exceeded a 2 % share.
      - serious
      - Drop split 0.75 % partition and 2.25 % top; bump pitch derived from measured power.
-     - Sign-off ``ir``: passes on the final databases of ``lane-base-10`` and ``lane-base-11``; earlier, the lane's static drop was 1.77 % on VDD and 1.14 % on VSS against
+     - Sign-off ``ir``: passes on the final databases of ``lane-base-10``, ``lane-base-11`` and ``lane-base-12``; earlier, the lane's static drop was 1.77 % on VDD and 1.14 % on VSS against
        0.75 %, worst at the register files' clock buffers (run ``lane-base-6``)
    * - R12
      - Narrow channels between facing RAMs could not hold their read flops and hold buffers.

@@ -44,6 +44,8 @@ straight into the partitions (worst ``u_lane1/rx_soft[24]``, whose hold constrai
 model is 123 ps).
 
 Detailed routing started beside the partition's last ECO round and sign-off runs (up to 25
-threads on 15 cores for a while), and its first pass left 8,181 violations after about 70
-minutes. The run had not reached its ECO or its final database when this record was written, and
-has no sign-off.
+threads on 15 cores for a while) and ended with no violation after ten passes (8,181, 1,448,
+1,089, 113, 46, 24, 11, 1, 1, 0). The ECO's extraction of the filled database then read -33.2 ps
+setup at SS, -32.3 ps hold at SS and -54.6 ps hold at FF (TNS -17.0 ns at FF); its repair wrote
+``9_eco-repaired.odb`` and its reroute was running when the working session ended. The run has no
+final database and no sign-off.

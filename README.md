@@ -134,9 +134,9 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs
 
 ## Open items
 
-- Top: `top-base-14` (against `lane-base-12`'s first-ECO-round views) was in detailed routing at
-  the end of this work and has no sign-off; at global routing after its repair it read -16.7 ps
-  setup at SS and -7.0 ps hold at FF, which its ECO on the routed database is to repair. Flat
+- Top: `top-base-14` (against `lane-base-12`'s first-ECO-round views) routed without violations
+  and was in its ECO's reroute at the end of this work, with no sign-off; its ECO read -33.2 ps
+  setup at SS and -54.6 ps hold at FF on the extraction of the filled database before repairing. Flat
   timing, scan shift and the channel check follow on it. No top has been judged by sign-off since
   `top-base-11`.
 - Strip revision: its partition routes globally without overflow with one repair round
