@@ -9,11 +9,19 @@ TOP_RTL = rtl/ifec_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) rtl/lane/ifec_lane.sv
 # the routed partition does not have; LANE_VIEWS=build/ifec_lane/$(VARIANT)/views names the final
 # ones.
 LANE_VIEWS ?= build/ifec_lane/$(VARIANT)/views_eco
+# The ECO and the final database are judged against the partition's final views, as sign-off is:
+# its last rounds changed port arcs by up to 62 ps (sts_locked's clock-to-output at the slow corner)
+# while its abstract and clock insertion stayed the same (run top-base-15).
+LANE_FINAL_VIEWS ?= build/ifec_lane/$(VARIANT)/views
+LANE_FINAL_LIBS = $(LANE_FINAL_VIEWS)/ifec_lane_slow.lib $(LANE_FINAL_VIEWS)/ifec_lane_fast.lib
 LANE_GRT = build/ifec_lane/$(VARIANT)/6_grt.odb
 LANE_LEF ?= $(LANE_VIEWS)/ifec_lane.lef
 LANE_LIB_SLOW ?= $(LANE_VIEWS)/ifec_lane_slow.lib
 LANE_LIB_FAST ?= $(LANE_VIEWS)/ifec_lane_fast.lib
 TOP_OPENROAD = VARIANT=$(VARIANT) LANE_LEF=$(LANE_LEF) LANE_LIB_SLOW=$(LANE_LIB_SLOW) LANE_LIB_FAST=$(LANE_LIB_FAST) \
+  openroad -no_init -no_splash -exit
+TOP_FINAL_OPENROAD = VARIANT=$(VARIANT) LANE_LEF=$(LANE_FINAL_VIEWS)/ifec_lane.lef \
+  LANE_LIB_SLOW=$(LANE_FINAL_VIEWS)/ifec_lane_slow.lib LANE_LIB_FAST=$(LANE_FINAL_VIEWS)/ifec_lane_fast.lib \
   openroad -no_init -no_splash -exit
 STAMP ?= flow/common/stamp.sh
 TOP_COMMON = flow/common/kit.tcl flow/common/views.tcl flow/ifec_top/anchors.tcl
@@ -95,6 +103,7 @@ $(TOP_DIR)/4_place.odb: $(TOP_KEYS)/place
 # CLOCK TREE
 top-cts: $(TOP_DIR)/5_cts.odb
 TOP_TIMING = flow/ifec_top/timing.tcl flow/ifec_top/flow_sdc.tcl flow/ifec_top/func.sdc $(LANE_LIB_SLOW) $(LANE_LIB_FAST)
+TOP_FINAL_TIMING = flow/ifec_top/timing.tcl flow/ifec_top/flow_sdc.tcl flow/ifec_top/func.sdc $(LANE_FINAL_LIBS)
 
 $(TOP_KEYS)/cts: $(TOP_DIR)/4_place.odb FORCE
 	@$(call top_settings,LANE PARTITION|SYNTHESIS|POWER GRID|PLACEMENT|CLOCK TREE) | $(STAMP) $@ - $(TOP_DIR)/4_place.odb \
@@ -165,17 +174,17 @@ $(TOP_DIR)/8_fill.odb: $(TOP_KEYS)/fill
 top-eco: $(TOP_DIR)/9_eco.odb
 TOP_ECO_SPEF = $(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/*.spef))
 
-$(TOP_KEYS)/eco: $(TOP_DIR)/8_fill.odb FORCE
+$(TOP_KEYS)/eco: $(TOP_DIR)/8_fill.odb $(LANE_FINAL_LIBS) FORCE
 	@$(call top_settings,LANE PARTITION|SYNTHESIS|PLACEMENT|REPAIR|DETAILED ROUTE|FILL|ECO) | $(STAMP) $@ - \
 	  $(TOP_DIR)/8_fill.odb flow/ifec_top/eco.tcl flow/ifec_top/eco_parasitics.tcl flow/ifec_top/eco_route.tcl flow/ifec_top/net_names.tcl \
-	  $(TOP_ECO_SPEF) $(TOP_TIMING) $(TOP_COMMON)
+	  $(TOP_ECO_SPEF) $(TOP_FINAL_TIMING) $(TOP_COMMON)
 
 $(TOP_DIR)/9_eco.odb: $(TOP_KEYS)/eco
-	$(TOP_OPENROAD) flow/ifec_top/eco_parasitics.tcl > $(TOP_DIR)/logs/eco_parasitics.log 2>&1 \
+	$(TOP_FINAL_OPENROAD) flow/ifec_top/eco_parasitics.tcl > $(TOP_DIR)/logs/eco_parasitics.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/eco_parasitics.log; exit 1; }
-	ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(TOP_OPENROAD) flow/ifec_top/eco.tcl > $(TOP_DIR)/logs/eco.log 2>&1 \
+	ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(TOP_FINAL_OPENROAD) flow/ifec_top/eco.tcl > $(TOP_DIR)/logs/eco.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/eco.log; exit 1; }
-	$(TOP_OPENROAD) flow/ifec_top/eco_route.tcl > $(TOP_DIR)/logs/eco_route.log 2>&1 \
+	$(TOP_FINAL_OPENROAD) flow/ifec_top/eco_route.tcl > $(TOP_DIR)/logs/eco_route.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/eco_route.log; exit 1; }
 	@cat $(TOP_DIR)/reports/eco.txt
 
@@ -184,12 +193,12 @@ $(TOP_DIR)/9_eco.odb: $(TOP_KEYS)/eco
 top-final: $(TOP_DIR)/final.odb
 TOP_FINAL_SOURCE = $(TOP_DIR)/9_eco.odb
 
-$(TOP_KEYS)/final: $(TOP_FINAL_SOURCE) FORCE
+$(TOP_KEYS)/final: $(TOP_FINAL_SOURCE) $(LANE_FINAL_LIBS) FORCE
 	@$(call top_settings,LANE PARTITION|SYNTHESIS|POWER GRID|PLACEMENT) | $(STAMP) $@ - $(TOP_FINAL_SOURCE) flow/ifec_top/final.tcl flow/ifec_top/net_names.tcl \
-	  $(TOP_TIMING) $(TOP_COMMON)
+	  $(TOP_FINAL_TIMING) $(TOP_COMMON)
 
 $(TOP_DIR)/final.odb: $(TOP_KEYS)/final
-	$(TOP_OPENROAD) flow/ifec_top/final.tcl > $(TOP_DIR)/logs/final.log 2>&1 \
+	$(TOP_FINAL_OPENROAD) flow/ifec_top/final.tcl > $(TOP_DIR)/logs/final.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/final.log; exit 1; }
 	@cat $(TOP_DIR)/reports/final.txt
 

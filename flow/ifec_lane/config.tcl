@@ -146,7 +146,7 @@ set strip_base_dir build/ifec_lane/base
 # strip takes them from that stage and need not wait for the base's routing and ECO.
 set strip_chain_stage 5_cts
 set strip_utilisation 0.55
-set strip_threads 3
+set strip_threads 6                      ;# beside the top's runs of eight
 set strip_grt_repair_rounds 1
 set strip_m6_offset 0.243              ;# the base's 0.513 less the strip's 5.67 um, modulo 5.4 um
 # The band under the west north inputs gets the hold buffers of their ports after the tree, about

@@ -129,8 +129,10 @@ set drt_max_violations 10
 set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # ECO
-set eco_setup_margin 5                 ;# ps
-set eco_hold_margin 5                  ;# ps
+# The reroute of some 6,000 nets after the repair moves hold by up to about 25 ps on the partition
+# (lane-base-12), so the margins are those of the partition's last round (top-base-15).
+set eco_setup_margin 10                ;# ps
+set eco_hold_margin 15                 ;# ps
 set eco_slew_margin 10                 ;# percent
 set eco_reroute_um 2.0                 ;# around each changed cell
 set eco_route_attempts 4
