@@ -3,7 +3,8 @@
 # configurations (recorded in runs/signoff.csv) and the own checks, then the hand-off views of
 # each revision. The strip partition is an ECO of the base's, and starts once the base's clock
 # tree is built (it takes the base's scan chains from there), beside the base partition's routing;
-# the base top starts on the views of the base partition's first ECO round, beside its last round;
+# the base top is laid out on the views of the base partition's first ECO round, beside its last
+# round, and its ECO and final database follow the partition's final views;
 # the strip top is then laid out beside the base's sign-off runs. A failing sign-off run or check
 # does not stop the rest; the script fails at the end if any did. A failing build stops it.
 set -u -o pipefail
@@ -31,13 +32,14 @@ own_checks() {  # variant
 build VARIANT=base lane-cts lane-macro-libs
 build VARIANT=strip lane &
 strip_lane=$!
-# The base top starts on the partition's first ECO round's views, beside the partition's last round,
-# up to its final database; its GDS takes the partition's final GDS, so it follows the partition.
+# The base top is laid out on the partition's first ECO round's views, beside the partition's last
+# rounds, up to its filled database; its ECO, final database and GDS take the partition's final
+# views and GDS, so they follow the partition.
 build VARIANT=base lane-views-eco
-build VARIANT=base top-final &
+build VARIANT=base top-fill &
 base_top=$!
 build VARIANT=base lane
-wait $base_top || { echo "FAIL build: make VARIANT=base top-final"; exit 1; }
+wait $base_top || { echo "FAIL build: make VARIANT=base top-fill"; exit 1; }
 build VARIANT=base top
 wait $strip_lane || { echo "FAIL build: make VARIANT=strip lane"; exit 1; }
 
