@@ -31,7 +31,7 @@ TOP_COMMON = flow/common/kit.tcl flow/common/views.tcl flow/ifec_top/anchors.tcl
 top_settings = awk -v keep='|$(1)|' '/^\# [A-Z ]+$$/ { section = substr($$0, 3) } section == "" || index(keep, "|" section "|")' flow/ifec_top/config.tcl
 
 .PHONY: top top-synth top-lane-abstract top-floorplan top-pdn top-place top-cts top-repair top-grt top-drt top-fill top-final \
-	top-eco top-gds top-bumps flat-timing-top flat-timing-top-bad check-channels-top check-channels-top-bad signoff-early-top ci-top-place FORCE
+	top-eco top-eco-hold top-gds top-bumps flat-timing-top flat-timing-top-bad check-channels-top check-channels-top-bad signoff-early-top ci-top-place FORCE
 
 # Everything sign-off and the flat timing check read: the final database, its GDS with the lanes
 # merged, and the hand-off views (netlist, SDC, SPEF of each corner).
@@ -188,10 +188,30 @@ $(TOP_DIR)/9_eco.odb: $(TOP_KEYS)/eco
 	  || { tail -20 $(TOP_DIR)/logs/eco_route.log; exit 1; }
 	@cat $(TOP_DIR)/reports/eco.txt
 
+# HOLD ECO
+# Slew, hold and setup repaired on the ECO's routed result against its extraction, and only the
+# touched signal nets routed again, so that the clock wires stay as routed (eco_hold.tcl).
+top-eco-hold: $(TOP_DIR)/10_eco.odb
+
+$(TOP_KEYS)/eco_hold: $(TOP_DIR)/9_eco.odb $(LANE_FINAL_LIBS) FORCE
+	@$(call top_settings,LANE PARTITION|SYNTHESIS|PLACEMENT|REPAIR|DETAILED ROUTE|FILL|ECO|HOLD ECO) | $(STAMP) $@ - \
+	  $(TOP_DIR)/9_eco.odb flow/ifec_top/eco_hold.tcl flow/ifec_top/net_names.tcl $(TOP_FINAL_TIMING) $(TOP_COMMON)
+
+$(TOP_DIR)/eco_parasitics/9_eco.spef: $(TOP_DIR)/9_eco.odb flow/ifec_top/eco_hold.tcl
+	ECO_HOLD_STEP=extract $(TOP_FINAL_OPENROAD) flow/ifec_top/eco_hold.tcl > $(TOP_DIR)/logs/eco_hold_parasitics.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/eco_hold_parasitics.log; exit 1; }
+
+$(TOP_DIR)/10_eco.odb: $(TOP_KEYS)/eco_hold $(TOP_DIR)/eco_parasitics/9_eco.spef
+	$(TOP_FINAL_OPENROAD) flow/ifec_top/eco_hold.tcl > $(TOP_DIR)/logs/eco_hold.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/eco_hold.log; exit 1; }
+	ECO_HOLD_STEP=route $(TOP_FINAL_OPENROAD) flow/ifec_top/eco_hold.tcl > $(TOP_DIR)/logs/eco_hold_route.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/eco_hold_route.log; exit 1; }
+	@cat $(TOP_DIR)/reports/eco_hold.txt
+
 # FINAL DATABASE
-# final.odb and the netlist, SDC and SPEF views, from the ECO's database.
+# final.odb and the netlist, SDC and SPEF views, from the hold ECO's database.
 top-final: $(TOP_DIR)/final.odb
-TOP_FINAL_SOURCE = $(TOP_DIR)/9_eco.odb
+TOP_FINAL_SOURCE = $(TOP_DIR)/10_eco.odb
 
 $(TOP_KEYS)/final: $(TOP_FINAL_SOURCE) $(LANE_FINAL_LIBS) FORCE
 	@$(call top_settings,LANE PARTITION|SYNTHESIS|POWER GRID|PLACEMENT) | $(STAMP) $@ - $(TOP_FINAL_SOURCE) flow/ifec_top/final.tcl flow/ifec_top/net_names.tcl \

@@ -136,3 +136,11 @@ set eco_hold_margin 15                 ;# ps
 set eco_slew_margin 10                 ;# percent
 set eco_reroute_um 2.0                 ;# around each changed cell
 set eco_route_attempts 4
+
+# HOLD ECO
+# The hold round on the ECO's routed result (eco_hold.tcl), whose local reroute leaves the clock
+# wires as routed.
+set eco_hold_fix_margin 5              ;# ps
+# Up to 1,600 hold buffers: on the filled database of top-base-14 before its ECO, 2,532 were needed
+# at FF against the partition's final views (RSZ-0060 at 2 %).
+set eco_hold_buffer_percent 5

@@ -7,7 +7,7 @@ file delete $report
 set views $build_dir/views
 file mkdir $views
 
-set source_db 9_eco.odb
+set source_db 10_eco.odb
 read_db $build_dir/$source_db
 set block [ord::get_db_block]
 read_top_views
