@@ -105,10 +105,10 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs
 |---|---|
 | `make ci` | The test command, which `.ci/run` calls: lock, design, bench, coverage and mutant checks of both levels, the lane from synthesis through placement with its floorplan check, and the early sign-off runs of both levels |
 | `make test` | Lock, design, bench, coverage and mutant checks of both levels |
-| `make lane`, `make top` | Each level through the flow stages in `flow/` to GDS (`VARIANT=base`); the top is laid out against the abstract and timing models of the partition's first ECO round (`make lane-views-eco`) and merges the partition's final GDS; sign-off judges it against the final views that `make lane` writes |
+| `make lane`, `make top` | Each level through the flow stages in `flow/` to GDS (`VARIANT=base`); the top is laid out up to its filled database against the abstract and timing models of the partition's first ECO round (`make lane-views-eco`), and its ECO rounds and final database take the partition's final views, against which sign-off judges it; it merges the partition's final GDS |
 | `make lane-eco`, `make lane-eco-last` | The first ECO round of the routed partition against the flow's extraction (or sign-off's, where `ECO_SPEF_DIR` names its parasitics), and the last round on its result for the clock slew, slew and hold that its routes left; part of `make lane` |
 | `make lane-views-eco` | Abstract and timing models of the partition's first ECO round, against which `make top` lays out the top (`LANE_VIEWS` names others) |
-| `make top-eco` | ECO of the routed top against its extraction, part of `make top` |
+| `make top-eco`, `make top-eco-hold` | ECO of the routed top against its extraction (whole reroute of the touched nets and their neighbours), and a hold round on its routed result with only the touched signal nets routed again; part of `make top` |
 | `make lane VARIANT=strip` | The strip revision of the partition to GDS and views, under `build/ifec_lane/strip`: an ECO on the base's databases (which `make lane` builds first) up to global routing, and the base's stages from detailed routing on |
 | `make lane-strip` | The strip revision's first stages alone: floorplan, power grid, placement, clock tree and abstract; `lane-strip-grt` adds the global-route stage, `lane-strip-route-probe` routes its placement globally, `signoff-strip-try` runs sign-off's frozen and equiv checks on its latest stage |
 | `make lane-strip-checks` | Own checks of the strip: north and east pins against the base's abstract (`check-pins-strip`), the frozen netlist's share of its free area (`check-utilisation-strip`), each with its failing case |
