@@ -103,11 +103,13 @@ What each view rests on:
   twice the standard cells' 5 %, so every path into or out of a register file is an estimate; so
   is the partition's power, whose register-file share is the specification's figure.
 - The partition's timing models are written from its final database with its own extraction; the
-  top's sign-off times the partitions through them and not flat. The top's flow is laid out
-  against the same kind of views written from the partition's first ECO round
-  (``make lane-views-eco``), so that it can run beside the partition's last round, which keeps the
-  pins and adds only hold and slew buffers and clock-leaf copies; sign-off then judges the top
-  against the final views. Flat timing across the
+  top's sign-off times the partitions through them and not flat. The top's flow is laid out up to
+  its filled database against the same kind of views written from the partition's first ECO round
+  (``make lane-views-eco``), so that it can run beside the partition's last rounds, which keep the
+  pins, the abstract and the clock insertion (352.7 against 352.0 ps at the slow corner in
+  ``lane-base-12``) and add only hold and slew buffers and clock-leaf copies; those rounds moved
+  port arcs by up to 62 ps, so the top's ECO rounds and final database, like sign-off, take the
+  final views (run ``top-base-15``). Flat timing across the
   hierarchy (``make flat-timing-top``) is an own check beside sign-off.
 - The parasitics are the flow's extraction with the kit's rules, one file a corner.
 
