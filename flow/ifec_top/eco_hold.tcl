@@ -143,8 +143,16 @@ if {$step ne "route"} {
 # The router can stop on a pin without an access point (DRT-1231) on a net that was not touched:
 # the wires of every net on its cell are destroyed too and the route runs again. Any other stop
 # ends the stage.
+# Where the repair changed nothing, no signal net lacks its wires and the router is not run.
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+stage_report $report "nets without wires: $unrouted"
 set log_file $build_dir/logs/eco_hold_route.log
-for {set attempt 1} {1} {incr attempt} {
+for {set attempt 1} {$unrouted > 0} {incr attempt} {
   if {![catch {detailed_route -output_drc $build_dir/reports/eco_hold_violations.rpt \
       -droute_end_iter $drt_end_iteration -verbose 1} message]} {
     break
