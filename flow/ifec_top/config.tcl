@@ -136,7 +136,6 @@ set eco_hold_margin 15                 ;# ps
 set eco_slew_margin 10                 ;# percent
 set eco_reroute_um 2.0                 ;# around each changed cell
 set eco_route_attempts 4
-
 # HOLD ECO
 # The hold round on the ECO's routed result (eco_hold.tcl), whose local reroute leaves the clock
 # wires as routed.
