@@ -257,6 +257,17 @@ typical-only view, so these are estimates.
      - not reached
      - 4,188 um2 in 1472.3 x 189.0 um
 
+   * - ``top-base-15``
+     - ``32db694``; ``top-base-14``'s filled database, ECO and hold round against the final views of ``lane-base-12``
+     - ECO and hold round (sign-off below, where it was reached)
+     - 35,117 after the ECO
+     - -33.1 ps after the ECO's reroute (extraction), +0.04 ps on the hold round's estimate
+     - -0.34 ns after the ECO
+     - +1.4 ps (FF, after the ECO)
+     - 0
+     - 0 after the ECO
+     - 4,439 um2 in 1472.3 x 189.0 um
+
 Hold before the tree is taken against ideal clocks and is repaired only after clock tree
 synthesis. Every figure rests on the register files' typical-only view, so figures on paths through
 a RAM are estimates.
@@ -339,7 +350,17 @@ from its clock-tree stage and starts from ``lane-base-11``'s databases.
      - 0
      - 29,297 after the first pass
      - 6,161 um2 in 171.7 x 80.2 um
+   * - ``lane-strip-7``
+     - ``4e13886``; ``lane-strip-6`` at six threads
+     - detailed route without violations; ECO rounds after it (see its record)
+     - 37,318 after global routing
+     - +24.9 ps (route parasitics)
+     - 0
+     - -14.5 ps (FF, route parasitics)
+     - 0
+     - 0 (ten passes)
+     - 6,161 um2 in 171.7 x 80.2 um
 
 Records: :doc:`lane-base-1`, :doc:`lane-base-4`, :doc:`lane-base-5`, :doc:`lane-base-6`, :doc:`top-base-6`,
 :doc:`top-base-7`, :doc:`top-base-8`, :doc:`top-base-9`, :doc:`top-base-10`, :doc:`lane-base-7` (with ``lane-base-8``), :doc:`top-base-11`,
-:doc:`lane-base-9`, :doc:`lane-base-10`, :doc:`top-base-12`, :doc:`top-base-13`, :doc:`lane-base-11`, :doc:`lane-base-12`, :doc:`lane-strip-6`, :doc:`top-base-14`.
+:doc:`lane-base-9`, :doc:`lane-base-10`, :doc:`top-base-12`, :doc:`top-base-13`, :doc:`lane-base-11`, :doc:`lane-base-12`, :doc:`lane-strip-6`, :doc:`top-base-14`, :doc:`top-base-15`, :doc:`lane-strip-7`.

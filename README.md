@@ -10,23 +10,20 @@ port. A mode switch in either direction loses, repeats and corrupts no codeword.
 
 ![Top after routing and fill, run top-base-12](runs/top-base-12.png)
 
-**Status: not signed off.** The partition was laid out again from synthesis in `lane-base-12`
-(flow of commit `c7749c2`), with its ECO cut to two rounds and a local hold round after them:
-the first round moves port registers only onto leaves of fewer than 30 sinks, so that no leaf
-needs splitting; the last round's whole reroute left a scan hop at -12.2 ps of hold and two
-long nets over the slew limit, which the local hold round (`eco_hold.tcl`) closed without
-touching the clock wires. Its final database reads +18.0 ps setup at SS and +4.7 ps hold at FF on
-the flow's extraction. Its whole sign-off run gives **SIGNOFF PASS for `ifec_lane-base`** (28 checks passed, commit
-`aec4ba5`, recorded), and the own scan-shift and SLVT checks pass on it. The base level of the
-partition is signed off; the top, and so the block, is not. The top's run against this partition's first-ECO-round views
-(`top-base-14`) was still in detailed routing when these figures were written, and has no
-sign-off; `top-base-13` (against `lane-base-10`'s views) was never judged by sign-off either. The
-strip revision's partition routed globally without overflow with one repair round
-(`lane-strip-6`) and was stopped in detailed routing to leave the top room in memory. The top's
-strip revision has a floorplan only. Release 1.0 is not made. The RTL is frozen (see RTL freeze).
-Each miss is listed in `signoff/pending`. The figures below come from the runs named in the table
-(records in `runs/`). `make ci` passed in a clean clone with an empty HOME in 32 minutes (commit
-`315c02b`, beside a partition run).
+**Status: not signed off.** The partition's base revision is signed off: `lane-base-12` (flow of
+commit `c7749c2`) gives **SIGNOFF PASS for `ifec_lane-base`** (28 checks passed, commit `aec4ba5`,
+recorded), and the own scan-shift and SLVT checks pass on its final database. The top, and so the
+block, is not signed off. `top-base-15` takes `top-base-14`'s filled database (laid out against
+the partition's first-ECO-round views) through the top's ECO again and a new hold round, both now
+against the partition's final views, since its last ECO rounds moved port arcs by up to 62 ps; the
+ECO's routed result read -33.1 ps setup at SS on 41 partition inputs and +1.4 ps hold at FF on the
+flow's extraction, and the hold round repairs that on its estimate (record `runs/top-base-15.rst`).
+No top has been judged by sign-off since `top-base-11`. The strip revision's partition
+(`lane-strip-7`, six threads) routed in detail; its ECO rounds follow. The top's strip revision has
+a floorplan only. Release 1.0 is not made. The RTL is frozen (see RTL freeze). Each miss is listed
+in `signoff/pending`. The figures below come from the runs named in the table (records in
+`runs/`). `make ci` passed in a clean clone with an empty HOME in 81 minutes (commit `778b213`, at
+four threads and lowest priority beside two layout runs; 32 minutes on `315c02b` beside one).
 
 ## Targets
 
