@@ -352,7 +352,7 @@ from its clock-tree stage and starts from ``lane-base-11``'s databases.
      - 6,161 um2 in 171.7 x 80.2 um
    * - ``lane-strip-7``
      - ``4e13886``; ``lane-strip-6`` at six threads
-     - detailed route without violations; ECO rounds after it (see its record)
+     - detailed route without violations; first ECO round stopped in its incremental global route (GRT-0232)
      - 37,318 after global routing
      - +24.9 ps (route parasitics)
      - 0

@@ -26,3 +26,22 @@ router cleared them itself. This is the first strip run routed in detail without
 
 The fill stage followed, and the first ECO round (whole reroute) was started beside the top's
 hold round and sign-off.
+
+First ECO round
+---------------
+
+The flow's extraction of the filled database read +7.1 ps setup at SS and -11.5 ps hold at FF.
+The round moved 271 of the 842 port registers to other leaves (towards their mean clock arrival
+of 276.5 ps), repaired, and changed 397 cells. It then stopped in the incremental global route
+(``global_route -end_incremental``) with ``GRT-0232`` (routing congestion too high): with
+``eco_reroute_all`` every signal wire of the database is destroyed first (38,992 nets), so the
+incremental router has to lay the whole design again, which the base (50 % of its free area)
+passes and the strip (57.1 % after placement) does not. The full global route that follows it in
+the same round, and that the router's guides come from, was not reached. No ``9_eco.odb`` of the
+strip exists.
+
+The fix belongs to the shared ECO script (``eco.tcl``): for example, with ``eco_reroute_all``,
+to let the incremental route end without judging congestion, since the full route after it makes
+the guides and is judged itself. Any such change must leave the base's database the same; it
+also changes the base's stage key, so the base's ECO and its later stages run again once (about
+three hours at twelve threads). It was not made in this run.

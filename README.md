@@ -19,7 +19,9 @@ against the partition's final views, since its last ECO rounds moved port arcs b
 ECO's routed result read -33.1 ps setup at SS on 41 partition inputs and +1.4 ps hold at FF on the
 flow's extraction, and the hold round repairs that on its estimate (record `runs/top-base-15.rst`).
 No top has been judged by sign-off since `top-base-11`. The strip revision's partition
-(`lane-strip-7`, six threads) routed in detail; its ECO rounds follow. The top's strip revision has
+(`lane-strip-7`, six threads) routed in detail without violations; its first ECO round stopped in
+the incremental global route (`GRT-0232`) after destroying every signal wire, which the base
+passes and the fuller strip does not (record `runs/lane-strip-7.rst`). The top's strip revision has
 a floorplan only. Release 1.0 is not made. The RTL is frozen (see RTL freeze). Each miss is listed
 in `signoff/pending`. The figures below come from the runs named in the table (records in
 `runs/`). `make ci` passed in a clean clone with an empty HOME in 81 minutes (commit `778b213`, at
@@ -136,9 +138,10 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs
   setup at SS and -54.6 ps hold at FF on the extraction of the filled database before repairing. Flat
   timing, scan shift and the channel check follow on it. No top has been judged by sign-off since
   `top-base-11`.
-- Strip revision: its partition routes globally without overflow with one repair round
-  (`lane-strip-6`), but has not been routed in detail; the top's strip revision has a floorplan
-  only. `make signoff` of both revisions from one checkout takes longer than one working session
+- Strip revision: its partition routes in detail without violations (`lane-strip-7`), but the
+  first ECO round's whole reroute stops in the incremental global route with `GRT-0232`; the fix
+  belongs in the shared ECO script and reruns the base's ECO stages once. The top's strip revision
+  has a floorplan only. `make signoff` of both revisions from one checkout takes longer than one working session
   at today's run times (the partition about four and a half hours, the top about three more, now
   partly beside it).
 - Release 1.0 and the hand-off views of both revisions are not made.
