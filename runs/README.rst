@@ -259,11 +259,11 @@ typical-only view, so these are estimates.
 
    * - ``top-base-15``
      - ``32db694``; ``top-base-14``'s filled database, ECO and hold round against the final views of ``lane-base-12``
-     - ECO and hold round (sign-off below, where it was reached)
-     - 35,117 after the ECO
-     - -33.1 ps after the ECO's reroute (extraction), +0.04 ps on the hold round's estimate
-     - -0.34 ns after the ECO
-     - +1.4 ps (FF, after the ECO)
+     - final database and GDS; sign-off started, not ended
+     - 35,121
+     - -4.5 ps (final, extraction; -33.1 ps after the ECO's reroute)
+     - -4.5 ps
+     - -3.8 ps (FF, final, one endpoint)
      - 0
      - 0 after the ECO
      - 4,439 um2 in 1472.3 x 189.0 um

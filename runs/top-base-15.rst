@@ -70,3 +70,36 @@ local reroute of the touched signal nets only (clock nets and the nets on the pa
 stay as routed). On this run it found five slew violations (four buffers, one resize), three hold
 endpoints within the margin but none below zero, and resized 41 cells to bring setup from
 -27.8 ps (its own read after the slew repair) to +0.04 ps on the estimate.
+
+Its local reroute took 1,695 nets (the 46 changed cells' and their neighbours'). The router still
+works over the whole die: its first pass took about 65 minutes and left 958 violations, and the
+route ended without violations after its further passes (about two hours in all at eight
+threads), writing ``10_eco.odb``.
+
+Final database
+--------------
+
+``final.odb`` from ``10_eco.odb``, on the flow's extraction (5 % derates): setup -4.5 ps at SS
+(TNS -4.5 ps, one endpoint: ``eq3_soft[383]`` into ``u_lane3``), hold +24.4 ps at SS and
+-3.8 ps at FF (one endpoint: ``u_east_lane4.out_mk_valid`` to
+``u_mode_sequencer.good_lane[4]``); 35,121 top cells, 4,438.5 um2. The hold round's local reroute
+moved its two worst endpoints by about 4.5 ps against its estimate (setup +0.04 and hold +1.4 ps
+before it). Its GDS and whole sign-off run followed; the sign-off run did not end within the
+working session, so the top is not judged on this database.
+
+Sign-off trial on the ECO's routed result
+-----------------------------------------
+
+To learn the top's checks other than slack before the hold round ended, ``9_eco.odb`` was taken
+through ``final.tcl`` and the GDS merge in a scratch folder (``build/ifec_top/eco9``, the
+partition's folder linked under the same name, bump feed points copied), and
+``signoff run signoff/ifec_top.toml -D variant=eco9`` was run on it without ``--record``. Its
+flow figures are those of the ECO's routed result above (setup -33.1 ps at SS). Passed before the
+session ended: lock, size, design, structure, equiv, rtl, bench, placement, gatesim, coverage and
+mutants (antenna not applicable: the kit has no antenna rules). The mutant check passed with four
+survivors that it names: ``rst_lane_n`` of lane 4's corrected counter stuck at 1
+(``rtl/top/south_stage.sv`` line 20), ``good_total[0]`` stuck at 1 in the sequencer's majority
+compare (``rtl/top/mode_sequencer.sv`` line 167), the test enable of a clock gate inverted
+(``rtl/lib/clock_gate.sv`` line 9) and ``~locked`` stuck at 0 in ``path_select.sv`` line 131;
+each wants a better test. The timing, clock, electrical, power, drop, DRC, LVS and level checks had
+not reported when the session ended.

@@ -17,8 +17,10 @@ block, is not signed off. `top-base-15` takes `top-base-14`'s filled database (l
 the partition's first-ECO-round views) through the top's ECO again and a new hold round, both now
 against the partition's final views, since its last ECO rounds moved port arcs by up to 62 ps; the
 ECO's routed result read -33.1 ps setup at SS on 41 partition inputs and +1.4 ps hold at FF on the
-flow's extraction, and the hold round repairs that on its estimate (record `runs/top-base-15.rst`).
-No top has been judged by sign-off since `top-base-11`. The strip revision's partition
+flow's extraction; after the hold round (local reroute, no router violations) the final database
+reads -4.5 ps setup at SS and -3.8 ps hold at FF, one endpoint each (record
+`runs/top-base-15.rst`, flow of commit `32db694`). Its sign-off run did not end within the working
+session: no top has been judged by sign-off since `top-base-11`. The strip revision's partition
 (`lane-strip-7`, six threads) routed in detail without violations; its first ECO round stopped in
 the incremental global route (`GRT-0232`) after destroying every signal wire, which the base
 passes and the fuller strip does not (record `runs/lane-strip-7.rst`). The top's strip revision has
@@ -31,8 +33,8 @@ four threads and lowest priority beside two layout runs; 32 minutes on `315c02b`
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Lane clock, setup at SS 0.63 V 100 C, 5 % OCV, 25 ps uncertainty | 0.8462 ns | lane met in sign-off, +18.0 ps; top -3.4 ps on the true extraction before its ECO, not judged by sign-off | lane-base-12, top-base-13 | met in the lane, open at the top |
-| Hold at SS and FF, 8 ps uncertainty | no violation | lane met in sign-off, +5.1 ps at FF; top -39.8 ps at FF before its ECO (east stages to the centre), not judged by sign-off | lane-base-12, top-base-13 | met in the lane, open at the top |
+| Lane clock, setup at SS 0.63 V 100 C, 5 % OCV, 25 ps uncertainty | 0.8462 ns | lane met in sign-off, +18.0 ps; top -4.5 ps on the flow's extraction of its final database (one endpoint), not judged by sign-off | lane-base-12, top-base-15 | met in the lane, open at the top |
+| Hold at SS and FF, 8 ps uncertainty | no violation | lane met in sign-off, +5.1 ps at FF; top -3.8 ps at FF on the flow's extraction of its final database (one endpoint), not judged by sign-off | lane-base-12, top-base-15 | met in the lane, open at the top |
 | Throughput, eight lanes | at least 1700 Gb/s | 1700.2 Gb/s | bench `workload` | met in RTL and gate simulation of the lane |
 | Lane latency, either mode | at most 127 cycles | 118 cycles | bench `workload` | met in RTL simulation |
 | Lock and switches both ways, all lanes, shortened marker spacing, under 50,000 cycles | pass | pass, 3,139 cycles at G = 1 | bench `switch_back` | met in RTL simulation |
@@ -133,11 +135,14 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs
 
 ## Open items
 
-- Top: `top-base-14` (against `lane-base-12`'s first-ECO-round views) routed without violations
-  and was in its ECO's reroute at the end of this work, with no sign-off; its ECO read -33.2 ps
-  setup at SS and -54.6 ps hold at FF on the extraction of the filled database before repairing. Flat
-  timing, scan shift and the channel check follow on it. No top has been judged by sign-off since
-  `top-base-11`.
+- Top: `top-base-15` (`top-base-14`'s layout, ECO and hold round against `lane-base-12`'s final
+  views) has a final database and GDS at -4.5 ps setup and -3.8 ps hold on the flow's extraction,
+  and no sign-off yet; flat timing, scan shift, SLVT share and the channel check follow on it. Each
+  top route works over the whole die (the hold round's 1,695 nets took about two hours), so a
+  further round costs as much. No top has been judged by sign-off since `top-base-11`.
+- The top's sign-off trial on the ECO's routed result passed its mutant check with four named
+  survivors (a lane counter's reset, the sequencer's majority compare, a clock gate's test enable,
+  the path select's lock term), each of which wants a better test (`runs/top-base-15.rst`).
 - Strip revision: its partition routes in detail without violations (`lane-strip-7`), but the
   first ECO round's whole reroute stops in the incremental global route with `GRT-0232`; the fix
   belongs in the shared ECO script and reruns the base's ECO stages once. The top's strip revision
@@ -152,7 +157,8 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs
   against the repair's estimate (`lane-base-12`), so the flow closes with a local hold round; the
   slew buffering of that round repeats the last round's code (`eco_hold.tcl`, `eco_last.tcl`).
 - Stage keys stamped again without a rerun, where only a check or a comment had changed: the
-  global-route and first ECO round keys of `lane-base-12`, and earlier of `lane-base-10` and
+  top's ECO key in `top-base-15` (a blank line that closed the ECO section, removed again),
+  the global-route and first ECO round keys of `lane-base-12`, and earlier of `lane-base-10` and
   `lane-base-11` (each record says which).
 - The locked size limit allows 1.5 times the planned cells, which is twice the specification's
   estimate for each level.
