@@ -103,3 +103,12 @@ compare (``rtl/top/mode_sequencer.sv`` line 167), the test enable of a clock gat
 (``rtl/lib/clock_gate.sv`` line 9) and ``~locked`` stuck at 0 in ``path_select.sv`` line 131;
 each wants a better test. The timing, clock, electrical, power, drop, DRC, LVS and level checks had
 not reported when the session ended.
+
+Stage key
+---------
+
+A blank line added after the ECO section of ``flow/ifec_top/config.tcl`` (ahead of the new
+``HOLD ECO`` section) changed the ECO stage's key after the ECO had run, and ``make top`` started
+the ECO again; it was stopped in its extraction, the blank line was removed (commit ``32db694``),
+and the key was written again with the hash of the section that the ECO had run with and its old
+date, so that the ECO's result stands.
