@@ -101,8 +101,9 @@ survivors that it names: ``rst_lane_n`` of lane 4's corrected counter stuck at 1
 (``rtl/top/south_stage.sv`` line 20), ``good_total[0]`` stuck at 1 in the sequencer's majority
 compare (``rtl/top/mode_sequencer.sv`` line 167), the test enable of a clock gate inverted
 (``rtl/lib/clock_gate.sv`` line 9) and ``~locked`` stuck at 0 in ``path_select.sv`` line 131;
-each wants a better test. The timing, clock, electrical, power, drop, DRC, LVS and level checks had
-not reported when the session ended.
+each wants a better test. The trial was stopped before its timing, clock, electrical, power, drop,
+DRC, LVS and level checks reported, to leave the machine to the final database's own sign-off
+run, whose layout differs from it only by the hold round's 46 cells and 1,695 rerouted nets.
 
 Stage key
 ---------
