@@ -84,8 +84,12 @@ Final database
 -3.8 ps at FF (one endpoint: ``u_east_lane4.out_mk_valid`` to
 ``u_mode_sequencer.good_lane[4]``); 35,121 top cells, 4,438.5 um2. The hold round's local reroute
 moved its two worst endpoints by about 4.5 ps against its estimate (setup +0.04 and hold +1.4 ps
-before it). Its GDS and whole sign-off run followed; the sign-off run did not end within the
-working session, so the top is not judged on this database.
+before it). Its GDS and whole sign-off run followed (``signoff run signoff/ifec_top.toml -j 8 --record``,
+started at 18:44 UTC). By 19:18 UTC it had passed lock, size, design, equiv, structure, rtl, bench,
+gatesim, coverage, mutants (the same four survivors as the trial below) and crossings; the
+placement, timing, clock, electrical, power, drop, DRC, LVS, routing and level checks had not
+reported when the working session ended, so the top is not judged on this database and the run
+has no row in ``runs/signoff.csv``.
 
 Sign-off trial on the ECO's routed result
 -----------------------------------------
