@@ -143,7 +143,16 @@ $(LANE_DIR)/8_fill.odb: $(LANE_KEYS)/fill
 # nets over the slew limit and long nets, repairs setup and hold with a margin for the reroute,
 # and routes every signal wire again. final.odb comes from it.
 lane-eco: $(LANE_DIR)/9_eco.odb
-LANE_ECO_SCRIPTS = flow/ifec_lane/eco.tcl flow/ifec_lane/eco_parasitics.tcl flow/ifec_lane/func.sdc flow/common/scan.tcl
+LANE_ECO_SCRIPTS = flow/ifec_lane/eco.tcl flow/ifec_lane/eco_parasitics.tcl flow/ifec_lane/func.sdc flow/common/scan.tcl \
+  $(LANE_STRIP_ECO)
+# The strip revision runs the two full-reroute rounds through flow/ifec_lane/strip_eco.tcl, which
+# lets their incremental global route end on congestion (see there); the base runs them directly.
+ifeq ($(VARIANT),strip)
+LANE_STRIP_ECO = flow/ifec_lane/strip_eco.tcl
+lane_eco_run = STRIP_ECO_STAGE=flow/ifec_lane/$(1) $(LANE_OPENROAD) flow/ifec_lane/strip_eco.tcl
+else
+lane_eco_run = $(LANE_OPENROAD) flow/ifec_lane/$(1)
+endif
 lane_eco_settings = { $(call lane_settings,SYNTHESIS|PLACEMENT|GLOBAL ROUTE|DETAILED ROUTE|FILL|ECO); echo "ECO_SPEF_DIR=$(ECO_SPEF_DIR)"; }
 
 $(LANE_KEYS)/eco: $(LANE_DIR)/8_fill.odb FORCE
@@ -153,7 +162,7 @@ $(LANE_KEYS)/eco: $(LANE_DIR)/8_fill.odb FORCE
 $(LANE_DIR)/9_eco.odb: $(LANE_KEYS)/eco
 	$(LANE_OPENROAD) flow/ifec_lane/eco_parasitics.tcl > $(LANE_DIR)/logs/eco_parasitics.log 2>&1 \
 	  || { tail -20 $(LANE_DIR)/logs/eco_parasitics.log; exit 1; }
-	ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(LANE_OPENROAD) flow/ifec_lane/eco.tcl > $(LANE_DIR)/logs/eco.log 2>&1 \
+	ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(call lane_eco_run,eco.tcl) > $(LANE_DIR)/logs/eco.log 2>&1 \
 	  || { tail -20 $(LANE_DIR)/logs/eco.log; exit 1; }
 	@cat $(LANE_DIR)/reports/eco_1.txt
 
@@ -162,7 +171,7 @@ lane-eco-last: $(LANE_DIR)/11_eco.odb
 
 $(LANE_KEYS)/eco_last: $(LANE_DIR)/9_eco.odb FORCE
 	@$(call lane_settings,SYNTHESIS|PLACEMENT|CLOCK TREE|GLOBAL ROUTE|DETAILED ROUTE|FILL|ECO|LAST ECO) | $(STAMP) $@ - \
-	  $(LANE_DIR)/9_eco.odb flow/ifec_lane/eco_last.tcl flow/ifec_lane/func.sdc $(LANE_COMMON)
+	  $(LANE_DIR)/9_eco.odb flow/ifec_lane/eco_last.tcl flow/ifec_lane/func.sdc $(LANE_COMMON) $(LANE_STRIP_ECO)
 
 # The first round's extraction, in a session of its own, which the last round and the early views
 # read.
@@ -171,7 +180,7 @@ $(LANE_DIR)/eco_parasitics/9_eco.spef: $(LANE_DIR)/9_eco.odb flow/ifec_lane/eco_
 	  || { tail -20 $(LANE_DIR)/logs/eco_last_parasitics.log; exit 1; }
 
 $(LANE_DIR)/11_eco.odb: $(LANE_KEYS)/eco_last $(LANE_DIR)/eco_parasitics/9_eco.spef
-	$(LANE_OPENROAD) flow/ifec_lane/eco_last.tcl > $(LANE_DIR)/logs/eco_last.log 2>&1 \
+	$(call lane_eco_run,eco_last.tcl) > $(LANE_DIR)/logs/eco_last.log 2>&1 \
 	  || { tail -20 $(LANE_DIR)/logs/eco_last.log; exit 1; }
 	@cat $(LANE_DIR)/reports/eco_last.txt
 
