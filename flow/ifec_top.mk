@@ -30,7 +30,7 @@ TOP_COMMON = flow/common/kit.tcl flow/common/views.tcl flow/ifec_top/anchors.tcl
 # and not of the whole file, so that a later stage's setting reruns that stage alone.
 top_settings = awk -v keep='|$(1)|' '/^\# [A-Z ]+$$/ { section = substr($$0, 3) } section == "" || index(keep, "|" section "|")' flow/ifec_top/config.tcl
 
-.PHONY: top top-synth top-lane-abstract top-floorplan top-pdn top-place top-cts top-repair top-grt top-drt top-fill top-final \
+.PHONY: top top-synth top-lane-abstract top-floorplan top-pdn top-place top-cts top-repair top-grt top-drt top-fill top-eco-vt top-final \
 	top-eco top-eco-hold top-gds top-bumps flat-timing-top flat-timing-top-bad check-channels-top check-channels-top-bad signoff-early-top ci-top-place FORCE
 
 # Everything sign-off and the flat timing check read: the final database, its GDS with the lanes
@@ -208,14 +208,33 @@ $(TOP_DIR)/10_eco.odb: $(TOP_KEYS)/eco_hold $(TOP_DIR)/eco_parasitics/9_eco.spef
 	  || { tail -20 $(TOP_DIR)/logs/eco_hold_route.log; exit 1; }
 	@cat $(TOP_DIR)/reports/eco_hold.txt
 
+# THRESHOLD-VOLTAGE ECO
+# Cells on paths short of a margin change flavour (LVT, RVT, SLVT: same outline and pins), against
+# the extraction of the hold round's routed result, which no wire change invalidates (eco_vt.tcl).
+top-eco-vt: $(TOP_DIR)/11_eco.odb
+
+$(TOP_KEYS)/eco_vt: $(TOP_DIR)/10_eco.odb $(LANE_FINAL_LIBS) FORCE
+	@$(call top_settings,LANE PARTITION|SYNTHESIS|VT ECO) | $(STAMP) $@ - \
+	  $(TOP_DIR)/10_eco.odb flow/ifec_top/eco_vt.tcl flow/ifec_top/vt_libs.tcl flow/ifec_top/net_names.tcl \
+	  $(TOP_FINAL_TIMING) $(TOP_COMMON)
+
+$(TOP_DIR)/eco_parasitics/10_eco.spef: $(TOP_DIR)/10_eco.odb flow/ifec_top/net_names.tcl
+	ECO_VT_STEP=extract $(TOP_FINAL_OPENROAD) flow/ifec_top/eco_vt.tcl > $(TOP_DIR)/logs/eco_vt_parasitics.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/eco_vt_parasitics.log; exit 1; }
+
+$(TOP_DIR)/11_eco.odb: $(TOP_KEYS)/eco_vt $(TOP_DIR)/eco_parasitics/10_eco.spef
+	$(TOP_FINAL_OPENROAD) flow/ifec_top/eco_vt.tcl > $(TOP_DIR)/logs/eco_vt.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/eco_vt.log; exit 1; }
+	@cat $(TOP_DIR)/reports/eco_vt.txt
+
 # FINAL DATABASE
-# final.odb and the netlist, SDC and SPEF views, from the hold ECO's database.
+# final.odb and the netlist, SDC and SPEF views, from the threshold-voltage ECO's database.
 top-final: $(TOP_DIR)/final.odb
-TOP_FINAL_SOURCE = $(TOP_DIR)/10_eco.odb
+TOP_FINAL_SOURCE = $(TOP_DIR)/11_eco.odb
 
 $(TOP_KEYS)/final: $(TOP_FINAL_SOURCE) $(LANE_FINAL_LIBS) FORCE
-	@$(call top_settings,LANE PARTITION|SYNTHESIS|POWER GRID|PLACEMENT) | $(STAMP) $@ - $(TOP_FINAL_SOURCE) flow/ifec_top/final.tcl flow/ifec_top/net_names.tcl \
-	  $(TOP_FINAL_TIMING) $(TOP_COMMON)
+	@$(call top_settings,LANE PARTITION|SYNTHESIS|POWER GRID|PLACEMENT|VT ECO) | $(STAMP) $@ - $(TOP_FINAL_SOURCE) flow/ifec_top/final.tcl flow/ifec_top/net_names.tcl \
+	  flow/ifec_top/vt_libs.tcl $(TOP_FINAL_TIMING) $(TOP_COMMON)
 
 $(TOP_DIR)/final.odb: $(TOP_KEYS)/final
 	$(TOP_FINAL_OPENROAD) flow/ifec_top/final.tcl > $(TOP_DIR)/logs/final.log 2>&1 \
@@ -231,7 +250,8 @@ LANE_GDS ?= build/ifec_lane/$(VARIANT)/final.gds
 $(TOP_DIR)/top_only.gds: $(TOP_DIR)/final.odb flow/common/stream_gds.py
 	$${PYTHON_EXE:-python3} flow/common/stream_gds.py --def $(TOP_DIR)/final.def --top ifec_top \
 	  --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --lef $(TOP_CELL_LEFS) \
-	  --gds $(KIT_GDS)/asap7sc7p5t_28_L_220121a.gds --allow-empty 'ifec_lane$$' \
+	  --gds $(KIT_GDS)/asap7sc7p5t_28_L_220121a.gds $(KIT_GDS)/asap7sc7p5t_28_R_220121a.gds \
+	  $(KIT_GDS)/asap7sc7p5t_28_SL_220121a.gds --allow-empty 'ifec_lane$$' \
 	  --out $@ > $(TOP_DIR)/logs/gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/gds.log; rm -f $@; exit 1; }
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/top_only.gds $(LANE_GDS) flow/ifec_top/merge_gds.py
@@ -259,7 +279,8 @@ top-bumps: $(TOP_DIR)/bumps.toml
 
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 KIT_GDS = $(FLOW_HOME)/platforms/asap7/gds
-TOP_CELL_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(LANE_LEF)
+TOP_CELL_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(LANE_LEF)
 $(TOP_DIR)/4_place.png: $(TOP_DIR)/4_place.odb flow/common/layout_image.py
 	$${PYTHON_EXE:-python3} flow/common/layout_image.py $(TOP_DIR)/4_place.def $@ \
 	  $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(LANE_LEF)

@@ -143,3 +143,12 @@ set eco_hold_fix_margin 5              ;# ps
 # Up to 1,600 hold buffers: on the filled database of top-base-14 before its ECO, 2,532 were needed
 # at FF against the partition's final views (RSZ-0060 at 2 %).
 set eco_hold_buffer_percent 5
+# VT ECO
+# The threshold-voltage round on the hold round's routed result (eco_vt.tcl): flavour swaps only,
+# so no wire changes. Margins above zero because sign-off extracts the layout itself.
+set vt_eco_flavours {R L SL}
+set vt_eco_setup_margin 3.0            ;# ps
+set vt_eco_hold_margin 3.0             ;# ps
+set vt_eco_path_count 500              ;# endpoints below a margin read in each check
+set vt_eco_rounds 4
+set vt_eco_max_swaps 400

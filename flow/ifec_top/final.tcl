@@ -1,16 +1,18 @@
 source flow/common/views.tcl
 source flow/ifec_top/config.tcl
 source flow/ifec_top/timing.tcl
+source flow/ifec_top/vt_libs.tcl
 set_thread_count $threads
 set report $build_dir/reports/final.txt
 file delete $report
 set views $build_dir/views
 file mkdir $views
 
-set source_db 10_eco.odb
+set source_db 11_eco.odb
 read_db $build_dir/$source_db
 set block [ord::get_db_block]
 read_top_views
+read_vt_libs
 stage_report $report "database: $source_db"
 
 # CHECKS
