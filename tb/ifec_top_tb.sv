@@ -428,6 +428,8 @@ module ifec_top_tb;
   int     case_lane;
   int     case_period;
   int     case_count;
+  int     pattern_lane;
+  int     pattern_period;
   logic [511:0] case_words [0:CASE_MAX];
 
   logic [SOFT_W-1:0] pre_ring [LANES][128];
@@ -517,6 +519,13 @@ module ifec_top_tb;
     return k0 + longint'(period) * period_cycles + skew_bits[lane] / 192;
   endfunction
 
+  // Cycle in which a locked lane's aligner judges the marker of a period. A sync pattern that
+  // starts a word is matched in the cycle that brings it, one that starts inside a word a cycle
+  // later, so the slot is a cycle earlier on a lane whose skew is whole words.
+  function automatic longint slot_cycle(input int lane, input int period);
+    return ksync(lane, period) + ((skew_bits[lane] % 192 == 0) ? 3 : 4);
+  endfunction
+
   function automatic int current_mode(input int period);
     int mode;
     mode = initial_mode;
@@ -536,6 +545,20 @@ module ifec_top_tb;
     int first;
     first = (18 * data_cycle) % 68;
     return first == 0 || 68 - first <= 17;
+  endfunction
+
+  // Zero data at reliability 3, two errors in codeword 0 and one in the last 64 bits of
+  // codeword 2 of an even block: each block counts one uncorrectable codeword, and one
+  // corrected bit when it is even.
+  function automatic logic [127:0] pattern_word(input int block, input int codeword);
+    logic [127:0] word;
+    word = '0;
+    if (codeword == 0) begin
+      word[2:1] = 2'b11;
+    end else if (codeword == 2 && block % 2 == 0) begin
+      word[100] = 1'b1;
+    end
+    return word;
   endfunction
 
   // FAR END: ONE DATA BLOCK
@@ -584,6 +607,11 @@ module ifec_top_tb;
           r = case_word[383:128];
           data = case_word[503:384];
           case_of_block[key] = 3 * block;
+          noisy = 1'b1;
+        end else if (lane == pattern_lane && period == pattern_period) begin
+          data = '0;
+          word = pattern_word(block, c);
+          r = '1;
           noisy = 1'b1;
         end else if ($urandom_range(999) < noise_rate[period]) begin
           line_code::add_noise(clean, word, r);
@@ -2040,12 +2068,20 @@ module ifec_top_tb;
     end
   endtask
 
+  // A bad marker's loss event leaves the lane in the cycle after its slot. A reset lowered at a
+  // falling edge of clk_lane is taken at the next rising edge and reaches the lanes and their
+  // south channel stages through three more flops.
+  function automatic longint marker_loss_cycle(input int lane, input int period);
+    return slot_cycle(lane, period) + 1;
+  endfunction
+
   task automatic test_resets();
     logic [31:0] seen;
     int          waited;
     bit          early;
     longint      released;
-    watchdog_cycles = 5000;
+    int          loss_period;
+    watchdog_cycles = 5500;
     // back to FEC during the first lane reset, so the relocked lanes start on FEC
     switch_at[3] = 1'b1;
     switch_at[5] = 1'b1;
@@ -2156,6 +2192,17 @@ module ifec_top_tb;
     wait_all_synced(5);
     check_status();
     final_counters(3'b101, 8'h0C);
+
+    // a one-cycle lane reset over the loss event of a bad marker of lane 4, while the event is
+    // in the first of its two south channel stages, so that it is lost with the reset
+    loss_period = int'((cycle - k0) / period_cycles) + 1;
+    fault[4][loss_period] = F_SYNC;
+    wait_cycle(marker_loss_cycle(4, loss_period) - 3);
+    rst_lane_n = 1'b0;
+    model_lane_reset();
+    @(negedge clk_lane);
+    rst_lane_n = 1'b1;
+    final_counters(3'b100, 8'h10);
     finish_run(2 * 136 * 4);
   endtask
 
@@ -2186,9 +2233,69 @@ module ifec_top_tb;
              unc_cases, case_lane, case_period);
   endfunction
 
+  // CONFIG 0 IN THE MIDDLE OF A BLOCK
+  // The write moves a locked lane's slot to the cycle after it meets the aligner, here the
+  // second cycle of block B of the pattern period, and every later slot up to the unlock falls on
+  // a second cycle too. Only the last of them, in block B + 1, leaves the deinterleaver's marker
+  // delay, so that block has two first cycles. It is counted from its second cycle's bits 0 to
+  // 127, twice, and codeword 2 of block B, which decoder B's input holds over a first cycle.
+  // The slot is moved at least 96 cycles into the period, after the period's own marker has left
+  // that delay, which a nearer slot would otherwise take over.
+  task automatic groups_drop(input int lane);
+    // the slot moves in cycle N + GROUPS_DELAY, N being the cycle at the rising edge of clk_reg
+    // on which the request leaves the port
+    localparam int GROUPS_DELAY = 10;
+    logic [31:0] seen;
+    logic [31:0] corrected;
+    logic [31:0] uncorrectable;
+    int          period;
+    int          count;
+    int          block;
+    int          want_corrected;
+    real         edges;
+    longint      restart;
+
+    final_counters(3'b011, 8'h01 << lane);
+    period = int'((cycle - k0) / period_cycles) + 1;
+    pattern_lane = lane;
+    pattern_period = period;
+
+    // reg_req raised at a falling edge of clk_reg leaves the port on the second rising edge,
+    // and edges close to a rising edge of clk_lane are skipped
+    wait_cycle(slot_cycle(lane, period) + 70);
+    forever begin
+      @(negedge clk_reg);
+      edges = ($realtime + 15.0) / period_ns + 0.5;
+      if (edges - $floor(edges) < 0.02 || edges - $floor(edges) > 0.98) begin
+        continue;
+      end
+      restart = longint'($floor(edges)) + GROUPS_DELAY;
+      count = int'(restart - 1 - slot_cycle(lane, period));
+      if (count % 2 == 0 && count >= 96) begin
+        break;
+      end
+    end
+    block = (count - 2) / 2;
+    sb_suspend = 1'b1;
+    reg_access_now(1'b1, 16'h0004, 32'd0, seen);
+    model_config(0, access_r0 + 20);
+    $display("CONFIG 0 aimed at block %0d of period %0d in lane %0d, slot moved at cycle %0d", block, period, lane,
+             restart);
+
+    // blocks 0 to B as usual, and for block B + 1 codeword 2 of block B once more
+    wait_cycle(restart + 150);
+    reg_read(16'h0100 + 16'(16 * lane), corrected);
+    reg_read(16'h0104 + 16'(16 * lane), uncorrectable);
+    want_corrected = (block + 2) / 2 + int'(block % 2 == 0);
+    if (uncorrectable !== 32'(block + 1) || corrected !== 32'(want_corrected)) begin
+      fail($sformatf("CONFIG 0 at block %0d: CORRECTED_%0d %0d and UNCORRECTABLE_%0d %0d, expected %0d and %0d",
+                     block, lane, corrected, lane, uncorrectable, want_corrected, block + 1));
+    end
+  endtask
+
   // REGISTER MAP AND READS MEETING INCREMENTS
   task automatic test_registers();
-    watchdog_cycles = 3000;
+    watchdog_cycles = 4200;
     reset_both();
     checking = 1'b1;
     reg_expect(16'h0000, ID_VALUE, "ID");
@@ -2218,6 +2325,7 @@ module ifec_top_tb;
     check_status();
     read_rotation(3'b011, 8'h01, k0 + 5 * period_cycles);
     final_counters(3'b011, 8'h01);
+    groups_drop(1);
     finish_run(2 * 136 * 2);
   endtask
 
@@ -2254,6 +2362,8 @@ module ifec_top_tb;
     last_event_hi = 0;
     case_lane = -1;
     case_period = -1;
+    pattern_lane = -1;
+    pattern_period = -1;
     case_count = 0;
     rst_lane_n = 1'b0;
     rst_reg_n = 1'b0;
