@@ -360,7 +360,17 @@ from its clock-tree stage and starts from ``lane-base-11``'s databases.
      - 0
      - 0 (ten passes)
      - 6,161 um2 in 171.7 x 80.2 um
+   * - ``lane-strip-8``
+     - ``cb8640f``; ``lane-strip-7``'s filled database, first ECO round with the incremental route allowed congestion
+     - first ECO round routed without violations (``9_eco.odb``)
+     - not read
+     - not read (no extraction of the routed result yet)
+     - not read
+     - not read
+     - 3 one-track overflows on clock leaves (full route, not stopped)
+     - 0 (ten passes)
+     - not read
 
 Records: :doc:`lane-base-1`, :doc:`lane-base-4`, :doc:`lane-base-5`, :doc:`lane-base-6`, :doc:`top-base-6`,
 :doc:`top-base-7`, :doc:`top-base-8`, :doc:`top-base-9`, :doc:`top-base-10`, :doc:`lane-base-7` (with ``lane-base-8``), :doc:`top-base-11`,
-:doc:`lane-base-9`, :doc:`lane-base-10`, :doc:`top-base-12`, :doc:`top-base-13`, :doc:`lane-base-11`, :doc:`lane-base-12`, :doc:`lane-strip-6`, :doc:`top-base-14`, :doc:`top-base-15`, :doc:`lane-strip-7`.
+:doc:`lane-base-9`, :doc:`lane-base-10`, :doc:`top-base-12`, :doc:`top-base-13`, :doc:`lane-base-11`, :doc:`lane-base-12`, :doc:`lane-strip-6`, :doc:`top-base-14`, :doc:`top-base-15`, :doc:`lane-strip-7`, :doc:`lane-strip-8`, :doc:`top-base-16`.

@@ -1,0 +1,44 @@
+lane-strip-8: the strip's first ECO round through the full global route
+=========================================================================
+
+``lane-strip-7``'s filled database through the first ECO round again (``make lane VARIANT=strip``,
+six threads, flow of commit ``cb8640f``), beside the top's threshold-voltage round and sign-off
+(``top-base-16``, eight threads).
+
+Cause and fix
+-------------
+
+In ``lane-strip-7`` the round stopped in ``global_route -end_incremental`` with ``GRT-0232``.
+With ``eco_reroute_all`` the round destroys every signal wire first (38,992 nets), so the
+incremental router has to lay the whole strip again at 57.1 % of its free area, and it judges
+congestion itself. Its guides are never used: the round routes the whole block globally again
+right after it, and the detailed router reads only that route's guides. The last round
+(``eco_last.tcl``) does the same in every case.
+
+The strip now runs both rounds through ``flow/ifec_lane/strip_eco.tcl``, which wraps
+``global_route`` so that ``-end_incremental`` also gets ``-allow_congestion``, and sources the
+base's script unchanged. The full route after it still stops on any overflow. The base runs its
+scripts directly, and its stage keys for the two rounds were stamped again into a scratch folder
+and compared: both are unchanged, so the base's databases stand.
+
+Result
+------
+
+The incremental end now finishes with ``GRT-0115`` (congestion left), and the full global route
+after it reported three one-track overflows on two clock leaf nets at the north edge
+(``clknet_leaf_106_clk_lane_regs`` and ``clknet_leaf_90_clk_lane_regs``, capacity 0 at
+y = 83.2 to 85.5 um) without stopping. Detailed routing needed ten passes, like the first route of
+``lane-strip-7``::
+
+    29,808  7,398  6,079  428  47  4  3  3  0  (2 h 31 min, peak 17.1 GB)
+
+The round wrote ``9_eco.odb`` with no router violations, 397 changed cells and 271 of 842 port
+registers moved to other leaves (the same repair as ``lane-strip-7``).
+
+Not done in this run
+--------------------
+
+The make chain was stopped after this stage so that the top's sign-off run could have the memory
+(an earlier sign-off run beside this round was killed for memory). The round's slack on its routed
+result is read by the last round's extraction, which has not run; the last round, the hold round,
+the final database, the views and the strip's sign-off are still to come.
