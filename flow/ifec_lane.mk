@@ -149,6 +149,7 @@ LANE_ECO_SCRIPTS = flow/ifec_lane/eco.tcl flow/ifec_lane/eco_parasitics.tcl flow
 # lets their incremental global route end on congestion (see there); the base runs them directly.
 ifeq ($(VARIANT),strip)
 LANE_STRIP_ECO = flow/ifec_lane/strip_eco.tcl
+LANE_STRIP_LAST = |STRIP LAST ECO
 lane_eco_run = STRIP_ECO_STAGE=flow/ifec_lane/$(1) $(LANE_OPENROAD) flow/ifec_lane/strip_eco.tcl
 else
 lane_eco_run = $(LANE_OPENROAD) flow/ifec_lane/$(1)
@@ -170,7 +171,7 @@ $(LANE_DIR)/9_eco.odb: $(LANE_KEYS)/eco
 lane-eco-last: $(LANE_DIR)/11_eco.odb
 
 $(LANE_KEYS)/eco_last: $(LANE_DIR)/9_eco.odb FORCE
-	@$(call lane_settings,SYNTHESIS|PLACEMENT|CLOCK TREE|GLOBAL ROUTE|DETAILED ROUTE|FILL|ECO|LAST ECO) | $(STAMP) $@ - \
+	@$(call lane_settings,SYNTHESIS|PLACEMENT|CLOCK TREE|GLOBAL ROUTE|DETAILED ROUTE|FILL|ECO|LAST ECO$(LANE_STRIP_LAST)) | $(STAMP) $@ - \
 	  $(LANE_DIR)/9_eco.odb flow/ifec_lane/eco_last.tcl flow/ifec_lane/func.sdc $(LANE_COMMON) $(LANE_STRIP_ECO)
 
 # The first round's extraction, in a session of its own, which the last round and the early views

@@ -165,3 +165,9 @@ if {$variant eq "strip"} {
   # the east macros. The ECO rounds on the routed database repair the hold that is left.
   set grt_repair_rounds $strip_grt_repair_rounds
 }
+# STRIP LAST ECO
+# On the strip's first-round result 2,437 endpoints lay within the last round's hold margin, and its
+# hold repair ran out of buffers at 5 % of the cells (RSZ-0060 after 2,014, lane-strip-8).
+if {$variant eq "strip"} {
+  set eco_last_buffer_percent 8
+}
