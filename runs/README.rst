@@ -362,11 +362,11 @@ from its clock-tree stage and starts from ``lane-base-11``'s databases.
      - 6,161 um2 in 171.7 x 80.2 um
    * - ``lane-strip-8``
      - ``cb8640f``; ``lane-strip-7``'s filled database, first ECO round with the incremental route allowed congestion
-     - first ECO round routed without violations (``9_eco.odb``)
+     - first ECO round routed without violations (``9_eco.odb``); last round stopped in placement (DPL-0036)
      - not read
-     - not read (no extraction of the routed result yet)
-     - not read
-     - not read
+     - +17.6 ps (extraction of ``9_eco.odb``)
+     - 0
+     - +4.8 ps (FF, extraction)
      - 3 one-track overflows on clock leaves (full route, not stopped)
      - 0 (ten passes)
      - not read

@@ -35,10 +35,26 @@ y = 83.2 to 85.5 um) without stopping. Detailed routing needed ten passes, like 
 The round wrote ``9_eco.odb`` with no router violations, 397 changed cells and 271 of 842 port
 registers moved to other leaves (the same repair as ``lane-strip-7``).
 
+Last round
+----------
+
+The flow's extraction of ``9_eco.odb`` reads +17.6 ps setup at SS and +4.8 ps hold at FF. The last
+round (``eco_last.tcl`` through ``strip_eco.tcl``) split two clock leaves, added 188 slew
+buffers, and then stopped in its hold repair at the 15 ps margin: 2,437 endpoints lay within the
+margin, and the repair ran out of buffers at 5 % of the cells (``RSZ-0060`` after 2,014). With up
+to 8 % for the strip (a new ``STRIP LAST ECO`` section of the configuration, keyed into the
+strip's last round only, commit after ``cb8640f``) the repair met the margin with 2,559 buffers,
+but the detailed placement that follows, which keeps every unchanged cell locked, could not place
+31 of them (``DPL-0036``). The strip's free area at 57 % leaves too little room near those
+endpoints for that many buffers. The next try should repair hold at a lower margin in this round
+(the hold round after the reroute repairs what is left locally) or let the placement move
+neighbours; no ``11_eco.odb`` of the strip exists yet.
+
 Not done in this run
 --------------------
 
-The make chain was stopped after this stage so that the top's sign-off run could have the memory
-(an earlier sign-off run beside this round was killed for memory). The round's slack on its routed
-result is read by the last round's extraction, which has not run; the last round, the hold round,
-the final database, the views and the strip's sign-off are still to come.
+The make chain was stopped after the first round so that the top's sign-off run could have the
+memory (an earlier sign-off run beside this round was killed for memory), and restarted beside
+it. The early views of the first round's result were written (``make lane-views-eco
+VARIANT=strip``). The last round, the hold round, the final database, the views and the strip's
+sign-off are still to come.
