@@ -166,8 +166,10 @@ if {$variant eq "strip"} {
   set grt_repair_rounds $strip_grt_repair_rounds
 }
 # STRIP LAST ECO
-# On the strip's first-round result 2,437 endpoints lay within the last round's hold margin, and its
-# hold repair ran out of buffers at 5 % of the cells (RSZ-0060 after 2,014, lane-strip-8).
+# On the strip's first-round result 2,437 endpoints lay within the last round's 15 ps hold margin.
+# Its repair ran out of buffers at 5 % of the cells (RSZ-0060 after 2,014), and at 8 % the locked
+# placement could not take 31 of the 2,559 buffers (DPL-0036, lane-strip-8). The strip's last round
+# repairs to a lower margin, and the hold round after its reroute repairs the rest locally.
 if {$variant eq "strip"} {
-  set eco_last_buffer_percent 8
+  set eco_last_hold_margin 8
 }
