@@ -267,6 +267,16 @@ typical-only view, so these are estimates.
      - 0
      - 0 after the ECO
      - 4,439 um2 in 1472.3 x 189.0 um
+   * - ``top-base-16``
+     - ``0bc6cf0``; ``top-base-15``'s routed result, 14 cells moved between Vt flavours
+     - final database and GDS; sign-off not ended (slack and electrical open)
+     - 35,121
+     - +3.2 ps (flow, two-corner reference); -27.5 ps in sign-off (691 endpoints)
+     - -7.62 ns (sign-off)
+     - +3.7 ps (FF, flow); met in sign-off
+     - 0
+     - 0 (no wire changed)
+     - 4,439 um2 in 1472.3 x 189.0 um
 
 Hold before the tree is taken against ideal clocks and is repaired only after clock tree
 synthesis. Every figure rests on the register files' typical-only view, so figures on paths through

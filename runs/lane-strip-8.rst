@@ -50,6 +50,10 @@ endpoints for that many buffers. The next try should repair hold at a lower marg
 (the hold round after the reroute repairs what is left locally) or let the placement move
 neighbours; no ``11_eco.odb`` of the strip exists yet.
 
+The last round was then started again with a hold margin of 8 ps at the base's 5 % buffer limit
+(the ``STRIP LAST ECO`` section, next commit): its repair needed 43 hold buffers, the placement
+took them, and its whole reroute (38,989 nets) was running when the working session ended.
+
 Not done in this run
 --------------------
 

@@ -8,44 +8,44 @@ cycle through a deskew FIFO. It is hardened once and placed eight times under th
 which holds the mode-switch sequencer, the deskew controller, the lane counters and a register
 port. A mode switch in either direction loses, repeats and corrupts no codeword.
 
-![Top after routing and fill, run top-base-12](runs/top-base-12.png)
+![Top final database, run top-base-16](runs/top-base-16.png)
 
 **Status: not signed off.** The partition's base revision is signed off: `lane-base-12` (flow of
 commit `c7749c2`) gives **SIGNOFF PASS for `ifec_lane-base`** (28 checks passed, commit `aec4ba5`,
 recorded), and the own scan-shift and SLVT checks pass on its final database. The top, and so the
-block, is not signed off. `top-base-15` takes `top-base-14`'s filled database (laid out against
-the partition's first-ECO-round views) through the top's ECO again and a new hold round, both now
-against the partition's final views, since its last ECO rounds moved port arcs by up to 62 ps; the
-ECO's routed result read -33.1 ps setup at SS on 41 partition inputs and +1.4 ps hold at FF on the
-flow's extraction; after the hold round (local reroute, no router violations) the final database
-reads -4.5 ps setup at SS and -3.8 ps hold at FF, one endpoint each (record
-`runs/top-base-15.rst`, flow of commit `32db694`). Its sign-off run did not end within the working
-session: no top has been judged by sign-off since `top-base-11`. The strip revision's partition
-(`lane-strip-7`, six threads) routed in detail without violations; its first ECO round stopped in
-the incremental global route (`GRT-0232`) after destroying every signal wire, which the base
-passes and the fuller strip does not (record `runs/lane-strip-7.rst`). The top's strip revision has
-a floorplan only. Release 1.0 is not made. The RTL is frozen (see RTL freeze). Each miss is listed
-in `signoff/pending`. The figures below come from the runs named in the table (records in
-`runs/`). `make ci` passed in a clean clone with an empty HOME in 81 minutes (commit `778b213`, at
-four threads and lowest priority beside two layout runs; 32 minutes on `315c02b` beside one).
+block, is not signed off. Its latest database is `top-base-16`: `top-base-15`'s routed result with
+14 cells moved between the kit's LVT, RVT and SLVT flavours (no wire changed), which reads +3.2 ps
+setup at SS and +3.7 ps hold at FF on the flow's extraction (record `runs/top-base-16.rst`, flow of
+commit `0bc6cf0`). Its whole sign-off run (commit `75d1442`) had passed 20 checks and left slack (setup -27.5 ps at SS on the equalizer inputs, 691 endpoints) and electrical (slew on four pins) open when the working session ended, with clocks, drop, routing and levels not yet reported. The own scan shift,
+SLVT share and channel checks pass on it; flat timing passes at FF and fails setup at SS by
+80.1 ps on the equalizer inputs, where the partition's slow model is more lenient than the
+partition's own paths. The strip revision's partition passed its first ECO round without router
+violations once the round's incremental global route was allowed to end on congestion
+(`lane-strip-8`), and its last round stopped in placement with too many hold buffers; its last
+rounds, views and sign-off are still to come, and the top's strip
+revision has a floorplan only. Release 1.0 is not made. The RTL is frozen (see RTL freeze). Each
+miss is listed in `signoff/pending`. The figures below come from the runs named in the table
+(records in `runs/`). `make ci` passed in a clean clone with an empty HOME in 81 minutes (commit
+`778b213`, at four threads and lowest priority beside two layout runs; 32 minutes on `315c02b`
+beside one).
 
 ## Targets
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Lane clock, setup at SS 0.63 V 100 C, 5 % OCV, 25 ps uncertainty | 0.8462 ns | lane met in sign-off, +18.0 ps; top -4.5 ps on the flow's extraction of its final database (one endpoint), not judged by sign-off | lane-base-12, top-base-15 | met in the lane, open at the top |
-| Hold at SS and FF, 8 ps uncertainty | no violation | lane met in sign-off, +5.1 ps at FF; top -3.8 ps at FF on the flow's extraction of its final database (one endpoint), not judged by sign-off | lane-base-12, top-base-15 | met in the lane, open at the top |
+| Lane clock, setup at SS 0.63 V 100 C, 5 % OCV, 25 ps uncertainty | 0.8462 ns | lane met in sign-off, +18.0 ps; top -27.5 ps in sign-off (691 endpoints on the equalizer inputs; +3.2 ps on the flow's two-corner reference) | lane-base-12, top-base-16 | met in the lane, open at the top |
+| Hold at SS and FF, 8 ps uncertainty | no violation | lane met in sign-off, +5.1 ps at FF; top met in sign-off in both modes at every corner | lane-base-12, top-base-16 | met |
 | Throughput, eight lanes | at least 1700 Gb/s | 1700.2 Gb/s | bench `workload` | met in RTL and gate simulation of the lane |
 | Lane latency, either mode | at most 127 cycles | 118 cycles | bench `workload` | met in RTL simulation |
 | Lock and switches both ways, all lanes, shortened marker spacing, under 50,000 cycles | pass | pass, 3,139 cycles at G = 1 | bench `switch_back` | met in RTL simulation |
 | Partition cells | about 26,000 | 29,098 after synthesis (`LRP_COUNT` 1) | lane-base-6 | 12 % over the estimate |
 | Top cells | about 13,000 | 13,095 after synthesis; port, repair and clock buffers come on top (36,049 routed) | top-base-11 | |
 | Partition utilisation | 50 % base, 55 % strip | base 50.0 % of the free area at floorplan; strip 54.8 % of its free area (frozen netlist, placed), 21 rows (5.67 um) less | lane-base-6, lane-strip-2 | strip met, routed globally only |
-| SLVT share | at most 32 % | lane 0.0 % (15 cells) on its final database, top 0 % | lane-base-12, top-base-10 | met |
-| Channels between partitions | at most 10 um | 8.046 um | top-base-11 | met |
-| Static IR drop | 0.75 % lane, 2.25 % top | lane within its share in sign-off of the final database (0.60 % VDD, 0.57 % VSS on the tree's estimate); top not judged since its VSS rail in the south channel was fed (VSS 20.6 % in top-base-11) | lane-base-12, top-base-11 | met in the lane, open at the top |
+| SLVT share | at most 32 % | lane 0.0 % (15 cells) on its final database, top 0.0 % (11 cells) | lane-base-12, top-base-16 | met |
+| Channels between partitions | at most 10 um | 8.046 um | top-base-16 | met |
+| Static IR drop | 0.75 % lane, 2.25 % top | lane within its share in sign-off of the final database (0.60 % VDD, 0.57 % VSS on the tree's estimate); top VDD 1.96 % in the drop log of top-base-16's sign-off run, VSS not reported before the session ended (VSS 20.6 % in top-base-11, before the south channel's feed) | lane-base-12, top-base-16 | met in the lane, open at the top |
 | Power, lane | | 58.1 mW (sign-off, workload activity) | lane-base-12 | estimate: RAM power from the specification |
-| DRC, LVS | no class of error beyond a stock block's | lane: both pass on the final GDS; top: DRC passed and LVS had two shorts in top-base-11, whose cause is fixed since top-base-12 (router without violations in top-base-12 and top-base-13), not judged | lane-base-12, top-base-11, top-base-13 | open at the top |
+| DRC, LVS | no class of error beyond a stock block's | lane: both pass on the final GDS; top: both pass in sign-off | lane-base-12, top-base-16 | met |
 | Layers | lane M1-M6, top M7, M8-M9 power | lane routing check passes | lane-base-12 | |
 | Port budgets | 300 ps in, 380 ps out, 4 ns register port | lane: met in sign-off, port skew within its bound; top: not judged | lane-base-12, top-base-13 | open at the top |
 
@@ -74,6 +74,8 @@ table or a failing test, written in its commit. Changes since the first full-siz
 | `ifec_lane` | lane-base-12, final, second run after the stale rows went (commit `aec4ba5`) | **SIGNOFF PASS**, 28 passed, recorded | none |
 | `ifec_top` | top-base-11 | SIGNOFF FAIL, 17 passed, routing not run | slack, electrical, clocks, lvs (two shorts), ir (VSS 20.6 %), levels |
 | `ifec_top` | top-base-12 | not judged: the run was killed for memory after its first checks (size, structure, equiv, design, rtl, bench, gatesim, coverage, mutants and placement passed) | |
+| `ifec_top` | top-base-15, final | not judged: the run was killed for memory beside the strip's ECO round, after lock to crossings and placement passed and lvs failed only on its stale row | |
+| `ifec_top` | top-base-16, final (threshold-voltage round, flow of `0bc6cf0`, commit `75d1442`) | not ended within the session: 20 checks passed (lvs, drc, grid, power, macros, parasitics, corners among them) | slack (setup -27.5 ps at SS, 691 endpoints, the flow's port reference), electrical (slew 0.617 ns on one scan input, four pins); clocks, ir, routing and levels not reported |
 
 The partition's ECO runs in two rounds on the filled database, each against the flow's own
 extraction of its input, which gave sign-off's slack and slew figures in every run so far. The
@@ -94,7 +96,7 @@ flops (706 bits each, 1,349 cycles) passes and the SLVT share is 0.0 % (15 cells
 passes and the SLVT share is 0.1 %. On `top-base-12`: scan shift through the 20 chains of 5,200
 bits and the channel and pin-side check pass, and flat timing fails (setup -14.0 ps only inside
 the partitions, `lane-base-6`'s own miss; hold -19.8 ps at SS and -41.1 ps at FF on the east
-stages' paths). The four-state reset simulation passes.
+stages' paths). On `top-base-16`: scan shift through the 20 chains of 5,200 bits (10,337 cycles), the SLVT share (0.0 %) and the channel and pin-side check pass; flat timing passes at FF (setup +202.7 ps, hold +4.3 ps) and fails at SS (setup -80.1 ps, TNS -54.8 ns, on the equalizer inputs; hold +12.1 ps). The four-state reset simulation passes.
 
 ## Use
 
@@ -109,7 +111,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs
 | `make lane`, `make top` | Each level through the flow stages in `flow/` to GDS (`VARIANT=base`); the top is laid out up to its filled database against the abstract and timing models of the partition's first ECO round (`make lane-views-eco`), and its ECO rounds and final database take the partition's final views, against which sign-off judges it; it merges the partition's final GDS |
 | `make lane-eco`, `make lane-eco-last` | The first ECO round of the routed partition against the flow's extraction (or sign-off's, where `ECO_SPEF_DIR` names its parasitics), and the last round on its result for the clock slew, slew and hold that its routes left; part of `make lane` |
 | `make lane-views-eco` | Abstract and timing models of the partition's first ECO round, against which `make top` lays out the top (`LANE_VIEWS` names others) |
-| `make top-eco`, `make top-eco-hold` | ECO of the routed top against its extraction (whole reroute of the touched nets and their neighbours), and a hold round on its routed result with only the touched signal nets routed again; part of `make top` |
+| `make top-eco`, `make top-eco-hold`, `make top-eco-vt` | ECO of the routed top against its extraction (whole reroute of the touched nets and their neighbours), a hold round on its routed result with only the touched signal nets routed again, and a threshold-voltage round that swaps cells between LVT, RVT and SLVT without touching a wire; part of `make top` |
 | `make lane VARIANT=strip` | The strip revision of the partition to GDS and views, under `build/ifec_lane/strip`: an ECO on the base's databases (which `make lane` builds first) up to global routing, and the base's stages from detailed routing on |
 | `make lane-strip` | The strip revision's first stages alone: floorplan, power grid, placement, clock tree and abstract; `lane-strip-grt` adds the global-route stage, `lane-strip-route-probe` routes its placement globally, `signoff-strip-try` runs sign-off's frozen and equiv checks on its latest stage |
 | `make lane-strip-checks` | Own checks of the strip: north and east pins against the base's abstract (`check-pins-strip`), the frozen netlist's share of its free area (`check-utilisation-strip`), each with its failing case |
@@ -135,20 +137,45 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs
 
 ## Open items
 
-- Top: `top-base-15` (`top-base-14`'s layout, ECO and hold round against `lane-base-12`'s final
-  views) has a final database and GDS at -4.5 ps setup and -3.8 ps hold on the flow's extraction,
-  and no sign-off yet; flat timing, scan shift, SLVT share and the channel check follow on it. Each
-  top route works over the whole die (the hold round's 1,695 nets took about two hours), so a
-  further round costs as much. No top has been judged by sign-off since `top-base-11`.
-- The top's sign-off trial on the ECO's routed result passed its mutant check with four named
-  survivors (a lane counter's reset, the sequencer's majority compare, a clock gate's test enable,
-  the path select's lock term), each of which wants a better test (`runs/top-base-15.rst`).
-- Strip revision: its partition routes in detail without violations (`lane-strip-7`), but the
-  first ECO round's whole reroute stops in the incremental global route with `GRT-0232`; the fix
-  belongs in the shared ECO script and reruns the base's ECO stages once. The top's strip revision
-  has a floorplan only. `make signoff` of both revisions from one checkout takes longer than one working session
-  at today's run times (the partition about four and a half hours, the top about three more, now
+- Top: `top-base-16` is judged by sign-off (see Sign-off) and misses setup at SS and slew. The flow
+  times its port budgets from one reference register chosen for both corners at once, and
+  sign-off from one chosen at each corner alone: at SS sign-off's reference arrives about 30 ps
+  later than the flow's, so the flow reads the equalizer inputs about 30 ps better than sign-off
+  does. The SDC helper weighs every corner loaded when it picks the reference register, and a
+  session of the flow's own constraints and extraction with SS alone read -27.4 ps at
+  `eq2_soft[526]` from `outward_kind[12]` at 875.5 ps, as sign-off does. The threshold-voltage round (`eco_vt.tcl`) judges slack in the flow's way and so stopped
+  short. Four pins keep slews over 0.32 ns at SS (worst 0.617 ns at `counter[438]`'s scan input,
+  a 90 um run down the channel between lanes 4 and 5 from a BUFx3), which the flow's final report
+  lists too; only a routed round can mend them. Each top route works over the whole die (about
+  two hours for the hold round's 1,695 nets).
+- Flat timing of the top fails setup at SS by 80.1 ps (TNS -54.8 ns) on the equalizer inputs'
+  paths into the partitions, and passes at FF. The partition's slow model gives their setup arcs
+  about 24 ps more leniently than its own paths (a scalar arc, taken with no input slew), the
+  top's hold buffers on those inputs slow the first buffer inside the partition by about 26 ps,
+  and the launch reference differs by 30 ps as above (`runs/top-base-16.rst`). Sign-off does not
+  judge flat timing.
+- The mutant check's survivors: the sequencer's majority compare (`mode_sequencer.sv` line 167)
+  is an equivalent mutant, since `{mode_total, 1'b0}` is even and forcing bit 0 of `good_total`
+  to 1 changes no comparison (all 256 pairs enumerated), which the tool's proof did not decide
+  within its time. The path select's lock term (`path_select.sv` line 131, `~locked` stuck at 0)
+  still survives: it keeps the FEC path asleep for at most about 104 cycles while lane 7 is
+  unlocked, and with `CONFIG.groups` of 1 or more every memory and pipeline is rewritten before
+  FEC output is used again; no test reaches it. The other two survivors of `top-base-15`'s run
+  are now caught by the `resets` and `registers` runs.
+- With `CONFIG.groups` at 0 and a line made of markers alone, a probe run saw all eight lanes lock
+  within about 30 cycles, where `doc/interface.rst` says that 0 leaves every lane unlocked. The
+  RTL is frozen; the disagreement is not resolved.
+- Strip revision: its partition passed the first ECO round without router violations
+  (`lane-strip-8`, with the incremental global route allowed to end on congestion, since the full
+  route after it makes the guides), at +17.6 ps setup and +4.8 ps hold on the flow's extraction.
+  Its last round's hold repair at the 15 ps margin needs about 2,500 buffers, which the detailed
+  placement (unchanged cells locked) could not take at 57 % of the free area (`DPL-0036`, 31
+  unplaced); the hold round, final database, views and sign-off follow. The top's strip revision has a floorplan only.
+  `make signoff` of both revisions from one checkout takes longer than one working session at
+  today's run times (the partition about five hours at six threads, the top about three more,
   partly beside it).
+- Memory: a whole top sign-off run takes up to about 28 GB; one beside the strip's ECO round and
+  a bench build was killed by the kernel for memory (`top-base-16` record).
 - Release 1.0 and the hand-off views of both revisions are not made.
 - The hold repair did not use the `HB*xp67` delay cells that it was given (`lane-base-9`).
 - The partition is 12 % over its cell estimate: about 8,500 of its cells are the inverters that
