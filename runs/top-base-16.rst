@@ -109,7 +109,7 @@ Sign-off
 
 The setup miss is the launch reference above. A session of the flow's own constraints and
 extraction with the slow corner alone reads -27.4 ps on the same path, from ``outward_kind[12]``
-at 875.5 ps, where the flow's two-corner sessions take a register at 844.9 ps: the SDC helper's
+at 875.5 ps, where the flow's two-corner sessions take a register at 844.9 ps: the SDC procedure
 ``at_mean_arrival`` weighs every corner loaded when it picks the register nearest the mean. So the
 flow's ECO rounds, and this threshold-voltage round with them, judged the equalizer inputs about
 30 ps too well. The next round must time each corner's port budgets from that corner's own

@@ -141,7 +141,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs
   times its port budgets from one reference register chosen for both corners at once, and
   sign-off from one chosen at each corner alone: at SS sign-off's reference arrives about 30 ps
   later than the flow's, so the flow reads the equalizer inputs about 30 ps better than sign-off
-  does. The SDC helper weighs every corner loaded when it picks the reference register, and a
+  does. The SDC procedure `at_mean_arrival` weighs every corner loaded when it picks the reference register, and a
   session of the flow's own constraints and extraction with SS alone read -27.4 ps at
   `eq2_soft[526]` from `outward_kind[12]` at 875.5 ps, as sign-off does. The threshold-voltage round (`eco_vt.tcl`) judges slack in the flow's way and so stopped
   short. Four pins keep slews over 0.32 ns at SS (worst 0.617 ns at `counter[438]`'s scan input,
