@@ -104,8 +104,9 @@ Sign-off
   ``hold29299/A`` 0.376 ns, ``outward_lane[12]``'s scan input, ``hold28687/A``), three at TT and two
   at FF. The flow's final report lists the same four pins. ``counter[438]``'s scan input is a 90 um
   run from a BUFx3 (``wire31111``) down the channel between lanes 4 and 5.
-- Not yet reported when the working session ended: clocks, ir (VDD read 1.96 % in its log, VSS
-  still running), routing, levels and the record.
+- Failed only on its stale pending row, ir: VDD 1.96 % and VSS 1.87 % (at most 2.25 %); the row
+  from ``top-base-11`` (VSS 20.6 %) was removed after the run.
+- Not yet reported when the working session ended: clocks, routing, levels and the record.
 
 The setup miss is the launch reference above. A session of the flow's own constraints and
 extraction with the slow corner alone reads -27.4 ps on the same path, from ``outward_kind[12]``

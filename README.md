@@ -16,7 +16,7 @@ recorded), and the own scan-shift and SLVT checks pass on its final database. Th
 block, is not signed off. Its latest database is `top-base-16`: `top-base-15`'s routed result with
 14 cells moved between the kit's LVT, RVT and SLVT flavours (no wire changed), which reads +3.2 ps
 setup at SS and +3.7 ps hold at FF on the flow's extraction (record `runs/top-base-16.rst`, flow of
-commit `0bc6cf0`). Its whole sign-off run (commit `75d1442`) had passed 20 checks and left slack (setup -27.5 ps at SS on the equalizer inputs, 691 endpoints) and electrical (slew on four pins) open when the working session ended, with clocks, drop, routing and levels not yet reported. The own scan shift,
+commit `0bc6cf0`). Its whole sign-off run (commit `75d1442`) had passed 20 checks and left slack (setup -27.5 ps at SS on the equalizer inputs, 691 endpoints) and electrical (slew on four pins) open; the drop check failed only on its stale pending row (VDD 1.96 %, VSS 1.87 %), and clocks, routing and levels had not reported when the working session ended. The own scan shift,
 SLVT share and channel checks pass on it; flat timing passes at FF and fails setup at SS by
 80.1 ps on the equalizer inputs, where the partition's slow model is more lenient than the
 partition's own paths. The strip revision's partition passed its first ECO round without router
@@ -43,7 +43,7 @@ beside one).
 | Partition utilisation | 50 % base, 55 % strip | base 50.0 % of the free area at floorplan; strip 54.8 % of its free area (frozen netlist, placed), 21 rows (5.67 um) less | lane-base-6, lane-strip-2 | strip met, routed globally only |
 | SLVT share | at most 32 % | lane 0.0 % (15 cells) on its final database, top 0.0 % (11 cells) | lane-base-12, top-base-16 | met |
 | Channels between partitions | at most 10 um | 8.046 um | top-base-16 | met |
-| Static IR drop | 0.75 % lane, 2.25 % top | lane within its share in sign-off of the final database (0.60 % VDD, 0.57 % VSS on the tree's estimate); top VDD 1.96 % in the drop log of top-base-16's sign-off run, VSS not reported before the session ended (VSS 20.6 % in top-base-11, before the south channel's feed) | lane-base-12, top-base-16 | met in the lane, open at the top |
+| Static IR drop | 0.75 % lane, 2.25 % top | lane within its share in sign-off of the final database (0.60 % VDD, 0.57 % VSS on the tree's estimate); top within 2.25 % in sign-off (VDD 1.96 %, VSS 1.87 %; the check failed only on its stale pending row, since removed) | lane-base-12, top-base-16 | met |
 | Power, lane | | 58.1 mW (sign-off, workload activity) | lane-base-12 | estimate: RAM power from the specification |
 | DRC, LVS | no class of error beyond a stock block's | lane: both pass on the final GDS; top: both pass in sign-off | lane-base-12, top-base-16 | met |
 | Layers | lane M1-M6, top M7, M8-M9 power | lane routing check passes | lane-base-12 | |
@@ -75,7 +75,7 @@ table or a failing test, written in its commit. Changes since the first full-siz
 | `ifec_top` | top-base-11 | SIGNOFF FAIL, 17 passed, routing not run | slack, electrical, clocks, lvs (two shorts), ir (VSS 20.6 %), levels |
 | `ifec_top` | top-base-12 | not judged: the run was killed for memory after its first checks (size, structure, equiv, design, rtl, bench, gatesim, coverage, mutants and placement passed) | |
 | `ifec_top` | top-base-15, final | not judged: the run was killed for memory beside the strip's ECO round, after lock to crossings and placement passed and lvs failed only on its stale row | |
-| `ifec_top` | top-base-16, final (threshold-voltage round, flow of `0bc6cf0`, commit `75d1442`) | not ended within the session: 20 checks passed (lvs, drc, grid, power, macros, parasitics, corners among them) | slack (setup -27.5 ps at SS, 691 endpoints, the flow's port reference), electrical (slew 0.617 ns on one scan input, four pins); clocks, ir, routing and levels not reported |
+| `ifec_top` | top-base-16, final (threshold-voltage round, flow of `0bc6cf0`, commit `75d1442`) | not ended within the session: 20 checks passed (lvs, drc, grid, power, macros, parasitics, corners among them) | slack (setup -27.5 ps at SS, 691 endpoints, the flow's port reference), electrical (slew 0.617 ns on one scan input, four pins); ir failed only on its stale row (VDD 1.96 %, VSS 1.87 %), since removed; clocks, routing and levels not reported |
 
 The partition's ECO runs in two rounds on the filled database, each against the flow's own
 extraction of its input, which gave sign-off's slack and slew figures in every run so far. The
