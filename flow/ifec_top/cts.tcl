@@ -129,6 +129,7 @@ set ::clock_tree_built 1
 source flow/ifec_top/flow_sdc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+::flow_port::refresh
 repair_clock_nets
 
 # LEAVES
@@ -275,6 +276,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
 }
 stage_report $report "balance buffers: [llength [concat {*}$chains]]"
 stage_report $report {*}[clock_balance_report $taps]
+::flow_port::refresh
 stage_report $report {*}[slack_report]
 report_clock_skew -digits 1 > $build_dir/reports/cts_skew.txt
 report_checks -path_delay max -group_path_count 5 -digits 1 > $build_dir/reports/cts_paths.txt

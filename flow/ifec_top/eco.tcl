@@ -26,6 +26,7 @@ if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
   read_spef -corner ff $build_dir/eco_parasitics/ifec_top.spef
   stage_report $report "parasitics: the flow's extraction of 8_fill.odb"
 }
+::flow_port::refresh
 stage_report $report "before:" {*}[slack_report]
 report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/eco_electrical_before.txt
 

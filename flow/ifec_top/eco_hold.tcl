@@ -50,6 +50,7 @@ if {$step ne "route"} {
   set_propagated_clock [all_clocks]
   read_spef -corner ss $build_dir/eco_parasitics/$source_db.spef
   read_spef -corner ff $build_dir/eco_parasitics/$source_db.spef
+  ::flow_port::refresh
   stage_report $report "parasitics: the flow's extraction of $source_db.odb" "before:" {*}[slack_report]
 
   set before {}
@@ -72,6 +73,10 @@ if {$step ne "route"} {
   repair_timing -hold -hold_margin $eco_hold_fix_margin -max_buffer_percent $eco_hold_buffer_percent
   set_dont_use $hold_cells
   repair_timing -setup -setup_margin 0 -skip_buffer_removal
+
+  # Hold buffers went in after the slew repair, and two of their inputs broke the slew limit in
+  # sign-off of run top-base-16: repair slew once more on their nets.
+  repair_design -max_wire_length $max_wire_length -slew_margin $eco_slew_margin
 
   # Unchanged cells stay where they are, so that only new and resized ones move.
   set changed {}

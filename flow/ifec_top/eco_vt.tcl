@@ -47,6 +47,7 @@ source flow/ifec_top/flow_sdc.tcl
 set_propagated_clock [all_clocks]
 read_spef -corner ss $build_dir/eco_parasitics/$source_db.spef
 read_spef -corner ff $build_dir/eco_parasitics/$source_db.spef
+::flow_port::refresh
 stage_report $report "parasitics: the flow's extraction of $source_db.odb" "before:" {*}[slack_report]
 
 # SHORTFALL

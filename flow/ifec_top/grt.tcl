@@ -107,6 +107,7 @@ foreach {layer adjustment} $spine_adjustment {
 pin_access
 global_route -congestion_report_file $build_dir/reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
+::flow_port::refresh
 stage_report $report "before repair:" {*}[slack_report]
 
 # REPAIR

@@ -13,6 +13,7 @@ source flow/ifec_top/flow_sdc.tcl
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
+::flow_port::refresh
 stage_report $report "before repair:" {*}[slack_report]
 
 # SLEW AND LOAD
