@@ -21,7 +21,8 @@
                  "+test=skew_relock",
                  "+test=resets",
                  "+test=registers",
-                 "+test=tied_pending"]
+                 "+test=tied_pending",
+                 "+test=quick_relock"]
   },
   "spec": "doc/plan.rst",
   "model": "model/ifec_model.py",

@@ -330,7 +330,11 @@ RO is read-only, RW read-write, W1C cleared where a one is written, RC cleared b
 ``CONFIG.groups`` reaches every lane through registers along the row, at most four cycles after the
 write, and the write is acknowledged after that. A lane that is locked then expects its next
 marker at the new spacing, so a changed value drops lock after three markers and
-the lanes relock. A value of 0 leaves every lane unlocked.
+the lanes relock. A value of 0 is not a supported spacing. A lane then takes every block as a
+marker slot, so it never locks on a line that carries data blocks. On a line of marker blocks
+alone, each index one above the last, it locks at the second marker but delivers nothing. None
+of those markers reaches the lane's path select or deskew FIFO, so ``rsdN_valid`` and
+``rsdN_marker`` stay low and deskew is never done.
 
 Requests that meet
 ------------------

@@ -431,6 +431,10 @@ module ifec_top_tb;
   int     pattern_lane;
   int     pattern_period;
   logic [511:0] case_words [0:CASE_MAX];
+  longint quiet_from [LANES];        // far-end cycle from which the lane sends empty cycles
+  longint alone_from [LANES];        // far-end cycle from which it sends marker blocks alone
+  int     alone_index [LANES];       // index of the first of those markers
+  longint valid_drop;                // input cycle in which every eqN_valid is low
 
   logic [SOFT_W-1:0] pre_ring [LANES][128];
   logic [SOFT_W-1:0] line_ring [LANES][32];
@@ -557,6 +561,22 @@ module ifec_top_tb;
       word[2:1] = 2'b11;
     end else if (codeword == 2 && block % 2 == 0) begin
       word[100] = 1'b1;
+    end
+    return word;
+  endfunction
+
+  // FAR END: MARKER BLOCKS ALONE
+  // Cycle n of a line of marker blocks alone, each index one above the last, in FEC mode.
+  function automatic logic [SOFT_W-1:0] alone_word(input int lane, input longint n);
+    logic [8:0]        field;
+    logic [SOFT_W-1:0] word;
+    field = {3'(lane), 2'((longint'(alone_index[lane]) + n / 2) & 3), 1'(FEC), 1'(FEC), 2'd0};
+    for (int i = 0; i < 192; i++) begin
+      if (n % 2 == 0) begin
+        word[3 * i +: 3] = {2'd3, (i < 64) ? SYNC[i] : 1'b0};
+      end else begin
+        word[3 * i +: 3] = {2'd3, (i < 45) ? field[i % 9] : 1'b0};
+      end
     end
     return word;
   endfunction
@@ -1095,6 +1115,11 @@ module ifec_top_tb;
             end else begin
               pre_word = pending_word[lane];
             end
+            if (t >= alone_from[lane]) begin
+              pre_word = alone_word(lane, t - alone_from[lane]);
+            end else if (t >= quiet_from[lane]) begin
+              pre_word = '0;
+            end
             pre_ring[lane][t % 128] = pre_word;
             line_ring[lane][t % 32][191:0] = pre_word[191:0];
             line_ring[lane][t % 32][383:192] = (t >= 40) ? pre_ring[lane][(t - 40) % 128][383:192] : 192'd0;
@@ -1111,7 +1136,7 @@ module ifec_top_tb;
       low = (far_end_on && tl >= 1) ? line_ring[lane][(tl - 1) % 32] : '0;
       if (far_end_on && cycle >= k_start) begin
         eq_soft[lane] = (high << shift) | ((shift == 0) ? '0 : (low >> (SOFT_W - shift)));
-        eq_valid[lane] = 1'b1;
+        eq_valid[lane] = cycle != valid_drop;
       end else begin
         eq_soft[lane] = '0;
         eq_valid[lane] = 1'b0;
@@ -2293,6 +2318,122 @@ module ifec_top_tb;
     end
   endtask
 
+  // QUICK RELOCK OVER A SWITCH TO FEC
+  // Every lane unlocks right after the first data block behind the switch marker to FEC, and
+  // relocks at CONFIG.groups 0 on marker blocks alone. That block leaves by the FEC path only if
+  // the path kept writing its memories while the lane was unlocked, and lane 7 carries the
+  // pattern block there, so its counters must read one corrected bit and one uncorrectable
+  // codeword.
+  // Lane 7 must relock in the cycle in which the switch marker leaves its deinterleaver delay. A
+  // cycle earlier, the relock marker replaces it there, and a cycle later, the FEC path sleeps on
+  // the block's memory read. A hold command from lanes 0 to 6 reaches lane 7 in that same cycle
+  // with the index that lane 7's tag carries when the marker reaches its path select.
+  task automatic test_quick_relock();
+    localparam int SWITCH       = 4;
+    localparam int VALID_DROP   = 6;
+    localparam int QUIET_START  = 4;
+    localparam int ALONE_START  = 43;
+    localparam int LANE7_START  = 81;
+    localparam int LANE7_INDEX  = 3;
+    localparam int GROUPS_DELAY = 10;
+    logic [31:0] seen;
+    logic [31:0] corrected;
+    logic [31:0] uncorrectable;
+    longint      marker_in;
+    longint      line_start;
+    longint      restart;
+    real         edges;
+    watchdog_cycles = 3600;
+    for (int lane = 0; lane < LANES; lane++) begin
+      skew_bits[lane] = 0;
+    end
+    initial_mode = PLAIN;
+    switch_at[SWITCH] = 1'b1;
+    pattern_lane = 7;
+    pattern_period = SWITCH;
+    bring_up(1, -8);
+    wait_all_synced(3);
+    check_status();
+
+    // loss after the first FEC block, then marker blocks alone
+    marker_in = ksync(7, SWITCH);
+    line_start = longint'(SWITCH) * period_cycles;
+    valid_drop = marker_in + VALID_DROP;
+    for (int lane = 0; lane < LANES; lane++) begin
+      quiet_from[lane] = line_start + QUIET_START;
+      alone_from[lane] = line_start + ((lane == 7) ? LANE7_START : ALONE_START);
+      alone_index[lane] = (lane == 7) ? LANE7_INDEX : 0;
+    end
+
+    // CONFIG 0 once the lanes have unlocked and before lanes 0 to 6 see their first marker
+    wait_cycle(marker_in - 40);
+    sb_suspend = 1'b1;
+    forever begin
+      @(negedge clk_reg);
+      edges = ($realtime + 15.0) / period_ns + 0.5;
+      if (edges - $floor(edges) < 0.02 || edges - $floor(edges) > 0.98) begin
+        continue;
+      end
+      restart = longint'($floor(edges)) + GROUPS_DELAY;
+      if (restart >= marker_in + 8) begin
+        break;
+      end
+    end
+    if (restart > marker_in + 40) begin
+      fail($sformatf("CONFIG 0 would reach the lanes in cycle %0d, too late for the relock", restart));
+    end
+    reg_access_now(1'b1, 16'h0004, 32'd0, seen);
+    $display("quick relock: switch marker in at cycle %0d, CONFIG 0 from cycle %0d", marker_in, restart);
+
+    // the block counted by the FEC path
+    wait_cycle(marker_in + 260);
+    reg_read(16'h0100 + 16'(16 * 7), corrected);
+    reg_read(16'h0104 + 16'(16 * 7), uncorrectable);
+    if (corrected !== 32'd1 || uncorrectable !== 32'd1) begin
+      fail($sformatf("quick relock: CORRECTED_7 %0d and UNCORRECTABLE_7 %0d, expected 1 and 1", corrected,
+                     uncorrectable));
+    end
+
+    // groups 0: locked on marker blocks alone with nothing delivered, unlocked on the line
+    groups_zero_status(8'hFF);
+    for (int lane = 0; lane < LANES; lane++) begin
+      quiet_from[lane] = 64'h7FFF_FFFF_FFFF_FFFF;
+      alone_from[lane] = 64'h7FFF_FFFF_FFFF_FFFF;
+    end
+    wait_cycle(cycle + 2 * period_cycles);
+    groups_zero_status(8'h00);
+    finish_run(2 * 136);
+  endtask
+
+  // Reads STATUS with CONFIG.groups at 0 and watches the outputs over the read.
+  task automatic groups_zero_status(input logic [7:0] locked);
+    logic [31:0] seen;
+    bit          done;
+    bit          output_seen;
+    done = 1'b0;
+    output_seen = 1'b0;
+    fork
+      begin
+        reg_read(16'h0008, seen);
+        done = 1'b1;
+      end
+      while (!done) begin
+        @(negedge clk_lane);
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (!output_seen && (rsd_valid[lane] !== 1'b0 || rsd_marker[lane] !== 1'b0)) begin
+            fail($sformatf("rsd%0d_valid %b and rsd%0d_marker %b at CONFIG.groups 0", lane, rsd_valid[lane], lane,
+                           rsd_marker[lane]));
+            output_seen = 1'b1;
+          end
+        end
+      end
+    join
+    if (seen[7:0] !== locked || seen[16] !== 1'b0) begin
+      fail($sformatf("STATUS 0x%08h at CONFIG.groups 0, expected lanes locked 0x%02h and deskew not done", seen,
+                     locked));
+    end
+  endtask
+
   // REGISTER MAP AND READS MEETING INCREMENTS
   task automatic test_registers();
     watchdog_cycles = 4200;
@@ -2339,6 +2480,7 @@ module ifec_top_tb;
       "resets": test_resets();
       "registers": test_registers();
       "tied_pending": test_tied_pending();
+      "quick_relock": test_quick_relock();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run(0);
@@ -2364,6 +2506,7 @@ module ifec_top_tb;
     case_period = -1;
     pattern_lane = -1;
     pattern_period = -1;
+    valid_drop = -1;
     case_count = 0;
     rst_lane_n = 1'b0;
     rst_reg_n = 1'b0;
@@ -2379,6 +2522,9 @@ module ifec_top_tb;
       sb_last[lane] = -1;
       data_cycles_checked[lane] = 0;
       periods_checked[lane] = 0;
+      quiet_from[lane] = 64'h7FFF_FFFF_FFFF_FFFF;
+      alone_from[lane] = 64'h7FFF_FFFF_FFFF_FFFF;
+      alone_index[lane] = 0;
       for (int p = 0; p < NP; p++) begin
         fault[lane][p] = F_NONE;
         path_of[lane][p] = NONE;

@@ -158,13 +158,13 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs
   is an equivalent mutant, since `{mode_total, 1'b0}` is even and forcing bit 0 of `good_total`
   to 1 changes no comparison (all 256 pairs enumerated), which the tool's proof did not decide
   within its time. The path select's lock term (`path_select.sv` line 131, `~locked` stuck at 0)
-  still survives: it keeps the FEC path asleep for at most about 104 cycles while lane 7 is
-  unlocked, and with `CONFIG.groups` of 1 or more every memory and pipeline is rewritten before
-  FEC output is used again; no test reaches it. The other two survivors of `top-base-15`'s run
-  are now caught by the `resets` and `registers` runs.
-- With `CONFIG.groups` at 0 and a line made of markers alone, a probe run saw all eight lanes lock
-  within about 30 cycles, where `doc/interface.rst` says that 0 leaves every lane unlocked. The
-  RTL is frozen; the disagreement is not resolved.
+  keeps lane 7's FEC path asleep for up to about 104 cycles after a loss of lock on the plain
+  path. With `CONFIG.groups` of 1 or more a relock takes a whole period, and every memory and
+  pipeline is rewritten before FEC output is used again. It is caught by the `quick_relock` run,
+  in which lane 7 loses lock just behind a switch marker to FEC and relocks at groups 0 on marker
+  blocks alone before that marker reaches its path select, so that the one FEC block in flight
+  is decoded from memories written while the lane was unlocked. The other two survivors of
+  `top-base-15`'s run are caught by the `resets` and `registers` runs.
 - Strip revision: its partition passed the first ECO round without router violations
   (`lane-strip-8`, with the incremental global route allowed to end on congestion, since the full
   route after it makes the guides), at +17.6 ps setup and +4.8 ps hold on the flow's extraction.
