@@ -122,7 +122,10 @@ set eco_last_setup_margin 10           ;# ps: the whole reroute after it lowered
 # At 10 ps the whole reroute after the repair left -1.0 ps at FF (lane-base-11); at 20 ps the
 # repair ran out of buffers at 2 % of the cells (RSZ-0060 after 813, lane-base-12's second try).
 set eco_last_hold_margin 15            ;# ps
-set eco_last_buffer_percent 5
+# The rebuild lane-base-13 had 1,787 endpoints within the margin, and the repair stopped at 5 %
+# (RSZ-0060 after 2,028 buffers, hold then at +12.9 ps). The base's cells fill 50 % of its free
+# area, so 8 % still places.
+set eco_last_buffer_percent 8
 # Nets of at most this many loads whose far load lies over the bound, and whose slew is over the
 # share of the limit, get that buffer too, since the whole reroute lays them anew (lane-base-10:
 # 0.469 ns at SS on a 118 um net). On the placement's estimate of the filled database of
