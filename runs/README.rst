@@ -277,6 +277,16 @@ typical-only view, so these are estimates.
      - 0
      - 0 (no wire changed)
      - 4,439 um2 in 1472.3 x 189.0 um
+   * - ``top-base-17``
+     - ``038e241``; port budgets by each corner's own reference, against the first-ECO-round views of ``lane-base-13``
+     - global route, no sign-off
+     - 30,929 at global routing
+     - +7.7 ps (global route, after its repair)
+     - 0
+     - +1.3 ps (FF, global route)
+     - 0
+     - not reached
+     - 4,019 um2 in 1472.3 x 189.0 um
 
 Hold before the tree is taken against ideal clocks and is repaired only after clock tree
 synthesis. Every figure rests on the register files' typical-only view, so figures on paths through
@@ -383,4 +393,4 @@ from its clock-tree stage and starts from ``lane-base-11``'s databases.
 
 Records: :doc:`lane-base-1`, :doc:`lane-base-4`, :doc:`lane-base-5`, :doc:`lane-base-6`, :doc:`top-base-6`,
 :doc:`top-base-7`, :doc:`top-base-8`, :doc:`top-base-9`, :doc:`top-base-10`, :doc:`lane-base-7` (with ``lane-base-8``), :doc:`top-base-11`,
-:doc:`lane-base-9`, :doc:`lane-base-10`, :doc:`top-base-12`, :doc:`top-base-13`, :doc:`lane-base-11`, :doc:`lane-base-12`, :doc:`lane-strip-6`, :doc:`top-base-14`, :doc:`top-base-15`, :doc:`lane-strip-7`, :doc:`lane-strip-8`, :doc:`top-base-16`.
+:doc:`lane-base-9`, :doc:`lane-base-10`, :doc:`top-base-12`, :doc:`top-base-13`, :doc:`lane-base-11`, :doc:`lane-base-12`, :doc:`lane-strip-6`, :doc:`top-base-14`, :doc:`top-base-15`, :doc:`lane-strip-7`, :doc:`lane-strip-8`, :doc:`top-base-16`, :doc:`top-base-17`.
