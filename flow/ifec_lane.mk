@@ -192,7 +192,8 @@ lane-eco-hold: $(LANE_DIR)/12_eco.odb
 
 $(LANE_KEYS)/eco_hold: $(LANE_DIR)/11_eco.odb FORCE
 	@$(call lane_settings,SYNTHESIS|PLACEMENT|CLOCK TREE|GLOBAL ROUTE|DETAILED ROUTE|FILL|ECO|LAST ECO|HOLD ECO) | $(STAMP) $@ - \
-	  $(LANE_DIR)/11_eco.odb flow/ifec_lane/eco_hold.tcl flow/ifec_lane/func.sdc $(LANE_COMMON)
+	  $(LANE_DIR)/11_eco.odb flow/ifec_lane/eco_hold.tcl flow/ifec_lane/port_moves.tcl flow/common/scan.tcl \
+	  flow/ifec_lane/func.sdc $(LANE_COMMON)
 
 $(LANE_DIR)/eco_parasitics/11_eco.spef: $(LANE_DIR)/11_eco.odb flow/ifec_lane/eco_hold.tcl
 	ECO_HOLD_STEP=extract $(LANE_OPENROAD) flow/ifec_lane/eco_hold.tcl > $(LANE_DIR)/logs/eco_hold_parasitics.log 2>&1 \

@@ -7,7 +7,9 @@
 # ECO_HOLD_STEP=extract writes the extraction in a session of its own, since extraction drops the
 # router's patches from the database it reads.
 source flow/common/views.tcl
+source flow/common/scan.tcl
 source flow/ifec_lane/config.tcl
+source flow/ifec_lane/port_moves.tcl
 set_thread_count $threads
 set source_db 11_eco
 set target_db 12_eco
@@ -113,6 +115,13 @@ foreach net [$block getNets] {
 }
 stage_report $report "slew buffers added: $added"
 
+# PORT REGISTERS
+# The last round's reroute left 22 port registers of lane-base-13 beyond sign-off's skew bound
+# at SS (up to 44.6 ps against 42.3). Those beyond the first round's share of it move to a leaf
+# nearer the mean, and the leaves they leave and join are routed again with the changed nets.
+set moved_clock_nets [port_register_moves $block clk_lane ss [expr {$eco_port_skew_share * $period_ps * 0.05}] \
+  $eco_hold_leaf_reach_um $eco_leaf_max_sinks {clk_lane scan_en test_mode} $report]
+
 # REPAIR
 # Hold at a small margin; setup is then checked again without a margin.
 unset_dont_use $hold_cells
@@ -141,7 +150,8 @@ stage_report $report "after, on the placement's estimate of the changed nets: [h
 
 # ROUTING
 # The signal nets of every changed cell are routed again, and those of the cells beside it, since a
-# new cell can take the access point of a neighbour's pin (DRT-1231). Clock nets stay.
+# new cell can take the access point of a neighbour's pin (DRT-1231). Clock nets stay, but for
+# the leaves that port registers moved between.
 set reach [ord::microns_to_dbu $eco_reroute_um]
 set boxes {}
 foreach inst $changed {
@@ -168,6 +178,9 @@ foreach inst [$block getInsts] {
       dict set nets $net 1
     }
   }
+}
+foreach net $moved_clock_nets {
+  dict set nets $net 1
 }
 foreach net [dict keys $nets] {
   if {[$net getWire] ne "NULL"} {
