@@ -20,7 +20,9 @@
                  "+test=skew_relock",
                  "+test=resets",
                  "+test=registers",
-                 "+test=tied_pending"]
+                 "+test=tied_pending",
+                 "+test=quick_relock_plain",
+                 "+test=offset_sweep"]
   },
   "spec": "doc/plan.rst",
   "model": "model/ifec_model.py",

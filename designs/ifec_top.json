@@ -22,7 +22,9 @@
                  "+test=resets",
                  "+test=registers",
                  "+test=tied_pending",
-                 "+test=quick_relock"]
+                 "+test=quick_relock",
+                 "+test=quick_relock_plain",
+                 "+test=offset_sweep"]
   },
   "spec": "doc/plan.rst",
   "model": "model/ifec_model.py",

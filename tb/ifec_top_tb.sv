@@ -430,6 +430,8 @@ module ifec_top_tb;
   int     case_count;
   int     pattern_lane;
   int     pattern_period;
+  int     zero_lane;
+  int     zero_until;                // periods before this one carry zero data on zero_lane
   logic [511:0] case_words [0:CASE_MAX];
   longint quiet_from [LANES];        // far-end cycle from which the lane sends empty cycles
   longint alone_from [LANES];        // far-end cycle from which it sends marker blocks alone
@@ -637,7 +639,14 @@ module ifec_top_tb;
           line_code::add_noise(clean, word, r);
           noisy = 1'b1;
         end
+      end else if (lane == pattern_lane && period == pattern_period) begin
+        data = '0;
+        word = pattern_word(block, c);
+        r = '1;
       end else begin
+        if (lane == zero_lane && period < zero_until) begin
+          data = '0;
+        end
         word = {8'd0, data};
         r = {{8{2'd0}}, {120{2'd3}}};
       end
@@ -2405,6 +2414,134 @@ module ifec_top_tb;
     finish_run(2 * 136);
   endtask
 
+  // QUICK RELOCK ON THE PLAIN PATH
+  // The same loss and relock as in quick_relock, with the line on plain throughout and lane 0
+  // relocking last. The hold command to FEC from the rounds of lanes 1 to 7 is applied at the
+  // plain marker in flight, so the pattern block behind it leaves lane 0 by the FEC path,
+  // although that path slept when the block's branch 0 was written. Lane 0 sends zero data
+  // before that period, so the stale branch 0 words read as zeros. Only codeword 2, which came
+  // through branches 1 and 2 while the lane was unlocked, is decoded from its own bits, so the
+  // counters must read one corrected bit and no uncorrectable codeword.
+  task automatic test_quick_relock_plain();
+    localparam int MARKER       = 4;
+    localparam int VALID_DROP   = 6;
+    localparam int QUIET_START  = 4;
+    localparam int ALONE_START  = 43;
+    localparam int LANE0_START  = 81;
+    localparam int LANE0_INDEX  = 3;
+    localparam int GROUPS_DELAY = 10;
+    logic [31:0] seen;
+    logic [31:0] corrected;
+    logic [31:0] uncorrectable;
+    longint      marker_in;
+    longint      line_start;
+    longint      restart;
+    real         edges;
+    watchdog_cycles = 2600;
+    for (int lane = 0; lane < LANES; lane++) begin
+      skew_bits[lane] = 0;
+    end
+    initial_mode = PLAIN;
+    pattern_lane = 0;
+    pattern_period = MARKER;
+    zero_lane = 0;
+    zero_until = MARKER;
+    bring_up(1, -8);
+    wait_all_synced(3);
+    check_status();
+
+    // loss after the first block, then marker blocks alone
+    marker_in = ksync(0, MARKER);
+    line_start = longint'(MARKER) * period_cycles;
+    valid_drop = marker_in + VALID_DROP;
+    for (int lane = 0; lane < LANES; lane++) begin
+      quiet_from[lane] = line_start + QUIET_START;
+      alone_from[lane] = line_start + ((lane == 0) ? LANE0_START : ALONE_START);
+      alone_index[lane] = (lane == 0) ? LANE0_INDEX : 0;
+    end
+
+    // CONFIG 0 once the lanes have unlocked and before lanes 1 to 7 see their first marker
+    wait_cycle(marker_in - 40);
+    sb_suspend = 1'b1;
+    forever begin
+      @(negedge clk_reg);
+      edges = ($realtime + 15.0) / period_ns + 0.5;
+      if (edges - $floor(edges) < 0.02 || edges - $floor(edges) > 0.98) begin
+        continue;
+      end
+      restart = longint'($floor(edges)) + GROUPS_DELAY;
+      if (restart >= marker_in + 8) begin
+        break;
+      end
+    end
+    if (restart > marker_in + 40) begin
+      fail($sformatf("CONFIG 0 would reach the lanes in cycle %0d, too late for the relock", restart));
+    end
+    reg_access_now(1'b1, 16'h0004, 32'd0, seen);
+    $display("quick relock on plain: marker in at cycle %0d, CONFIG 0 from cycle %0d", marker_in, restart);
+
+    // the block counted by the FEC path
+    wait_cycle(marker_in + 260);
+    reg_read(16'h0100, corrected);
+    reg_read(16'h0104, uncorrectable);
+    if (corrected !== 32'd1 || uncorrectable !== 32'd0) begin
+      fail($sformatf("quick relock on plain: CORRECTED_0 %0d and UNCORRECTABLE_0 %0d, expected 1 and 0", corrected,
+                     uncorrectable));
+    end
+    finish_run(2 * 136);
+  endtask
+
+  // EVERY SYMBOL OFFSET AT CONFIG.groups 0
+  // Each lane locks on marker blocks alone and is then moved through all 96 symbol offsets, a
+  // new one every STEP cycles and each in a new cycle phase. A locked lane counts exactly three
+  // bad markers at each move before it hunts again, so a lane that cannot lock at some offset
+  // comes up three short in its MARKER_LOSS counter.
+  task automatic test_offset_sweep();
+    localparam int STEP   = 24;
+    localparam int MOVES  = 96;
+    localparam int STRIDE = 37;
+    logic [31:0] seen;
+    int          first [LANES];
+    watchdog_cycles = 4200;
+    reset_both();
+    checking = 1'b1;
+    sb_suspend = 1'b1;
+    groups_line = 1;
+    period_cycles = 2 * (1 + 136);
+    blocks_per_period = 136;
+    model_lane_reset();
+    write_config(0);
+
+    // marker blocks alone from the first cycle
+    for (int lane = 0; lane < LANES; lane++) begin
+      first[lane] = $urandom_range(95);
+      skew_bits[lane] = 2 * first[lane];
+      alone_from[lane] = 0;
+      alone_index[lane] = $urandom_range(3);
+    end
+    k0 = cycle + 12;
+    k_start = k0;
+    far_end_on = 1'b1;
+    wait_cycle(k0 + 2 * STEP);
+
+    for (int move = 1; move <= MOVES; move++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        skew_bits[lane] = 2 * ((first[lane] + STRIDE * move) % 96) + 192 * (move % 2);
+      end
+      wait_cycle(cycle + STEP);
+    end
+
+    groups_zero_status(8'hFF);
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_read(16'h0108 + 16'(16 * lane), seen);
+      if (seen !== 32'(3 * MOVES)) begin
+        fail($sformatf("offset sweep: MARKER_LOSS_%0d %0d, expected %0d, three for each of %0d moves", lane, seen,
+                       3 * MOVES, MOVES));
+      end
+    end
+    finish_run(0);
+  endtask
+
   // Reads STATUS with CONFIG.groups at 0 and watches the outputs over the read.
   task automatic groups_zero_status(input logic [7:0] locked);
     logic [31:0] seen;
@@ -2481,6 +2618,8 @@ module ifec_top_tb;
       "registers": test_registers();
       "tied_pending": test_tied_pending();
       "quick_relock": test_quick_relock();
+      "quick_relock_plain": test_quick_relock_plain();
+      "offset_sweep": test_offset_sweep();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run(0);
@@ -2506,6 +2645,8 @@ module ifec_top_tb;
     case_period = -1;
     pattern_lane = -1;
     pattern_period = -1;
+    zero_lane = -1;
+    zero_until = -1;
     valid_drop = -1;
     case_count = 0;
     rst_lane_n = 1'b0;
