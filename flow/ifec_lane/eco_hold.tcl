@@ -118,9 +118,9 @@ stage_report $report "slew buffers added: $added"
 # PORT REGISTERS
 # The last round's reroute left 22 port registers of lane-base-13 beyond sign-off's skew bound
 # at SS (up to 44.6 ps against 42.3). Those beyond the first round's share of it move to a leaf
-# nearer the mean, and the leaves they leave and join are routed again with the changed nets.
+# near the mean, a few to a leaf, and the leaves they leave and join are routed again with the changed nets.
 set moved_clock_nets [port_register_moves $block clk_lane ss [expr {$eco_port_skew_share * $period_ps * 0.05}] \
-  $eco_hold_leaf_reach_um $eco_leaf_max_sinks {clk_lane scan_en test_mode} $report]
+  $eco_hold_leaf_reach_um $eco_leaf_max_sinks $eco_hold_leaf_added {clk_lane scan_en test_mode} $report]
 
 # REPAIR
 # Hold at a small margin; setup is then checked again without a margin.

@@ -29,7 +29,7 @@ proc port_registers {skip_inputs} {
   return $found
 }
 
-proc port_register_moves {block clock corner bound_ps reach_um max_sinks skip_inputs report} {
+proc port_register_moves {block clock corner bound_ps reach_um max_sinks max_added skip_inputs report} {
   set registers [port_registers $skip_inputs]
   lassign [::clock_arrival::measure $clock] name pins means
   if {![dict exists $means $corner]} {
@@ -57,7 +57,7 @@ proc port_register_moves {block clock corner bound_ps reach_um max_sinks skip_in
       if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
         lassign [[$iterm getInst] getLocation] x y
         dict set leaves $net [list $x $y [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
-          [scan_clock_domain $net] [expr {[llength [$net getITerms]] - 1}]]
+          [scan_clock_domain $net] [expr {[llength [$net getITerms]] - 1}] 0]
       }
     }
   }
@@ -75,36 +75,34 @@ proc port_register_moves {block clock corner bound_ps reach_um max_sinks skip_in
     if {![dict exists $leaves $clock_net]} continue
     set domain [lindex [dict get $leaves $clock_net] 3]
     lassign [$inst getLocation] x y
-    # The leaf within 80 % of the bound whose arrival changes the register's least, so that its
-    # own paths move as little as they can; else the leaf nearest the mean.
+    # Only a leaf whose sinks arrive within 70 % of the bound from the mean, and which has taken
+    # fewer than max_added moved registers, since each one adds load and delay to it (in a first
+    # try without that cap, a leaf at 33 ps took 11 registers and clocked them 49 ps late). Of
+    # those, the one that shifts the register least, so that its own paths move as little as they
+    # can.
     set best ""
     set best_shift ""
-    set best_error [expr {abs([dict get $arrival $inst] - $mean)}]
     dict for {net leaf} $leaves {
-      lassign $leaf leaf_x leaf_y leaf_arrival leaf_domain leaf_sinks
-      if {$leaf_domain ne $domain || $leaf_sinks >= $max_sinks} continue
+      lassign $leaf leaf_x leaf_y leaf_arrival leaf_domain leaf_sinks leaf_added
+      if {$leaf_domain ne $domain || $leaf_sinks >= $max_sinks || $leaf_added >= $max_added} continue
       if {abs($leaf_x - $x) + abs($leaf_y - $y) > $reach} continue
-      set error [expr {abs($leaf_arrival - $mean)}]
+      if {abs($leaf_arrival - $mean) > 0.7 * $bound_ps} continue
       set shift [expr {abs($leaf_arrival - [dict get $arrival $inst])}]
-      if {$error <= 0.8 * $bound_ps} {
-        if {$best_shift eq "" || $shift < $best_shift} {
-          set best $net
-          set best_shift $shift
-        }
-      } elseif {$best_shift eq "" && $error < $best_error} {
+      if {$best_shift eq "" || $shift < $best_shift} {
         set best $net
-        set best_error $error
+        set best_shift $shift
       }
     }
     if {$best eq ""} {
-      stage_report $report [format "port register %s at %.1f ps: no leaf nearer the mean within reach" \
+      stage_report $report [format "port register %s at %.1f ps: no leaf near the mean within reach" \
         [$inst getName] [dict get $arrival $inst]]
       continue
     }
     set clock_pin [$inst findITerm CLK]
     $clock_pin disconnect
     $clock_pin connect $best
-    dict set leaves $best [lreplace [dict get $leaves $best] 4 4 [expr {[lindex [dict get $leaves $best] 4] + 1}]]
+    set leaf [dict get $leaves $best]
+    dict set leaves $best [lreplace $leaf 4 5 [expr {[lindex $leaf 4] + 1}] [expr {[lindex $leaf 5] + 1}]]
     dict set changed $clock_net 1
     dict set changed $best 1
     incr moved
