@@ -1,0 +1,125 @@
+lane-base-13: the partition rebuilt from synthesis on a new machine
+===================================================================
+
+The build folder of the earlier runs was gone, so the partition was built again from synthesis
+with an empty build folder (``make lane-eco``, ``make lane-views-eco`` and ``make lane``, base
+revision, twelve threads), on the flow of ``lane-base-12`` (commit ``c7749c2``; the later commits
+up to ``fb0d28d`` change no base stage), with the strip revision's stages running beside it at
+six threads.
+
+The run repeats ``lane-base-12`` figure for figure up to the clock tree and parts from it in the
+repair at global routing: the same tool versions, configuration and thread count gave a
+different first repair round (hold -5.6 ps against -3.4 ps). So a rebuild on another machine, or
+beside other runs, is not bound to give the same database, and each rebuild is signed off
+anew.
+
+Figures
+-------
+
+.. list-table:: Setup and hold WNS, 5 % derates
+   :header-rows: 1
+
+   * - Stage
+     - lane-base-12
+     - lane-base-13
+   * - Synthesis, cells
+     - 29,114
+     - 29,114
+   * - Placement, setup / hold (ideal clocks)
+     - +82.6 / -13.9 ps
+     - +82.6 / -13.9 ps
+   * - Clock tree and repair
+     - +39.7 / -9.8 ps
+     - +39.7 / -9.8 ps
+   * - Global route, after repair (round 1, round 2)
+     - +6.8 / -3.4 ps, +4.6 / -8.2 ps
+     - +6.8 / -5.6 ps, +1.9 / -2.9 ps
+   * - Global route, cells / area / overflow
+     - 37,419 / 6,176.3 um2 / 0
+     - 37,520 / 6,183.7 um2 / 0
+   * - Detailed route, violations by pass
+     - 22275 4948 4484 256 16 1 1 0
+     - 22697 5090 4827 235 32 4 4 0 (37 minutes)
+   * - ECO round 1, flow's extraction before it, setup SS / hold FF
+     - +6.8 / -16.3 ps
+     - +0.6 / -6.4 ps
+   * - Last round, flow's extraction before it
+     - 
+     - +0.7 / -3.1 ps
+   * - Hold round, flow's extraction before it (setup SS / hold FF)
+     - 
+     - +11.6 / -7.3 ps
+   * - Final database, flow's extraction (setup SS / hold FF)
+     - +18.0 / +4.7 ps
+     - +11.4 / +2.9 ps
+   * - Final cells / area
+     - 39,659 / 6,352 um2
+     - 40,089 / 6,382.0 um2
+
+ECO rounds
+----------
+
+The first round moved 138 of the 801 port registers to a leaf nearer their mean clock arrival
+(317.3 ps), upsized one leaf buffer, changed 244 cells and routed all 39,182 signal nets again
+without violations.
+
+The last round found 132 long nets of few loads and buffered 141 nets for slew. Its hold repair
+at the 15 ps margin had 1,787 endpoints to mend and stopped at the limit of 5 % new buffers::
+
+  [INFO RSZ-0032] Inserted 2028 hold buffers.
+  [ERROR RSZ-0060] Max buffer count reached.
+
+The repair had then reached +12.9 ps, so the limit was raised to 8 % (commit ``c0ccd42``), where
+2,288 buffers took hold to +15.0 ps on the placement estimate; the base's 50 % of the free area
+took them without a legalisation failure. The round changed 2,430 cells and routed 39,175 nets
+again to no violations (22762 5355 4659 214 22 0). The hold round after it added one slew buffer
+and repaired hold from -7.3 ps to +5.0 ps at FF on 40 changed cells, with 2,966 nets routed again
+and no violations.
+
+Sign-off of the first final database
+------------------------------------
+
+``signoff run signoff/ifec_lane.toml -j 8 --record`` on that final database (flow of commit
+``c0ccd42``), 13 minutes beside the strip's ECO: 27 checks passed and one failed::
+
+  FAIL  clocks       9 of 10 items passed, 708 s
+        fail port_skew/func/SS/clk_lane: 0.044617 ns (at most 0.04231), u_deskew_fifo.g_ram[0].u_ram.read_enable$_SDFF_PN0_/CLK at 0.3619, mean 0.3173; 22 of 832 port registers over
+  SIGNOFF FAIL ifec_lane-base (not signed off): 27 passed; failed: clocks
+
+Port skew passed at TT (42.28 ps against 42.31) and FF (41.7 ps). Setup (+10.8 ps) and hold
+(+2.9 ps) passed. The own scan shift and SLVT checks passed on this database.
+
+The first ECO round moves the port registers beyond 90 % of the bound, but only onto a leaf within
+20 um, and only registers that reach a port through buffers and inverters (801 of them). The
+deskew FIFO's read enable is one gate from its port, so the round never looked at it, and the
+later rounds moved other registers' arrivals by a few picoseconds. The hold round now repeats the
+move just before its hold repair (commit ``111f1ab``): it takes the port registers from the timed
+paths of the inputs and outputs, which gives sign-off's 832, and moves each one beyond 38.1 ps
+from the mean to a leaf within 40 um, with fewer than 30 sinks, whose sinks arrive within 80 % of
+the bound, choosing the leaf that shifts the register least. Both leaves are routed again with the
+changed nets. On the last round's extraction 32 registers lay beyond 38.1 ps and every one found a
+leaf, the read enable the worst (361.2 ps, to a leaf at 356.4 ps, 39.0 ps from the mean, the best
+within reach).
+
+Second final database
+---------------------
+
+The hold round with the moves (commit ``111f1ab``) moved all 32 registers and routed 3,543 nets
+again without violations. Its sign-off (run from a second work tree of the same commit, where
+the lock check found no locked limits to compare and was not applicable) passed 26 checks and
+failed clocks again, worse than before::
+
+  fail port_skew/func/SS/clk_lane: 0.049258 ns (at most 0.04231), rsd_data[162]$_DFF_P_/CLK at 0.3666, mean 0.3173; 11 of 832 port registers over
+  fail port_skew/func/TT/clk_lane: 0.045972 ns (at most 0.04231), rsd_data[162]$_DFF_P_/CLK at 0.282, mean 0.236; 11 of 832 port registers over
+  fail port_skew/func/FF/clk_lane: 0.045294 ns (at most 0.04231), rsd_data[162]$_DFF_P_/CLK at 0.2364, mean 0.1912; 11 of 832 port registers over
+
+Where no leaf near the mean had room, the move took the nearest to it within reach: eleven of the
+output registers went to a leaf whose sinks arrived at 350.4 ps, 33 ps from the mean, and the
+added load clocked them at 366.6 ps. Setup (+11.6 ps) and hold (+1.8 ps) passed, as did the own
+scan shift and SLVT checks.
+
+The moves now go only to a leaf whose sinks arrive within 70 % of the bound (26.7 ps) from the
+mean, at most eight to a leaf, within 60 um (commits ``f7a461c`` and ``ca92056``). On the last
+round's extraction, with four to a leaf, 40 um and half the bound, 26 of the 32 registers found
+no leaf; with four, 60 um and 70 %, ten; with six, five (a hold round with six was stopped in its
+route for that).

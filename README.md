@@ -137,23 +137,25 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs
 
 ## Open items
 
-- Top: `top-base-16` is judged by sign-off (see Sign-off) and misses setup at SS and slew. The flow
-  times its port budgets from one reference register chosen for both corners at once, and
-  sign-off from one chosen at each corner alone: at SS sign-off's reference arrives about 30 ps
-  later than the flow's, so the flow reads the equalizer inputs about 30 ps better than sign-off
-  does. The SDC procedure `at_mean_arrival` weighs every corner loaded when it picks the reference register, and a
-  session of the flow's own constraints and extraction with SS alone read -27.4 ps at
-  `eq2_soft[526]` from `outward_kind[12]` at 875.5 ps, as sign-off does. The threshold-voltage round (`eco_vt.tcl`) judges slack in the flow's way and so stopped
-  short. Four pins keep slews over 0.32 ns at SS (worst 0.617 ns at `counter[438]`'s scan input,
-  a 90 um run down the channel between lanes 4 and 5 from a BUFx3), which the flow's final report
-  lists too; only a routed round can mend them. Each top route works over the whole die (about
-  two hours for the hold round's 1,695 nets).
+- Top: the last routed top, `top-base-16`, misses setup at SS in sign-off (-27.5 ps on the
+  equalizer inputs) and slew on four pins. Its flow timed the port budgets from one reference
+  register picked for both corners at once, where sign-off picks one at each corner alone, about
+  30 ps later at SS there. The flow now shifts each budget to the register of a one-corner pick
+  (late arrival at SS for `-max`, early at FF for `-min`, `flow_sdc.tcl`), and `top-base-17`
+  shows its binding port checks at global routing equal to those of one-corner sessions. Two of
+  the four slew pins were inputs of the hold round's buffers, and the hold round now repairs slew
+  again after its hold repair. Neither change has reached a routed top yet: the build of every
+  earlier run was gone at the start of the working session, the partition was rebuilt first, and
+  `top-base-17` stops at global routing. Its routing, ECO rounds and sign-off remain, and the top
+  is not signed off. `counter[438]`'s scan input (0.617 ns, a 90 um run down the channel between
+  lanes 4 and 5 from a BUFx3) has no fix of its own yet. Each top route works over the whole die
+  (about two hours for the hold round's 1,695 nets).
 - Flat timing of the top fails setup at SS by 80.1 ps (TNS -54.8 ns) on the equalizer inputs'
   paths into the partitions, and passes at FF. The partition's slow model gives their setup arcs
   about 24 ps more leniently than its own paths (a scalar arc, taken with no input slew), the
   top's hold buffers on those inputs slow the first buffer inside the partition by about 26 ps,
-  and the launch reference differs by 30 ps as above (`runs/top-base-16.rst`). Sign-off does not
-  judge flat timing.
+  and the launch reference differed by 30 ps as above (`runs/top-base-16.rst`). Sign-off does not
+  judge flat timing, and the check has not run on a newer top.
 - The mutant check's survivors: the sequencer's majority compare (`mode_sequencer.sv` line 167)
   is an equivalent mutant, since `{mode_total, 1'b0}` is even and forcing bit 0 of `good_total`
   to 1 changes no comparison (all 256 pairs enumerated), which the tool's proof did not decide
@@ -164,7 +166,16 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs
   in which lane 7 loses lock just behind a switch marker to FEC and relocks at groups 0 on marker
   blocks alone before that marker reaches its path select, so that the one FEC block in flight
   is decoded from memories written while the lane was unlocked. The other two survivors of
-  `top-base-15`'s run are caught by the `resets` and `registers` runs.
+  `top-base-15`'s run are caught by the `resets` and `registers` runs. The partition's own mutant
+  check left three survivors in `lane-base-13`: the aligner's sync compare with one constant bit
+  inverted (`bit_aligner.sv` line 118), now caught by `offset_sweep`, which moves every lane
+  through all 96 symbol offsets; the path select's FEC wake term stuck at 1 (`path_select.sv`
+  line 131), now caught by `quick_relock_plain`; and the write clock of one deinterleaver RAM
+  inverted (`ram_128x64.sv` line 12), which is equivalent at the ports. Its write enable, address
+  and data come from `clk_lane` flops, so a write on the falling edge lands half a cycle early
+  with the same values, and the read port, which samples on rising edges and never reads the
+  address being written (the read address is the write address less 5), sees the same words in
+  every cycle. The tool cuts the macro out of its proof, so this stays an argument, not a proof.
 - Strip revision: its partition passed the first ECO round without router violations
   (`lane-strip-8`, with the incremental global route allowed to end on congestion, since the full
   route after it makes the guides), at +17.6 ps setup and +4.8 ps hold on the flow's extraction.
