@@ -246,6 +246,17 @@ typical-only view, so these are estimates.
      - 0
      - 6,352 um2 in 171.7 x 85.9 um
 
+   * - ``lane-base-13``
+     - ``c7749c2`` rebuilt from synthesis, then ``c0ccd42`` (8 % hold buffers in the last round) to ``ca92056`` (port register moves in the hold round)
+     - GDS and views, three whole sign-off runs (clocks open in each)
+     - 40,104
+     - +11.6 ps (sign-off)
+     - 0
+     - +2.8 ps (FF, sign-off)
+     - 0
+     - 0
+     - 6,383 um2 in 171.7 x 85.9 um
+
    * - ``top-base-14``
      - ``315c02b``; against the first-ECO-round views of ``lane-base-12``
      - detailed route (first pass 8,181 violations), no sign-off
@@ -393,4 +404,4 @@ from its clock-tree stage and starts from ``lane-base-11``'s databases.
 
 Records: :doc:`lane-base-1`, :doc:`lane-base-4`, :doc:`lane-base-5`, :doc:`lane-base-6`, :doc:`top-base-6`,
 :doc:`top-base-7`, :doc:`top-base-8`, :doc:`top-base-9`, :doc:`top-base-10`, :doc:`lane-base-7` (with ``lane-base-8``), :doc:`top-base-11`,
-:doc:`lane-base-9`, :doc:`lane-base-10`, :doc:`top-base-12`, :doc:`top-base-13`, :doc:`lane-base-11`, :doc:`lane-base-12`, :doc:`lane-strip-6`, :doc:`top-base-14`, :doc:`top-base-15`, :doc:`lane-strip-7`, :doc:`lane-strip-8`, :doc:`top-base-16`, :doc:`top-base-17`.
+:doc:`lane-base-9`, :doc:`lane-base-10`, :doc:`top-base-12`, :doc:`top-base-13`, :doc:`lane-base-11`, :doc:`lane-base-12`, :doc:`lane-strip-6`, :doc:`top-base-14`, :doc:`top-base-15`, :doc:`lane-strip-7`, :doc:`lane-strip-8`, :doc:`top-base-16`, :doc:`lane-base-13`, :doc:`top-base-17`.

@@ -123,3 +123,25 @@ mean, at most eight to a leaf, within 60 um (commits ``f7a461c`` and ``ca92056``
 round's extraction, with four to a leaf, 40 um and half the bound, 26 of the 32 registers found
 no leaf; with four, 60 um and 70 %, ten; with six, five (a hold round with six was stopped in its
 route for that).
+
+Third final database
+--------------------
+
+With eight to a leaf, the hold round moved 31 of the 32 registers (``rsd_valid`` at 358.7 ps found
+no leaf) and routed 3,797 nets again without violations. The final database reads +11.1 ps setup
+at SS and +2.8 ps hold at FF on the flow's extraction (40,104 cells, 6,383.1 um2). Sign-off
+(commit ``ca92056``, 10 minutes) passed 27 checks and failed clocks::
+
+  fail port_skew/func/SS/clk_lane: 0.044449 ns (at most 0.04231), u_deskew_fifo.g_ram[0].u_ram.read_enable$_SDFF_PN0_/CLK at 0.3617, mean 0.3173; 3 of 832 port registers over
+  fail slew/func/TT: 62.17 ps (at most 60), u_deskew_fifo.g_ram[0].u_ram.read_enable$_SDFF_PN0_/CLK; 7 of 10272 pins over
+  SIGNOFF FAIL ifec_lane-base (not signed off): 27 passed; failed: clocks
+
+Port skew passed at TT (40.2 ps) and FF (38.4 ps). Setup +11.6 ps, hold +2.8 ps, drop 0.61 % VDD
+and 0.57 % VSS, power 58.2 mW. The own scan shift through the 16 chains and the SLVT check (0.0 %,
+20 cells) passed.
+
+The read enable went to a leaf whose sinks arrived at 341.5 ps, but that leaf stood near the
+edge of the 60 um reach: the clock wire to it made the register's arrival 361.7 ps and its clock
+slew 62.2 ps at TT. Moving a register far is no cure where the leaves near it are all late, as
+they are at the deskew FIFO's RAMs. A leaf of its own, a copy of an earlier leaf's driver on that
+driver's input net placed beside it, would keep the wire short. That is not built yet.

@@ -10,44 +10,46 @@ port. A mode switch in either direction loses, repeats and corrupts no codeword.
 
 ![Top final database, run top-base-16](runs/top-base-16.png)
 
-**Status: not signed off.** The partition's base revision is signed off: `lane-base-12` (flow of
-commit `c7749c2`) gives **SIGNOFF PASS for `ifec_lane-base`** (28 checks passed, commit `aec4ba5`,
-recorded), and the own scan-shift and SLVT checks pass on its final database. The top, and so the
-block, is not signed off. Its latest database is `top-base-16`: `top-base-15`'s routed result with
-14 cells moved between the kit's LVT, RVT and SLVT flavours (no wire changed), which reads +3.2 ps
-setup at SS and +3.7 ps hold at FF on the flow's extraction (record `runs/top-base-16.rst`, flow of
-commit `0bc6cf0`). Its whole sign-off run (commit `75d1442`) had passed 20 checks and left slack (setup -27.5 ps at SS on the equalizer inputs, 691 endpoints) and electrical (slew on four pins) open; the drop check failed only on its stale pending row (VDD 1.96 %, VSS 1.87 %), and clocks, routing and levels had not reported when the working session ended. The own scan shift,
-SLVT share and channel checks pass on it; flat timing passes at FF and fails setup at SS by
-80.1 ps on the equalizer inputs, where the partition's slow model is more lenient than the
-partition's own paths. The strip revision's partition passed its first ECO round without router
-violations once the round's incremental global route was allowed to end on congestion
-(`lane-strip-8`), and its last round stopped in placement with too many hold buffers; its last
-rounds, views and sign-off are still to come, and the top's strip
-revision has a floorplan only. Release 1.0 is not made. The RTL is frozen (see RTL freeze). Each
-miss is listed in `signoff/pending`. The figures below come from the runs named in the table
-(records in `runs/`). `make ci` passed in a clean clone with an empty HOME in 81 minutes (commit
-`778b213`, at four threads and lowest priority beside two layout runs; 32 minutes on `315c02b`
-beside one).
+**Status: not signed off.** At the start of the latest working session the build folder of every
+earlier run was gone, so each level had to be built again from the committed files. The partition
+was rebuilt from synthesis as `lane-base-13` (record `runs/lane-base-13.rst`). With the same flow,
+tools and thread count it parts from `lane-base-12` in the repair at global routing, so its
+databases are new and are judged anew. `lane-base-12` gave **SIGNOFF PASS for `ifec_lane-base`**
+(28 checks passed, commit `aec4ba5`, recorded), but its databases no longer exist. The rebuild's
+final database misses one class in sign-off. Its latest run (flow of commit `ca92056`) passes 27
+checks and fails clocks, with port skew 44.4 ps at SS against 42.3 on three port registers and
+clock slew 62.2 ps at TT against 60 on seven pins, both around the deskew FIFO's read enable,
+which the hold round moved to a leaf 60 um away. Setup (+11.6 ps at SS) and hold (+2.8 ps at FF)
+pass, and the own scan-shift and SLVT checks pass on it. So the partition is not signed off on
+this machine. The top was built to global routing against the rebuilt partition's early views
+(`top-base-17`), with its port budgets now counted from each corner's own reference register, which
+the last routed top (`top-base-16`, sign-off -27.5 ps at SS on the equalizer inputs) lacked. It
+has no routed database, so the top is not signed off. The strip revision's partition was
+rebuilt through its ECO rounds beside the base (`lane-strip-9`). The top's strip revision has a
+floorplan only, and release 1.0 is not made. The RTL is frozen (see RTL freeze). Each miss is
+listed in `signoff/pending`. The figures below come from the runs named in the table (records in
+`runs/`). `make ci` passed in a clean clone with an empty HOME in 81 minutes (commit `778b213`, at
+four threads and lowest priority beside two layout runs; 32 minutes on `315c02b` beside one).
 
 ## Targets
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Lane clock, setup at SS 0.63 V 100 C, 5 % OCV, 25 ps uncertainty | 0.8462 ns | lane met in sign-off, +18.0 ps; top -27.5 ps in sign-off (691 endpoints on the equalizer inputs; +3.2 ps on the flow's two-corner reference) | lane-base-12, top-base-16 | met in the lane, open at the top |
-| Hold at SS and FF, 8 ps uncertainty | no violation | lane met in sign-off, +5.1 ps at FF; top met in sign-off in both modes at every corner | lane-base-12, top-base-16 | met |
+| Lane clock, setup at SS 0.63 V 100 C, 5 % OCV, 25 ps uncertainty | 0.8462 ns | lane met in sign-off, +11.6 ps; top -27.5 ps in sign-off (691 endpoints on the equalizer inputs; +3.2 ps on the flow's two-corner reference); +7.7 ps at the top's global routing with each corner's own reference | lane-base-13, top-base-16, top-base-17 | met in the lane, open at the top |
+| Hold at SS and FF, 8 ps uncertainty | no violation | lane met in sign-off, +2.8 ps at FF; top met in sign-off in both modes at every corner | lane-base-13, top-base-16 | met |
 | Throughput, eight lanes | at least 1700 Gb/s | 1700.2 Gb/s | bench `workload` | met in RTL and gate simulation of the lane |
 | Lane latency, either mode | at most 127 cycles | 118 cycles | bench `workload` | met in RTL simulation |
 | Lock and switches both ways, all lanes, shortened marker spacing, under 50,000 cycles | pass | pass, 3,139 cycles at G = 1 | bench `switch_back` | met in RTL simulation |
 | Partition cells | about 26,000 | 29,098 after synthesis (`LRP_COUNT` 1) | lane-base-6 | 12 % over the estimate |
 | Top cells | about 13,000 | 13,095 after synthesis; port, repair and clock buffers come on top (36,049 routed) | top-base-11 | |
 | Partition utilisation | 50 % base, 55 % strip | base 50.0 % of the free area at floorplan; strip 54.8 % of its free area (frozen netlist, placed), 21 rows (5.67 um) less | lane-base-6, lane-strip-2 | strip met, routed globally only |
-| SLVT share | at most 32 % | lane 0.0 % (15 cells) on its final database, top 0.0 % (11 cells) | lane-base-12, top-base-16 | met |
+| SLVT share | at most 32 % | lane 0.0 % (20 cells) on its final database, top 0.0 % (11 cells) | lane-base-13, top-base-16 | met |
 | Channels between partitions | at most 10 um | 8.046 um | top-base-16 | met |
-| Static IR drop | 0.75 % lane, 2.25 % top | lane within its share in sign-off of the final database (0.60 % VDD, 0.57 % VSS on the tree's estimate); top within 2.25 % in sign-off (VDD 1.96 %, VSS 1.87 %; the check failed only on its stale pending row, since removed) | lane-base-12, top-base-16 | met |
-| Power, lane | | 58.1 mW (sign-off, workload activity) | lane-base-12 | estimate: RAM power from the specification |
-| DRC, LVS | no class of error beyond a stock block's | lane: both pass on the final GDS; top: both pass in sign-off | lane-base-12, top-base-16 | met |
+| Static IR drop | 0.75 % lane, 2.25 % top | lane within its share in sign-off of the final database (0.61 % VDD, 0.57 % VSS); top within 2.25 % in sign-off (VDD 1.96 %, VSS 1.87 %; the check failed only on its stale pending row, since removed) | lane-base-13, top-base-16 | met |
+| Power, lane | | 58.2 mW (sign-off, workload activity) | lane-base-13 | estimate: RAM power from the specification |
+| DRC, LVS | no class of error beyond a stock block's | lane: both pass on the final GDS; top: both pass in sign-off | lane-base-13, top-base-16 | met |
 | Layers | lane M1-M6, top M7, M8-M9 power | lane routing check passes | lane-base-12 | |
-| Port budgets | 300 ps in, 380 ps out, 4 ns register port | lane: met in sign-off, port skew within its bound; top: not judged | lane-base-12, top-base-13 | open at the top |
+| Port budgets | 300 ps in, 380 ps out, 4 ns register port | lane: slack met in sign-off, port skew 44.4 ps at SS against 42.3 on 3 registers; top: not judged | lane-base-13, top-base-13 | open |
 
 ## RTL freeze
 
@@ -72,6 +74,9 @@ table or a failing test, written in its commit. Changes since the first full-siz
 | `ifec_lane` | lane-base-11, final (flow of `64c13a4`) | SIGNOFF FAIL, 25 passed, recorded | slack (hold -1.0 ps at FF, one endpoint), clocks (port skew 47.9 ps on 22 output registers, clock slew 62.6 ps at TT on 8 pins); electrical failed only on its stale pending row, since removed |
 | `ifec_lane` | lane-base-12, final (after the hold ECO, flow of `c7749c2`) | SIGNOFF FAIL, 26 passed, recorded | slack and clocks only on their stale pending rows (both pass), since removed; a second run follows below |
 | `ifec_lane` | lane-base-12, final, second run after the stale rows went (commit `aec4ba5`) | **SIGNOFF PASS**, 28 passed, recorded | none |
+| `ifec_lane` | lane-base-13, final (flow of `c0ccd42`) | SIGNOFF FAIL, 27 passed, recorded | clocks (port skew 44.6 ps at SS on 22 port registers, the deskew FIFO's read enable worst) |
+| `ifec_lane` | lane-base-13, second final (hold round with port register moves, flow of `111f1ab`, run from a second work tree, so lock was not applicable) | SIGNOFF FAIL, 26 passed | clocks (port skew 49.3 ps at SS, 46.0 at TT and 45.3 at FF on 11 output registers moved onto one leaf) |
+| `ifec_lane` | lane-base-13, third final (moves capped at eight a leaf, flow of `ca92056`) | SIGNOFF FAIL, 27 passed, recorded | clocks (port skew 44.4 ps at SS on 3 port registers, clock slew 62.2 ps at TT on 7 pins, at the read enable moved 60 um) |
 | `ifec_top` | top-base-11 | SIGNOFF FAIL, 17 passed, routing not run | slack, electrical, clocks, lvs (two shorts), ir (VSS 20.6 %), levels |
 | `ifec_top` | top-base-12 | not judged: the run was killed for memory after its first checks (size, structure, equiv, design, rtl, bench, gatesim, coverage, mutants and placement passed) | |
 | `ifec_top` | top-base-15, final | not judged: the run was killed for memory beside the strip's ECO round, after lock to crossings and placement passed and lvs failed only on its stale row | |
