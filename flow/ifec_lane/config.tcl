@@ -139,7 +139,7 @@ set eco_last_wire_slew_share 0.5
 # routed again (lane-base-12: the last round's whole reroute left two endpoints at -12.2 and
 # -1.3 ps at FF, after its repair had seen them over 15 ps).
 set eco_hold_fix_margin 5              ;# ps
-set eco_hold_leaf_reach_um 60.0        ;# from a port register to the leaf it may move to
+set eco_hold_leaf_reach_um 30.0        ;# from a port register to the leaf it may move to
 set eco_hold_leaf_added 8              ;# moved registers a leaf may take
 
 # STRIP

@@ -57,7 +57,7 @@ proc port_register_moves {block clock corner bound_ps reach_um max_sinks max_add
       if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
         lassign [[$iterm getInst] getLocation] x y
         dict set leaves $net [list $x $y [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
-          [scan_clock_domain $net] [expr {[llength [$net getITerms]] - 1}] 0]
+          [scan_clock_domain $net] [expr {[llength [$net getITerms]] - 1}] 0 [$iterm getInst]]
       }
     }
   }
@@ -93,10 +93,42 @@ proc port_register_moves {block clock corner bound_ps reach_um max_sinks max_add
         set best_shift $shift
       }
     }
+    # With no such leaf near, the register gets a leaf of its own beside it: a copy of the driver
+    # of the nearest leaf in its domain within 70 % of the bound, on that driver's input net, so
+    # that its clock wire stays short (a move 60 um away gave 62 ps of clock slew at TT in
+    # lane-base-13).
     if {$best eq ""} {
-      stage_report $report [format "port register %s at %.1f ps: no leaf near the mean within reach" \
-        [$inst getName] [dict get $arrival $inst]]
-      continue
+      set model ""
+      set model_distance ""
+      dict for {net leaf} $leaves {
+        lassign $leaf leaf_x leaf_y leaf_arrival leaf_domain leaf_sinks leaf_added leaf_driver
+        if {$leaf_domain ne $domain || [string match port_leaf* [$leaf_driver getName]]} continue
+        if {abs($leaf_arrival - $mean) > 0.7 * $bound_ps} continue
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$model_distance eq "" || $distance < $model_distance} {
+          set model $net
+          set model_distance $distance
+        }
+      }
+      if {$model eq ""} {
+        stage_report $report [format "port register %s at %.1f ps: no leaf in its domain to copy" \
+          [$inst getName] [dict get $arrival $inst]]
+        continue
+      }
+      lassign [dict get $leaves $model] model_x model_y model_arrival model_domain - - model_driver
+      set input [[$model_driver findITerm A] getNet]
+        set name "port_leaf_$moved"
+      set copy [odb::dbInst_create $block [$model_driver getMaster] $name]
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      set best [odb::dbNet_create $block "${name}_net"]
+      $best setSigType CLOCK
+      [$copy findITerm A] connect $input
+      [$copy findITerm Y] connect $best
+      dict set leaves $best [list $x $y $model_arrival $domain 0 0 $copy]
+      dict set changed $input 1
+      stage_report $report [format "port register %s at %.1f ps: leaf %s beside it, a copy of %s (sinks at %.1f ps)" \
+        [$inst getName] [dict get $arrival $inst] $name [$model_driver getName] $model_arrival]
     }
     set clock_pin [$inst findITerm CLK]
     $clock_pin disconnect
