@@ -7,7 +7,8 @@ of ``lane-base-13``, which it takes from the base's floorplan and clock-tree sta
 the base's rebuild at twelve threads and, for 25 minutes, the top's stages to global routing.
 Its first stages used the flow of commit ``fb0d28d``, the last round ``c0ccd42`` (the last round's
 buffer limit of 8 %, which the strip's own margin of 8 ps does not reach), and the hold round
-``55f8cd2`` (with the port register moves of the base).
+``ca92056`` (the base's port register moves, up to eight to a leaf within 60 um; five registers
+moved, all to one leaf whose sinks arrive at 303.2 ps against a mean of 279.0 ps).
 
 Figures
 -------
