@@ -247,15 +247,15 @@ typical-only view, so these are estimates.
      - 6,352 um2 in 171.7 x 85.9 um
 
    * - ``lane-base-13``
-     - ``c7749c2`` rebuilt from synthesis, then ``c0ccd42`` (8 % hold buffers in the last round) to ``ca92056`` (port register moves in the hold round)
-     - GDS and views, three whole sign-off runs (clocks open in each)
-     - 40,104
-     - +11.6 ps (sign-off)
+     - ``c7749c2`` rebuilt from synthesis, then ``c0ccd42`` (8 % hold buffers in the last round) to ``55f8cd2`` (port register moves and own leaves in the hold round)
+     - GDS and views; SIGNOFF PASS on the fourth final database (commit ``d637236``)
+     - 40,122
+     - +10.7 ps (sign-off)
      - 0
-     - +2.8 ps (FF, sign-off)
+     - +3.0 ps (FF, sign-off)
      - 0
      - 0
-     - 6,383 um2 in 171.7 x 85.9 um
+     - 6,385 um2 in 171.7 x 85.9 um
 
    * - ``top-base-14``
      - ``315c02b``; against the first-ECO-round views of ``lane-base-12``

@@ -145,3 +145,45 @@ edge of the 60 um reach: the clock wire to it made the register's arrival 361.7 
 slew 62.2 ps at TT. Moving a register far is no cure where the leaves near it are all late, as
 they are at the deskew FIFO's RAMs. A leaf of its own, a copy of an earlier leaf's driver on that
 driver's input net placed beside it, would keep the wire short. That is not built yet.
+
+Fourth final database: signed off
+---------------------------------
+
+The hold round of commit ``55f8cd2`` moves port registers only within 30 um, and a register with
+no leaf near the mean there gets a leaf of its own beside it, a copy of the nearest leaf driver of
+its clock domain within 70 % of the bound, on that driver's input net. It made five such leaves
+(copies of ``clkbuf_leaf_151`` and ``clkbuf_leaf_167``, whose sinks arrive at about 301 ps), moved
+all 32 registers, changed 74 cells and routed 4,354 nets again without violations. The final
+database reads +7.2 ps setup at SS and +3.0 ps hold at FF on the flow's extraction (40,122 cells,
+6,384.9 um2).
+
+Its first sign-off run failed only on the stale pending row of the partition's clocks. With the
+row removed, ``signoff run signoff/ifec_lane.toml -j 8 --record`` (commit ``d637236``, 10
+minutes)::
+
+  SIGNOFF PASS ifec_lane-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, SS
+     - +10.7 ps
+   * - Hold slack, FF
+     - +3.0 ps
+   * - Port skew, SS / TT / FF (at most 42.3 ps)
+     - 36.5 / 34.3 / 33.8 ps
+   * - Clock slew at TT (at most 60 ps)
+     - 56.7 ps
+   * - Static drop, VDD / VSS (at most 0.75 %)
+     - 0.61 % / 0.57 %
+   * - Power, workload activity
+     - 58.2 mW
+   * - Mutants caught, all / control
+     - 96.7 % / 100 %
+
+The own scan shift through the 16 chains and the SLVT check (0.1 %, 21 cells) pass on this
+database.
+
+.. image:: lane-base-13.png

@@ -14,14 +14,13 @@ port. A mode switch in either direction loses, repeats and corrupts no codeword.
 earlier run was gone, so each level had to be built again from the committed files. The partition
 was rebuilt from synthesis as `lane-base-13` (record `runs/lane-base-13.rst`). With the same flow,
 tools and thread count it parts from `lane-base-12` in the repair at global routing, so its
-databases are new and are judged anew. `lane-base-12` gave **SIGNOFF PASS for `ifec_lane-base`**
-(28 checks passed, commit `aec4ba5`, recorded), but its databases no longer exist. The rebuild's
-final database misses one class in sign-off. Its latest run (flow of commit `ca92056`) passes 27
-checks and fails clocks, with port skew 44.4 ps at SS against 42.3 on three port registers and
-clock slew 62.2 ps at TT against 60 on seven pins, both around the deskew FIFO's read enable,
-which the hold round moved to a leaf 60 um away. Setup (+11.6 ps at SS) and hold (+2.8 ps at FF)
-pass, and the own scan-shift and SLVT checks pass on it. So the partition is not signed off on
-this machine. The top was built to global routing against the rebuilt partition's early views
+databases are new and are judged anew. Three final databases missed port skew or clock slew at
+the deskew FIFO's read enable and the output registers. The hold round now gives such late port
+registers a leaf of their own beside them, and the fourth final database (flow of commit
+`55f8cd2`) gives **SIGNOFF PASS for `ifec_lane-base`** (28 checks passed, commit `d637236`,
+recorded): setup +10.7 ps at SS, hold +3.0 ps at FF, port skew 36.5 ps. The own scan-shift and
+SLVT checks pass on it. `lane-base-12` had passed as well (commit `aec4ba5`), but its databases no
+longer exist. The top was built to global routing against the rebuilt partition's early views
 (`top-base-17`), with its port budgets now counted from each corner's own reference register, which
 the last routed top (`top-base-16`, sign-off -27.5 ps at SS on the equalizer inputs) lacked. It
 has no routed database, so the top is not signed off. The strip revision's partition was
@@ -35,21 +34,21 @@ four threads and lowest priority beside two layout runs; 32 minutes on `315c02b`
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Lane clock, setup at SS 0.63 V 100 C, 5 % OCV, 25 ps uncertainty | 0.8462 ns | lane met in sign-off, +11.6 ps; top -27.5 ps in sign-off (691 endpoints on the equalizer inputs; +3.2 ps on the flow's two-corner reference); +7.7 ps at the top's global routing with each corner's own reference | lane-base-13, top-base-16, top-base-17 | met in the lane, open at the top |
-| Hold at SS and FF, 8 ps uncertainty | no violation | lane met in sign-off, +2.8 ps at FF; top met in sign-off in both modes at every corner | lane-base-13, top-base-16 | met |
+| Lane clock, setup at SS 0.63 V 100 C, 5 % OCV, 25 ps uncertainty | 0.8462 ns | lane met in sign-off, +10.7 ps; top -27.5 ps in sign-off (691 endpoints on the equalizer inputs; +3.2 ps on the flow's two-corner reference); +7.7 ps at the top's global routing with each corner's own reference | lane-base-13, top-base-16, top-base-17 | met in the lane, open at the top |
+| Hold at SS and FF, 8 ps uncertainty | no violation | lane met in sign-off, +3.0 ps at FF; top met in sign-off in both modes at every corner | lane-base-13, top-base-16 | met |
 | Throughput, eight lanes | at least 1700 Gb/s | 1700.2 Gb/s | bench `workload` | met in RTL and gate simulation of the lane |
 | Lane latency, either mode | at most 127 cycles | 118 cycles | bench `workload` | met in RTL simulation |
 | Lock and switches both ways, all lanes, shortened marker spacing, under 50,000 cycles | pass | pass, 3,139 cycles at G = 1 | bench `switch_back` | met in RTL simulation |
 | Partition cells | about 26,000 | 29,098 after synthesis (`LRP_COUNT` 1) | lane-base-6 | 12 % over the estimate |
 | Top cells | about 13,000 | 13,095 after synthesis; port, repair and clock buffers come on top (36,049 routed) | top-base-11 | |
 | Partition utilisation | 50 % base, 55 % strip | base 50.0 % of the free area at floorplan; strip 54.8 % of its free area (frozen netlist, placed), 21 rows (5.67 um) less | lane-base-6, lane-strip-2 | strip met, routed globally only |
-| SLVT share | at most 32 % | lane 0.0 % (20 cells) on its final database, top 0.0 % (11 cells) | lane-base-13, top-base-16 | met |
+| SLVT share | at most 32 % | lane 0.1 % (21 cells) on its final database, top 0.0 % (11 cells) | lane-base-13, top-base-16 | met |
 | Channels between partitions | at most 10 um | 8.046 um | top-base-16 | met |
 | Static IR drop | 0.75 % lane, 2.25 % top | lane within its share in sign-off of the final database (0.61 % VDD, 0.57 % VSS); top within 2.25 % in sign-off (VDD 1.96 %, VSS 1.87 %; the check failed only on its stale pending row, since removed) | lane-base-13, top-base-16 | met |
 | Power, lane | | 58.2 mW (sign-off, workload activity) | lane-base-13 | estimate: RAM power from the specification |
 | DRC, LVS | no class of error beyond a stock block's | lane: both pass on the final GDS; top: both pass in sign-off | lane-base-13, top-base-16 | met |
 | Layers | lane M1-M6, top M7, M8-M9 power | lane routing check passes | lane-base-12 | |
-| Port budgets | 300 ps in, 380 ps out, 4 ns register port | lane: slack met in sign-off, port skew 44.4 ps at SS against 42.3 on 3 registers; top: not judged | lane-base-13, top-base-13 | open |
+| Port budgets | 300 ps in, 380 ps out, 4 ns register port | lane: met in sign-off, port skew 36.5 ps against 42.3; top: not judged | lane-base-13, top-base-13 | open at the top |
 
 ## RTL freeze
 
@@ -77,6 +76,8 @@ table or a failing test, written in its commit. Changes since the first full-siz
 | `ifec_lane` | lane-base-13, final (flow of `c0ccd42`) | SIGNOFF FAIL, 27 passed, recorded | clocks (port skew 44.6 ps at SS on 22 port registers, the deskew FIFO's read enable worst) |
 | `ifec_lane` | lane-base-13, second final (hold round with port register moves, flow of `111f1ab`, run from a second work tree, so lock was not applicable) | SIGNOFF FAIL, 26 passed | clocks (port skew 49.3 ps at SS, 46.0 at TT and 45.3 at FF on 11 output registers moved onto one leaf) |
 | `ifec_lane` | lane-base-13, third final (moves capped at eight a leaf, flow of `ca92056`) | SIGNOFF FAIL, 27 passed, recorded | clocks (port skew 44.4 ps at SS on 3 port registers, clock slew 62.2 ps at TT on 7 pins, at the read enable moved 60 um) |
+| `ifec_lane` | lane-base-13, fourth final (own leaves beside late port registers, flow of `55f8cd2`) | SIGNOFF FAIL, 27 passed, only on the stale pending row of clocks, since removed | none |
+| `ifec_lane` | lane-base-13, fourth final, second run (commit `d637236`) | **SIGNOFF PASS**, 28 passed, recorded | none |
 | `ifec_top` | top-base-11 | SIGNOFF FAIL, 17 passed, routing not run | slack, electrical, clocks, lvs (two shorts), ir (VSS 20.6 %), levels |
 | `ifec_top` | top-base-12 | not judged: the run was killed for memory after its first checks (size, structure, equiv, design, rtl, bench, gatesim, coverage, mutants and placement passed) | |
 | `ifec_top` | top-base-15, final | not judged: the run was killed for memory beside the strip's ECO round, after lock to crossings and placement passed and lvs failed only on its stale row | |
