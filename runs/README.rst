@@ -401,7 +401,17 @@ from its clock-tree stage and starts from ``lane-base-11``'s databases.
      - 3 one-track overflows on clock leaves (full route, not stopped)
      - 0 (ten passes)
      - not read
+   * - ``lane-strip-9``
+     - ``fb0d28d`` to ``ca92056``; rebuilt on ``lane-base-13``'s floorplan and clock tree, last round at the 8 ps hold margin
+     - both whole-reroute ECO rounds without violations; hold round stopped in its incremental global route
+     - 37,318 after global routing
+     - -0.4 ps (extraction of ``11_eco.odb``)
+     - 0
+     - -12.8 ps (FF, extraction of ``11_eco.odb``)
+     - 0
+     - 0 (nine passes)
+     - 6,161 um2 at global routing, in 171.7 x 80.2 um
 
 Records: :doc:`lane-base-1`, :doc:`lane-base-4`, :doc:`lane-base-5`, :doc:`lane-base-6`, :doc:`top-base-6`,
 :doc:`top-base-7`, :doc:`top-base-8`, :doc:`top-base-9`, :doc:`top-base-10`, :doc:`lane-base-7` (with ``lane-base-8``), :doc:`top-base-11`,
-:doc:`lane-base-9`, :doc:`lane-base-10`, :doc:`top-base-12`, :doc:`top-base-13`, :doc:`lane-base-11`, :doc:`lane-base-12`, :doc:`lane-strip-6`, :doc:`top-base-14`, :doc:`top-base-15`, :doc:`lane-strip-7`, :doc:`lane-strip-8`, :doc:`top-base-16`, :doc:`lane-base-13`, :doc:`top-base-17`.
+:doc:`lane-base-9`, :doc:`lane-base-10`, :doc:`top-base-12`, :doc:`top-base-13`, :doc:`lane-base-11`, :doc:`lane-base-12`, :doc:`lane-strip-6`, :doc:`top-base-14`, :doc:`top-base-15`, :doc:`lane-strip-7`, :doc:`lane-strip-8`, :doc:`top-base-16`, :doc:`lane-base-13`, :doc:`top-base-17`, :doc:`lane-strip-9`.

@@ -60,3 +60,23 @@ margin, needed 43 hold buffers for 39 endpoints, so its placement passed where `
 15 ps margin had needed about 2,500. Its whole reroute ended with no violations (30021 7714 6576
 443 68 24 23 23 0). The whole reroute again moved hold and setup, to -12.8 ps at FF and -0.4 ps at
 SS on its extraction, which the hold round repairs.
+
+Hold round stopped
+------------------
+
+The hold round repaired hold to +5.0 ps at FF on the placement estimate of the changed nets, with
+108 changed cells and 9,061 nets to route again, and then spent over 68 minutes on one core in
+``global_route -end_incremental`` without a line of output. A stack taken from the running
+process showed it in the global router's maze routing of the dirty nets
+(``FastRouteCore::mazeRouteMSMD`` under ``GlobalRouter::endIncremental``). It was stopped at
+08:42 UTC so that the working session could end between runs. The base's hold round, which routes
+about 4,000 nets again at 50 % of its free area, finished its incremental route in minutes.
+
+The cause is the strip's congestion at 57 % of its free area, which also stopped the first ECO
+round's incremental route in ``lane-strip-7`` (``GRT-0232``). The two whole-reroute rounds run
+through ``strip_eco.tcl``, which lets that route end on congestion because a full global route
+follows. The hold round has no full route after it, since its detailed route works from the
+incremental guides, so the same wrapper would hand the router overflowing guides. A next try
+should take fewer nets into the local reroute (the neighbours within ``eco_reroute_um`` of 108
+changed cells made 9,061 nets here) or route the hold round's nets in a full global route with
+the other nets' guides kept. The strip therefore has no final database, views or sign-off yet.

@@ -24,7 +24,8 @@ longer exist. The top was built to global routing against the rebuilt partition'
 (`top-base-17`), with its port budgets now counted from each corner's own reference register, which
 the last routed top (`top-base-16`, sign-off -27.5 ps at SS on the equalizer inputs) lacked. It
 has no routed database, so the top is not signed off. The strip revision's partition was
-rebuilt through its ECO rounds beside the base (`lane-strip-9`). The top's strip revision has a
+rebuilt through its two whole-reroute ECO rounds beside the base (`lane-strip-9`), and its hold
+round was stopped after an hour in its incremental global route, so it has no final database. The top's strip revision has a
 floorplan only, and release 1.0 is not made. The RTL is frozen (see RTL freeze). Each miss is
 listed in `signoff/pending`. The figures below come from the runs named in the table (records in
 `runs/`). `make ci` passed in a clean clone with an empty HOME in 81 minutes (commit `778b213`, at
@@ -182,12 +183,11 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs
   with the same values, and the read port, which samples on rising edges and never reads the
   address being written (the read address is the write address less 5), sees the same words in
   every cycle. The tool cuts the macro out of its proof, so this stays an argument, not a proof.
-- Strip revision: its partition passed the first ECO round without router violations
-  (`lane-strip-8`, with the incremental global route allowed to end on congestion, since the full
-  route after it makes the guides), at +17.6 ps setup and +4.8 ps hold on the flow's extraction.
-  Its last round's hold repair at the 15 ps margin needs about 2,500 buffers, which the detailed
-  placement (unchanged cells locked) could not take at 57 % of the free area (`DPL-0036`, 31
-  unplaced); the hold round, final database, views and sign-off follow. The top's strip revision has a floorplan only.
+- Strip revision: rebuilt as `lane-strip-9`, its partition passed both whole-reroute ECO rounds
+  without router violations (the last at its 8 ps hold margin with 43 hold buffers). Its hold
+  round then spent over an hour in the incremental global route of 9,061 nets (108 changed cells
+  and their neighbours) at 57 % of the free area and was stopped, so the strip has no final
+  database, views or sign-off. The top's strip revision has a floorplan only.
   `make signoff` of both revisions from one checkout takes longer than one working session at
   today's run times (the partition about five hours at six threads, the top about three more,
   partly beside it).
