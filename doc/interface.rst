@@ -58,7 +58,9 @@ Lane ``N`` runs from 0 in the west to 7 in the east.
      - in
      - 1
      - ``clk_lane``
-     - ``eqN_soft`` carries line data
+     - ``eqN_soft`` carries line data. Low only when the equalizer has lost the line: the lane
+       returns to hunt at once, without a marker loss. ``clk_lane`` is the line's own symbol clock
+       over 96, so valid stays high while the line runs.
    * - ``rsdN_data``
      - out
      - 180
@@ -330,7 +332,10 @@ RO is read-only, RW read-write, W1C cleared where a one is written, RC cleared b
 ``CONFIG.groups`` reaches every lane through registers along the row, at most four cycles after the
 write, and the write is acknowledged after that. A lane that is locked then expects its next
 marker at the new spacing, so a changed value drops lock after three markers and
-the lanes relock. A value of 0 is not a supported spacing. A lane then takes every block as a
+the lanes relock. A lane that has found a marker counts its period against the spacing in force in
+every cycle, so one that has already counted past a new, shorter spacing takes its next cycle as a
+marker slot. While ``CONFIG.groups`` differs from the line's spacing, the lanes' output is not
+defined until they relock. A value of 0 is not a supported spacing. A lane then takes every block as a
 marker slot, so it never locks on a line that carries data blocks. On a line of marker blocks
 alone, each index one above the last, it locks at the second marker but delivers nothing. None
 of those markers reaches the lane's path select or deskew FIFO, so ``rsdN_valid`` and
@@ -360,8 +365,9 @@ Requests that meet
        value; a write made before the reset is lost with the reset.
    * - ``rst_reg_n`` during a transfer
      - ``reg_ack`` and the port registers clear. A write that the lane domain had already seen is
-       kept. The lane side ends its half of the handshake, and a request made after the reset is
-       launched only once the synchronised acknowledge is low.
+       kept. A read of an RC counter that the lane domain had already carried out has cleared it,
+       and that count is lost. The lane side ends its half of the handshake, and a request made
+       after the reset is launched only once the synchronised acknowledge is low.
    * - A request in the first ``clk_reg`` cycle after either reset ends
      - It is carried out normally.
 

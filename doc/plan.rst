@@ -127,6 +127,8 @@ starts with a codeword. Output cycle ``c`` of a period (counting data cycles onl
 offset ``(68 - 18c mod 68) mod 68``. The pattern repeats every 34 data cycles.
 
 The two cycles of a marker block leave with ``rsd_valid`` low; ``rsd_marker`` is high on the first.
+Once deskew is done this holds for every marker block, also ahead of a period that is not
+delivered, such as the period of lock.
 
 Lane partition
 --------------
@@ -178,11 +180,12 @@ and at both cycle phases, over a window of two cycles. It works in three states:
   lane number must equal ``cfg_lane_id``.
 - *Verify*: one period later the pattern must match again at the same offset, with the right lane
   number and an index one above the first. Then the lane is locked, and its own marker index
-  counter is loaded with the index of this marker. Otherwise it goes back to hunt.
+  counter is loaded with the index of this marker. Otherwise it goes back to hunt. That marker is
+  not taken as the first match of the new hunt.
 - *Locked*: at each expected marker slot the index counter steps by one. The marker is good when the
   pattern matches exactly at the locked offset, the lane number is right and the voted index equals
-  the counter. Three bad markers in a row return the lane to hunt. Each bad marker while locked
-  pulses ``sts_marker_loss``.
+  the counter. Three bad markers in a row return the lane to hunt, and the third is not taken as the
+  first match of the new hunt. Each bad marker while locked pulses ``sts_marker_loss``.
 
 While locked, the aligner delivers each cycle's 576 bits shifted to the block boundary, with flags
 for the first cycle of a block and for marker blocks. The marker block's tag, the lane's own marker index,
@@ -229,9 +232,9 @@ For each codeword the decoder:
    hard decisions pass unchanged.
 
 The decoder outputs the 120 data bits, the number of positions changed (0 to ``LRP_COUNT + 1``, over
-all 128 positions) and the uncorrectable flag. The cost ``2 r + 1`` makes every flip cost something,
-so flipping three unreliable bits never beats correcting one. With the limit, a word whose best
-candidate changes a reliable bit beside a flipped one is reported uncorrectable.
+all 128 positions) and the uncorrectable flag. The cost ``2 r + 1`` makes every flip cost
+something. With the limit, a word whose best candidate changes a reliable bit beside a flipped one
+is reported uncorrectable.
 
 ``LRP_COUNT`` is set in ``ifec_pkg`` within 1 to 3; throughput does not depend on it. We set it to
 1 from the first full synthesis of the lane. At 2 the lane came to about 35,000 cells, and each
@@ -277,7 +280,8 @@ Deskew FIFO
 
 The FIFO is four 32x46 memories side by side, 32 entries of 184 bits (data, valid, codeword start,
 marker), written every cycle. While ``dsk_rd_en`` is low the write address returns to 0 at every
-marker block, ``dsk_marker`` pulses, and nothing is read. When ``dsk_rd_en`` rises the lane reads from
+marker block, ``dsk_marker`` pulses, and nothing is read. The marker block that completes lock is
+written and reported too. When ``dsk_rd_en`` rises the lane reads from
 address 0 on, one entry a cycle, and writing runs on without restarting. ``rsd_valid`` is low
 while ``dsk_rd_en`` is low.
 
@@ -333,7 +337,7 @@ The controller opens a 24-cycle window at the first ``dsk_marker`` report. If al
 inside it, it raises ``dsk_rd_en``, a registered broadcast through the same stage as the
 sequencer's commands, so every lane reads its marker entry in the same cycle. Otherwise it discards the reports and tries again at the next marker, so reports
 from two periods are never paired. ``dsk_rd_en`` falls when any lane loses lock, since the RS
-codewords are striped across all eight lanes. Up to 24 cycles of lane skew are covered: 32 entries
+codewords are striped across all eight lanes. Up to 23 cycles of lane skew are covered: 32 entries
 less the control loop and a margin.
 
 Counters and registers
@@ -358,8 +362,8 @@ Latency
 
    * - Stage
      - Cycles
-   * - Input register, aligner
-     - 1 + 3
+   * - Aligner, after the input register's edge
+     - 3
    * - Deinterleaver
      - 84
    * - Codeword gearbox, decoders, output gearbox
@@ -371,8 +375,10 @@ Latency
    * - Output register, spine
      - 1 + 2
    * - Total
-     - 119
+     - 118
 
-The limit is 127 cycles, measured from the top input pins to the top output pins in either mode,
-with the deskew occupancy of the latest lane, which is the control loop only. The decoder may
-therefore grow to 24 cycles. The bench measures 118 cycles.
+The count runs from the ``clk_lane`` edge at which the input register takes the first bit of the
+latest lane's marker block on ``eqN_soft`` to the edge that raises ``rsdN_marker``. The limit is 127
+cycles, from the top input pins to the top output pins in either mode, with the deskew occupancy
+of the latest lane, which is the control loop only. The decoder may therefore grow to 25 cycles.
+The bench measures 118 cycles, and 117 for some combinations of the lanes' symbol offsets.
