@@ -6,12 +6,15 @@
 # the base top is laid out on the views of the base partition's first ECO round, beside its last
 # round, and its ECO and final database follow the partition's final views;
 # the strip top is then laid out beside the base's sign-off runs. A failing sign-off run or check
-# does not stop the rest; the script fails at the end if any did. A failing build stops it.
+# does not stop the rest; the script fails at the end if any did, or if any level's run ended
+# with another verdict than SIGNOFF PASS (SIGNOFF OPEN exits 0 but signs nothing off). A failing
+# build stops it.
 set -u -o pipefail
 threads=${THREADS:-8}
 logs=build/signoff-all
 mkdir -p "$logs"
 failed=()
+unsigned=()
 
 build() {  # make arguments; stops the script on failure
   local log="$logs/make_$(echo "$*" | tr ' =/' '___').log"
@@ -23,7 +26,20 @@ check() {  # any command; its failure is counted
   "$@" || { failed+=("$*"); echo "FAIL: $*"; }
 }
 signoff_run() {  # configuration, out folder, variant
-  check signoff run "$1" -j "$threads" --record --out "build/signoff/$2" ${3:+-D variant=$3}
+  local log="$logs/signoff_$2.log"
+  echo "check: signoff run $1 ${3:+-D variant=$3} (log $log)"
+  signoff run "$1" -j "$threads" --record --out "build/signoff/$2" ${3:+-D variant=$3} 2>&1 | tee "$log"
+  local status=${PIPESTATUS[0]}
+  local verdict
+  verdict=$(verdict_of "$log")
+  if [ "$status" -ne 0 ]; then
+    failed+=("signoff run $1 ($2): ${verdict:-no verdict}, exit $status")
+  elif [ "$verdict" != "SIGNOFF PASS" ]; then
+    unsigned+=("$2: ${verdict:-no verdict line}")
+  fi
+}
+verdict_of() {  # a sign-off log; prints the verdict of its last line, if it has one
+  tail -n 1 "$1" | grep -oE '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' || true
 }
 own_checks() {  # variant
   check make VARIANT="$1" scan-shift-lane vt-share-lane scan-shift-top vt-share-top flat-timing-top check-channels-top
@@ -58,9 +74,15 @@ check bash scripts/xcheck_reset.sh
 check make VARIANT=base handoff
 check make VARIANT=strip handoff
 
+if [ ${#unsigned[@]} -gt 0 ]; then
+  echo "make signoff: ${#unsigned[@]} not signed off:"
+  printf '  %s\n' "${unsigned[@]}"
+fi
 if [ ${#failed[@]} -gt 0 ]; then
   echo "make signoff: ${#failed[@]} failed:"
   printf '  %s\n' "${failed[@]}"
+fi
+if [ ${#unsigned[@]} -gt 0 ] || [ ${#failed[@]} -gt 0 ]; then
   exit 1
 fi
-echo "make signoff: every sign-off run and own check passed"
+echo "make signoff: every level signed off (SIGNOFF PASS) and every own check passed"
