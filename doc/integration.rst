@@ -133,9 +133,11 @@ What each view rests on:
   constraints' derates aside while it times the model and times every input from an ideal edge.
   A second session at each corner (``flow/ifec_lane/views_checks.tcl``) therefore times each
   input's setup and hold arcs again with the 5 % derates of ``views.sdc``, setup with the input at
-  an 80 ps slew and hold from an ideal edge, and writes those values over the model's. Each data
-  input of the model carries ``max_transition : 80`` (ps), which a top's slew repair and a slew
-  check then hold the top to. On ``rx_soft[383]`` of ``lane-base-13``'s slow model the setup arc
+  its group's slew budget and hold from an ideal edge, and writes those values over the model's.
+  The equalizer inputs (``rx_soft``, ``rx_valid``) have a budget of 80 ps and every other data
+  input one of 200 ps. Each data input of the model carries its budget as its ``max_transition``,
+  which a top's slew repair and a slew check then hold the top to. On ``rx_soft[383]`` of
+  ``lane-base-13``'s slow model (80 ps budget on every input) the setup arc
   went from -98.9 ps to -48.1 ps: 23.5 ps from the derates and 27.3 ps from the input slew, the
   two parts by which the top's flat timing (``top-base-16``) missed and the model passed. The
   model's delay arcs (clock to output) stay nominal, and the top's own derates apply to them.
@@ -152,9 +154,9 @@ What integration must keep:
   another revision's model, is not balanced.
 - Port budgets: 300 ps for the equalizer inputs and 380 ps for the RS outputs against
   ``clk_lane``, and the register port's 4 ns against ``clk_reg``, as in ``func.sdc``.
-- Input slew of the partition: at most 80 ps at every data input of ``ifec_lane`` at each corner,
-  the slew at which its models time setup; a faster edge only helps setup, and hold is timed from
-  an ideal edge. The routed top ``top-base-18`` breaks this on 60 pins at SS, all control inputs
-  (sequencer commands, deskew read enable, resets, up to 0.300 ns), which cross the die and need
-  no tight budget; the models are to carry one budget a group, tight on the equalizer inputs
-  alone, and until then the top's sign-off fails its slew check there.
+- Input slew of the partition at each corner: at most 80 ps at the equalizer inputs and 200 ps at
+  every other data input of ``ifec_lane``, the slews at which its models time setup; a faster edge
+  only helps setup, and hold is timed from an ideal edge. The routed top ``top-base-18``, laid out
+  against models with 80 ps on every input, reached 200 to 300 ps on the control inputs (sequencer
+  commands, deskew read enable, resets), which cross the die; no top has yet been laid out against
+  the models with a budget a group.

@@ -16,11 +16,15 @@
 # inputs through buffers and wires: on top-base-17's global-routed database the equalizer inputs
 # reached the partitions at 62 ps of slew at SS (median, 77.5 ps at most) and the sequencer
 # commands at up to 254 ps, and in top-base-16's flat timing the partition's first buffer on
-# eq3_soft[383] took 53.8 ps where the ideal edge gives 27.8. So setup is timed here with every
-# data input at a slew budget, and hold from an ideal edge, the earlier arrival; each data input
-# of the model carries the budget as its max_transition, which a top's slew repair and sign-off's
-# slew check then hold it to.
-set input_slew_budget 80.0             ;# ps, at every corner
+# eq3_soft[383] took 53.8 ps where the ideal edge gives 27.8. So setup is timed here with each
+# data input at its group's slew budget, and hold from an ideal edge, the earlier arrival; each
+# data input of the model carries its budget as its max_transition, which a top's slew repair and
+# sign-off's slew check then hold it to. The equalizer inputs need a tight budget, since their
+# setup is the top's closest margin. The control inputs cross the die from the centre and reached
+# 200 to 300 ps in top-base-18, and have room in their setup for a looser one.
+set equalizer_inputs {rx_soft* rx_valid}
+set equalizer_slew_budget 80.0         ;# ps, at every corner
+set control_slew_budget 200.0          ;# ps, every other data input
 # VIEW_ROLE, VIEWS_DB, VIEWS_DIR and VIEWS_SPEF as for views.tcl.
 source flow/common/views.tcl
 source flow/ifec_lane/config.tcl
@@ -77,8 +81,21 @@ foreach port [get_ports -filter "direction == input"] {
     lappend inputs $name
   }
 }
+set equalizer {}
+foreach port [get_ports $equalizer_inputs] {
+  lappend equalizer [get_full_name $port]
+}
+set budget {}
+foreach name $inputs {
+  dict set budget $name [expr {$name in $equalizer ? $equalizer_slew_budget : $control_slew_budget}]
+}
+if {[llength $equalizer] == 0 || [llength $equalizer] == [llength $inputs]} {
+  error "[llength $equalizer] of [llength $inputs] data inputs match the equalizer group $equalizer_inputs"
+}
 set_input_delay 0 -clock $clock [get_ports $inputs]
-set_input_transition -max $input_slew_budget [get_ports $inputs]
+foreach name $inputs {
+  set_input_transition -max [dict get $budget $name] [get_ports $name]
+}
 set_input_transition -min 0 [get_ports $inputs]
 
 # The model's check arcs: pin, timing type and edge of each scalar value, in the order written.
@@ -145,7 +162,7 @@ set pin ""
 set type ""
 set edge ""
 set out {}
-set budgets 0
+set budgets {}
 foreach line $lib_lines {
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
     set pin $name
@@ -162,8 +179,8 @@ foreach line $lib_lines {
   }
   lappend out $line
   if {[regexp {^(\s*)direction\s*:\s*input\s*;} $line -> indent] && $pin in $inputs} {
-    lappend out "${indent}max_transition : $input_slew_budget;"
-    incr budgets
+    lappend out "${indent}max_transition : [dict get $budget $pin];"
+    dict incr budgets [dict get $budget $pin]
   }
 }
 set channel [open $lib_file.tmp w]
@@ -171,8 +188,14 @@ puts -nonewline $channel [join $out \n]
 close $channel
 file rename -force $lib_file.tmp $lib_file
 
-if {$budgets != [llength $inputs]} {
-  error "max_transition written on $budgets of [llength $inputs] data inputs"
+set written 0
+foreach value [dict values $budgets] {
+  incr written $value
 }
-stage_report $report "input check arcs of ifec_lane_$role.lib timed again with the derates of views.sdc, setup at $input_slew_budget ps of input slew: $raised" \
-  "largest increase: $largest_arc" "data inputs with max_transition $input_slew_budget ps: $budgets"
+if {$written != [llength $inputs]} {
+  error "max_transition written on $written of [llength $inputs] data inputs"
+}
+stage_report $report "input check arcs of ifec_lane_$role.lib timed again with the derates of views.sdc, setup at each input's slew budget: $raised" \
+  "largest increase: $largest_arc" \
+  "equalizer inputs with max_transition $equalizer_slew_budget ps: [dict get $budgets $equalizer_slew_budget]" \
+  "other data inputs with max_transition $control_slew_budget ps: [dict get $budgets $control_slew_budget]"
