@@ -22,7 +22,8 @@
                  "+test=registers",
                  "+test=tied_pending",
                  "+test=quick_relock_plain",
-                 "+test=offset_sweep"]
+                 "+test=offset_sweep",
+                 "+test=valid_drop"]
   },
   "spec": "doc/plan.rst",
   "model": "model/ifec_model.py",

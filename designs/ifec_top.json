@@ -24,7 +24,8 @@
                  "+test=tied_pending",
                  "+test=quick_relock",
                  "+test=quick_relock_plain",
-                 "+test=offset_sweep"]
+                 "+test=offset_sweep",
+                 "+test=valid_drop"]
   },
   "spec": "doc/plan.rst",
   "model": "model/ifec_model.py",

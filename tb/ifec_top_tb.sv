@@ -437,6 +437,7 @@ module ifec_top_tb;
   longint alone_from [LANES];        // far-end cycle from which it sends marker blocks alone
   int     alone_index [LANES];       // index of the first of those markers
   longint valid_drop;                // input cycle in which every eqN_valid is low
+  longint line_slip;                 // input cycle from which every line arrives a cycle late
 
   logic [SOFT_W-1:0] pre_ring [LANES][128];
   logic [SOFT_W-1:0] line_ring [LANES][32];
@@ -1139,7 +1140,7 @@ module ifec_top_tb;
     end
 
     for (int lane = 0; lane < LANES; lane++) begin
-      tl = cycle - k0 - skew_bits[lane] / 192;
+      tl = cycle - k0 - skew_bits[lane] / 192 - longint'(cycle >= line_slip);
       shift = 3 * (skew_bits[lane] % 192);
       high = (far_end_on && tl >= 0) ? line_ring[lane][tl % 32] : '0;
       low = (far_end_on && tl >= 1) ? line_ring[lane][(tl - 1) % 32] : '0;
@@ -2269,12 +2270,12 @@ module ifec_top_tb;
 
   // CONFIG 0 IN THE MIDDLE OF A BLOCK
   // The write moves a locked lane's slot to the cycle after it meets the aligner, here the
-  // second cycle of block B of the pattern period, and every later slot up to the unlock falls on
-  // a second cycle too. Only the last of them, in block B + 1, leaves the deinterleaver's marker
-  // delay, so that block has two first cycles. It is counted from its second cycle's bits 0 to
-  // 127, twice, and codeword 2 of block B, which decoder B's input holds over a first cycle.
-  // The slot is moved at least 96 cycles into the period, after the period's own marker has left
-  // that delay, which a nearer slot would otherwise take over.
+  // second cycle of block B of the pattern period, and the lane unlocks from block B + 2 on. A
+  // block counts only if both cycles of its branch 2, which the aligner takes 80 cycles after
+  // its branch 0, came before that, so blocks 0 to B - 39 count, and none of the blocks that the
+  // moved slots cut. The slot is moved at least 96 cycles into the period, after the period's own
+  // marker has left the deinterleaver's marker delay, which a nearer slot would otherwise take
+  // over.
   task automatic groups_drop(input int lane);
     // the slot moves in cycle N + GROUPS_DELAY, N being the cycle at the rising edge of clk_reg
     // on which the request leaves the port
@@ -2316,23 +2317,22 @@ module ifec_top_tb;
     $display("CONFIG 0 aimed at block %0d of period %0d in lane %0d, slot moved at cycle %0d", block, period, lane,
              restart);
 
-    // blocks 0 to B as usual, and for block B + 1 codeword 2 of block B once more
+    // blocks 0 to B - 39, each uncorrectable and the even ones with one corrected bit
     wait_cycle(restart + 150);
     reg_read(16'h0100 + 16'(16 * lane), corrected);
     reg_read(16'h0104 + 16'(16 * lane), uncorrectable);
-    want_corrected = (block + 2) / 2 + int'(block % 2 == 0);
-    if (uncorrectable !== 32'(block + 1) || corrected !== 32'(want_corrected)) begin
+    want_corrected = (block - 37) / 2;
+    if (uncorrectable !== 32'(block - 38) || corrected !== 32'(want_corrected)) begin
       fail($sformatf("CONFIG 0 at block %0d: CORRECTED_%0d %0d and UNCORRECTABLE_%0d %0d, expected %0d and %0d",
-                     block, lane, corrected, lane, uncorrectable, want_corrected, block + 1));
+                     block, lane, corrected, lane, uncorrectable, want_corrected, block - 38));
     end
   endtask
 
   // QUICK RELOCK OVER A SWITCH TO FEC
   // Every lane unlocks right after the first data block behind the switch marker to FEC, and
-  // relocks at CONFIG.groups 0 on marker blocks alone. That block leaves by the FEC path only if
-  // the path kept writing its memories while the lane was unlocked, and lane 7 carries the
-  // pattern block there, so its counters must read one corrected bit and one uncorrectable
-  // codeword.
+  // relocks at CONFIG.groups 0 on marker blocks alone. Lane 7 carries the pattern block there,
+  // whose branches 1 and 2 the aligner took while the lane was unlocked, so it carries no line
+  // data and its counters must stay at zero.
   // Lane 7 must relock in the cycle in which the switch marker leaves its deinterleaver delay. A
   // cycle earlier, the relock marker replaces it there, and a cycle later, the FEC path sleeps on
   // the block's memory read. A hold command from lanes 0 to 6 reaches lane 7 in that same cycle
@@ -2394,12 +2394,12 @@ module ifec_top_tb;
     reg_access_now(1'b1, 16'h0004, 32'd0, seen);
     $display("quick relock: switch marker in at cycle %0d, CONFIG 0 from cycle %0d", marker_in, restart);
 
-    // the block counted by the FEC path
+    // the block cut by the loss, not counted
     wait_cycle(marker_in + 260);
     reg_read(16'h0100 + 16'(16 * 7), corrected);
     reg_read(16'h0104 + 16'(16 * 7), uncorrectable);
-    if (corrected !== 32'd1 || uncorrectable !== 32'd1) begin
-      fail($sformatf("quick relock: CORRECTED_7 %0d and UNCORRECTABLE_7 %0d, expected 1 and 1", corrected,
+    if (corrected !== 32'd0 || uncorrectable !== 32'd0) begin
+      fail($sformatf("quick relock: CORRECTED_7 %0d and UNCORRECTABLE_7 %0d, expected 0 and 0", corrected,
                      uncorrectable));
     end
 
@@ -2417,11 +2417,8 @@ module ifec_top_tb;
   // QUICK RELOCK ON THE PLAIN PATH
   // The same loss and relock as in quick_relock, with the line on plain throughout and lane 0
   // relocking last. The hold command to FEC from the rounds of lanes 1 to 7 is applied at the
-  // plain marker in flight, so the pattern block behind it leaves lane 0 by the FEC path,
-  // although that path slept when the block's branch 0 was written. Lane 0 sends zero data
-  // before that period, so the stale branch 0 words read as zeros. Only codeword 2, which came
-  // through branches 1 and 2 while the lane was unlocked, is decoded from its own bits, so the
-  // counters must read one corrected bit and no uncorrectable codeword.
+  // plain marker in flight. The pattern block behind it came partly while lane 0 was unlocked,
+  // so it carries no line data and the counters must stay at zero.
   task automatic test_quick_relock_plain();
     localparam int MARKER       = 4;
     localparam int VALID_DROP   = 6;
@@ -2480,13 +2477,71 @@ module ifec_top_tb;
     reg_access_now(1'b1, 16'h0004, 32'd0, seen);
     $display("quick relock on plain: marker in at cycle %0d, CONFIG 0 from cycle %0d", marker_in, restart);
 
-    // the block counted by the FEC path
+    // the block cut by the loss, not counted
     wait_cycle(marker_in + 260);
     reg_read(16'h0100, corrected);
     reg_read(16'h0104, uncorrectable);
-    if (corrected !== 32'd1 || uncorrectable !== 32'd0) begin
-      fail($sformatf("quick relock on plain: CORRECTED_0 %0d and UNCORRECTABLE_0 %0d, expected 1 and 0", corrected,
+    if (corrected !== 32'd0 || uncorrectable !== 32'd0) begin
+      fail($sformatf("quick relock on plain: CORRECTED_0 %0d and UNCORRECTABLE_0 %0d, expected 0 and 0", corrected,
                      uncorrectable));
+    end
+    finish_run(2 * 136);
+  endtask
+
+  // ONE CYCLE WITHOUT VALID ON AN ERROR-FREE FEC LINE
+  // Every eqN_valid is low for one cycle between two markers of every lane, and the line stalls
+  // over that cycle and runs on a cycle late, so every lane hunts again. The blocks whose later
+  // branches the aligner took after the loss carry no line data, and no block of the line has an
+  // error, so both counters of every lane must read zero after the gap.
+  task automatic test_valid_drop();
+    localparam int MARGIN = 8;
+    localparam int SETTLE = 400;
+    logic [31:0] seen;
+    logic [31:0] corrected;
+    logic [31:0] uncorrectable;
+    longint      first;
+    longint      last;
+    longint      drop;
+    int          period;
+    watchdog_cycles = 6000;
+    bring_up(1, -8);
+    wait_all_synced(3);
+    wait_cycle(cycle + 2 * period_cycles);
+
+    // gap at least MARGIN cycles from the marker blocks of every lane
+    period = int'((cycle - k0) / period_cycles) + 1;
+    first = 0;
+    last = 64'h7FFF_FFFF_FFFF_FFFF;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (slot_cycle(lane, period) + MARGIN > first) begin
+        first = slot_cycle(lane, period) + MARGIN;
+      end
+      if (ksync(lane, period + 1) - MARGIN < last) begin
+        last = ksync(lane, period + 1) - MARGIN;
+      end
+    end
+    drop = first + $urandom_range(int'(last - first));
+    valid_drop = drop;
+    line_slip = drop;
+    $display("valid drop: every eqN_valid low in cycle %0d, between markers %0d and %0d", drop, period,
+             period + 1);
+    wait_cycle(drop);
+    sb_suspend = 1'b1;
+
+    // every lane hunts again
+    reg_read(16'h0008, seen);
+    if (seen[7:0] !== 8'd0) begin
+      fail($sformatf("STATUS 0x%08h after the valid drop, expected no lane locked", seen));
+    end
+
+    wait_cycle(drop + SETTLE);
+    for (int lane = 0; lane < lane_count; lane++) begin
+      reg_read(16'h0100 + 16'(16 * lane), corrected);
+      reg_read(16'h0104 + 16'(16 * lane), uncorrectable);
+      if (corrected !== 32'd0 || uncorrectable !== 32'd0) begin
+        fail($sformatf("valid drop: CORRECTED_%0d %0d and UNCORRECTABLE_%0d %0d, expected 0 and 0", lane, corrected,
+                       lane, uncorrectable));
+      end
     end
     finish_run(2 * 136);
   endtask
@@ -2620,6 +2675,7 @@ module ifec_top_tb;
       "quick_relock": test_quick_relock();
       "quick_relock_plain": test_quick_relock_plain();
       "offset_sweep": test_offset_sweep();
+      "valid_drop": test_valid_drop();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run(0);
@@ -2648,6 +2704,7 @@ module ifec_top_tb;
     zero_lane = -1;
     zero_until = -1;
     valid_drop = -1;
+    line_slip = 64'h7FFF_FFFF_FFFF_FFFF;
     case_count = 0;
     rst_lane_n = 1'b0;
     rst_reg_n = 1'b0;

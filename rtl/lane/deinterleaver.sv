@@ -69,11 +69,19 @@ module deinterleaver
   // than the delay, so each is carried by a down counter rather than an 84-stage shift register.
   // A marker slot brought closer by a change of CONFIG.groups replaces the one in flight, and
   // the lane drops lock over such a change anyway.
+  // A block is valid only if all three branches of both its cycles were written while the lane
+  // was locked. Lock takes effect with branch 0's delay (84 cycles). Loss of lock takes effect
+  // with the last branch's, one cycle early, so that a block whose second cycle's last branch
+  // was written after the loss loses its first cycle too. A loss that takes effect while a lock
+  // from before it is still in flight drops that lock, since every block that the lock would
+  // open has a branch written after the loss. At that moment such a lock's count is below
+  // LOAD - FALL_LOAD, and a lock from after the loss has a count above it.
   localparam int EVENTS = 3;
   localparam int RISE = 0;
   localparam int FALL = 1;
   localparam int MARK = 2;
-  localparam logic [6:0] LOAD = 7'(DEINT_DEPTH + 2);
+  localparam logic [6:0] LOAD      = 7'(DEINT_DEPTH + 2);
+  localparam logic [6:0] FALL_LOAD = LOAD - 7'(40 * (BRANCHES - 1)) - 7'd1;
 
   logic              valid_seen;
   logic [EVENTS-1:0] event_in;
@@ -102,14 +110,14 @@ module deinterleaver
         event_busy[e] <= 1'b0;
       end else if (event_in[e]) begin
         event_busy[e] <= 1'b1;
-      end else if (event_out[e]) begin
+      end else if (event_out[e] || (e == RISE && event_out[FALL] && event_count[e] < LOAD - FALL_LOAD)) begin
         event_busy[e] <= 1'b0;
       end
     end
 
     always_ff @(posedge clk) begin
       if (event_in[e]) begin
-        event_count[e] <= LOAD;
+        event_count[e] <= (e == FALL) ? FALL_LOAD : LOAD;
       end else begin
         event_count[e] <= event_count[e] - 7'd1;
       end
@@ -123,7 +131,7 @@ module deinterleaver
       dl_marker     <= 1'b0;
       marker_second <= 1'b0;
     end else begin
-      dl_valid      <= event_out[RISE] | (dl_valid & ~event_out[FALL]);
+      dl_valid      <= (event_out[RISE] | dl_valid) & ~event_out[FALL];
       dl_first      <= event_out[MARK] | ~dl_first;
       dl_marker     <= event_out[MARK] | marker_second;
       marker_second <= event_out[MARK];
