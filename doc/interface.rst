@@ -274,7 +274,12 @@ Every ``reg_*`` input is registered on ``clk_reg`` at the port, and ``reg_ack`` 
 come from ``clk_reg`` registers. The request crosses to ``clk_lane`` through a two-flop
 synchroniser. Address, write flag and data are held for the whole transfer and are sampled in
 ``clk_lane`` only once the synchronised request is seen. The acknowledge returns through a
-two-flop synchroniser, and read data is loaded into the ``clk_reg`` read register as it rises.
+two-flop synchroniser, and read data is loaded into the ``clk_reg`` read register as it rises. The
+lane half holds its read data until the next access. After a lane reset it raises a reset note,
+which also crosses through a two-flop synchroniser, and takes no request until the ``clk_reg``
+half has answered it. The ``clk_reg`` half completes no transfer while the note or its answer is
+high, so read data is steady across the edge that loads it, also when a lane reset meets a
+transfer.
 
 Registers
 ---------
@@ -360,9 +365,14 @@ Requests that meet
      - The switch completes or the lanes relock as above; the order is that of the cycles in which
        the write and the markers meet the lanes.
    * - ``rst_lane_n`` during a transfer
-     - ``reg_ack`` stays low while the lane domain is in reset. The held request is carried out
-       after the reset ends, against the reset state, and then acknowledged. A read returns a reset
-       value; a write made before the reset is lost with the reset.
+     - ``reg_ack`` stays low while the lane domain is in reset. If the acknowledge reaches the
+       first flop of its ``clk_reg`` synchroniser at an earlier edge than the lane reset reaches
+       the first flop of its own, the transfer completes as it would have without the reset, and
+       a read returns the value read before the reset. A reset too short for ``clk_reg`` to take
+       counts as later. Otherwise the held request is carried out after the reset ends, against
+       the reset state, once the ``clk_reg`` half has answered the lane half's reset note, and
+       then acknowledged. A read returns a reset value, and a write made before the reset is lost
+       with the reset.
    * - ``rst_reg_n`` during a transfer
      - ``reg_ack`` and the port registers clear. A write that the lane domain had already seen is
        kept. A read of an RC counter that the lane domain had already carried out has cleared it,

@@ -47,13 +47,13 @@ reason = "scan inputs in functional mode: scan_en is held at 0, so every scan fl
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["port_request*"]
-reason = "register port request, clk_reg to clk_lane"
+from = ["port_request*", "port_note_taken*"]
+reason = "register port request and the answer to the lane half's reset note, clk_reg to clk_lane"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["port_acknowledge*", "core_reset_n*"]
-reason = "register port acknowledge and the lane domain's reset flag, clk_lane to clk_reg"
+from = ["port_acknowledge*", "port_reset_note*", "core_reset_n*"]
+reason = "register port acknowledge, the lane half's reset note and the lane domain's reset flag, clk_lane to clk_reg"
 
 [[crossing]]
 scheme = "qualified"
@@ -63,7 +63,7 @@ reason = "write flag, address and write data are held from a clk_reg cycle befor
 [[crossing]]
 scheme = "qualified"
 from = ["file_read_data*"]
-reason = "read data is held from before the acknowledge rises until the next access, and is loaded into reg_rdata only once the synchronised acknowledge is seen"
+reason = "read data is held from before the acknowledge rises until the next access, and after a lane reset until the clk_reg half has answered the lane half's reset note, so it stays steady under a completion on an acknowledge taken before the reset; it is loaded into reg_rdata only once the synchronised acknowledge is seen"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

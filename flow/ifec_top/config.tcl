@@ -51,8 +51,8 @@ set centre_width 60.0                  ;# sequencer and deskew controller, betwe
 set south_width 24.0                   ;# status stages, counters and read chain of one lane
 set centre_cells {u_mode_sequencer.* u_deskew_ctrl.* u_east_lane* u_reg_file.* u_reg_lane_port.*
   report_* deskew_* seq_cmd_* dsk_rd_en* file_* cfg_groups* core_reset_n* u_lane_reset_sync.* lane_reset_sync_n*
-  port_acknowledge*}
-set register_cells {u_reg_host_port.* port_request* port_write* port_address* reg_ack* reg_rdata* reg_reset_n*
+  port_acknowledge* port_reset_note*}
+set register_cells {u_reg_host_port.* port_request* port_note_taken* port_write* port_address* reg_ack* reg_rdata* reg_reset_n*
   u_reg_reset_sync.*}
 set south_cells {u_south_a_lane%N.* u_south_b_lane%N.* u_row_lane%N.*}
 set south_buses {counter 96 inward_data 32 south_corrected 4 event_corrected 4 south_uncorrectable 2 event_uncorrectable 2}

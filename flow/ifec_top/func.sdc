@@ -44,22 +44,24 @@ set_output_delay {*}$reg_outside -max 4000 $register_outputs
 set_output_delay {*}$reg_outside -min 0 $register_outputs
 
 # REGISTER PORT CROSSINGS
-# The request and the held write flag, address and data go from clk_reg to clk_lane. The request
-# is taken through a two-flop synchroniser. The held buses are loaded a clk_reg cycle before the
+# The request, the answer to the lane half's reset note and the held write flag, address and data
+# go from clk_reg to clk_lane. The request and the answer are each taken through a two-flop
+# synchroniser. The held buses are loaded a clk_reg cycle before the
 # request rises and are sampled only once the synchronised request is seen, so a bound of one lane
 # period settles every bit first. Hold has no meaning between the two clocks.
 set_max_delay 846.2 -ignore_clock_latency \
-  -from [get_cells {port_request* port_write* port_address*}] -to [get_clocks clk_lane]
+  -from [get_cells {port_request* port_note_taken* port_write* port_address*}] -to [get_clocks clk_lane]
 set_false_path -hold \
-  -from [get_cells {port_request* port_write* port_address*}] -to [get_clocks clk_lane]
+  -from [get_cells {port_request* port_note_taken* port_write* port_address*}] -to [get_clocks clk_lane]
 
-# The acknowledge and the lane reset flag go back to clk_reg through two-flop synchronisers. The
-# read data is held from before the acknowledge rises until the request falls, and is loaded only
+# The acknowledge, the reset note and the lane reset flag go back to clk_reg through two-flop
+# synchronisers. The read data is held from before the acknowledge rises until the request falls,
+# and after a lane reset until the clk_reg half has answered the reset note, and is loaded only
 # once the synchronised acknowledge is seen, so it is bounded like the other held buses.
 set_max_delay 846.2 -ignore_clock_latency \
-  -from [get_cells {port_acknowledge* core_reset_n* file_read_data*}] -to [get_clocks clk_reg]
+  -from [get_cells {port_acknowledge* port_reset_note* core_reset_n* file_read_data*}] -to [get_clocks clk_reg]
 set_false_path -hold \
-  -from [get_cells {port_acknowledge* core_reset_n* file_read_data*}] -to [get_clocks clk_reg]
+  -from [get_cells {port_acknowledge* port_reset_note* core_reset_n* file_read_data*}] -to [get_clocks clk_reg]
 
 # RESETS
 # Both resets are asynchronous inputs that reach only the first stage of their reset

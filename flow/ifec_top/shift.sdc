@@ -54,13 +54,13 @@ set_output_delay {*}$reg_outside -min 0 $register_outputs
 # stay in the netlist. They keep the bound of functional mode, one lane period, with the same
 # reasons: a synchroniser behind each control signal and held buses sampled only after it.
 set_max_delay 846.2 -ignore_clock_latency \
-  -from [get_cells {port_request* port_write* port_address*}] -to [get_clocks clk_lane]
+  -from [get_cells {port_request* port_note_taken* port_write* port_address*}] -to [get_clocks clk_lane]
 set_false_path -hold \
-  -from [get_cells {port_request* port_write* port_address*}] -to [get_clocks clk_lane]
+  -from [get_cells {port_request* port_note_taken* port_write* port_address*}] -to [get_clocks clk_lane]
 set_max_delay 846.2 -ignore_clock_latency \
-  -from [get_cells {port_acknowledge* core_reset_n* file_read_data*}] -to [get_clocks clk_reg]
+  -from [get_cells {port_acknowledge* port_reset_note* core_reset_n* file_read_data*}] -to [get_clocks clk_reg]
 set_false_path -hold \
-  -from [get_cells {port_acknowledge* core_reset_n* file_read_data*}] -to [get_clocks clk_reg]
+  -from [get_cells {port_acknowledge* port_reset_note* core_reset_n* file_read_data*}] -to [get_clocks clk_reg]
 
 # RESETS
 # Asynchronous inputs in every mode, bounded as in functional mode.

@@ -138,6 +138,8 @@ module ifec_top
   logic [15:0]                       port_address;
   logic [31:0]                       port_write_data;
   logic                              port_acknowledge;
+  logic                              port_reset_note;
+  logic                              port_note_taken;
   logic                              file_access;
   logic                              file_write;
   logic [15:0]                       file_address;
@@ -1482,6 +1484,8 @@ module ifec_top
     .host_write_data (port_write_data),
     .acknowledge     (port_acknowledge),
     .lane_reset_n    (core_reset_n),
+    .reset_note      (port_reset_note),
+    .note_taken      (port_note_taken),
     .lane_read_data  (file_read_data)
   );
 
@@ -1493,6 +1497,8 @@ module ifec_top
     .host_address    (port_address),
     .host_write_data (port_write_data),
     .acknowledge     (port_acknowledge),
+    .reset_note      (port_reset_note),
+    .note_taken      (port_note_taken),
     .access          (file_access),
     .write           (file_write),
     .address         (file_address),

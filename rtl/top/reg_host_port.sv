@@ -18,12 +18,15 @@ module reg_host_port (
   output logic [31:0] host_write_data,
   input  logic        acknowledge,      // asynchronous
   input  logic        lane_reset_n,     // asynchronous
+  input  logic        reset_note,       // asynchronous, raised by the lane half after its reset
+  output logic        note_taken,       // answer to reset_note
   input  logic [31:0] lane_read_data    // held while acknowledge is high
 );
 
   logic request_in;
   logic acknowledge_seen;
   logic lane_ready;
+  logic note_seen;
   logic launch;
   logic complete;
 
@@ -59,9 +62,30 @@ module reg_host_port (
     .q     (lane_ready)
   );
 
+  // RESET NOTE
+  // The lane half takes no request after its reset until this answer to its note is seen, so
+  // the read data cannot change under a completion on an acknowledge taken before the reset.
+  // Once the note is seen, an acknowledge seen before it is stale, so no completion is made
+  // until the note and its answer are both low again; by then the acknowledge synchroniser
+  // holds only samples taken after the reset.
+  sync_2ff u_note_sync (
+    .clk   (clk_reg),
+    .rst_n (rst_reg_n),
+    .d     (reset_note),
+    .q     (note_seen)
+  );
+
+  always_ff @(posedge clk_reg) begin
+    if (!rst_reg_n) begin
+      note_taken <= 1'b0;
+    end else begin
+      note_taken <= note_seen;
+    end
+  end
+
   // HANDSHAKE
   assign launch   = request_in && !request && !reg_ack && !acknowledge_seen && lane_ready;
-  assign complete = request && acknowledge_seen && lane_ready;
+  assign complete = request && acknowledge_seen && lane_ready && !note_seen && !note_taken;
 
   always_ff @(posedge clk_reg) begin
     if (!rst_reg_n) begin

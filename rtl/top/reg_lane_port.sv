@@ -9,6 +9,8 @@ module reg_lane_port (
   input  logic [15:0] host_address,
   input  logic [31:0] host_write_data,
   output logic        acknowledge,
+  output logic        reset_note,      // from a lane reset until the clk_reg half answers it
+  input  logic        note_taken,      // asynchronous
 
   // TO THE REGISTER FILE
   output logic        access,
@@ -22,6 +24,8 @@ module reg_lane_port (
   logic busy;
   logic withdrawn;
   logic sample;
+  logic taken_seen;
+  logic note_pending;
 
   sync_2ff u_request_sync (
     .clk   (clk_lane),
@@ -30,7 +34,31 @@ module reg_lane_port (
     .q     (request_seen)
   );
 
-  assign sample = request_seen && !busy && !acknowledge;
+  // RESET NOTE
+  // A lane reset clears the acknowledge, but the clk_reg half may already have taken it into its
+  // synchroniser and will then load the read data two clk_reg edges later. So after a reset no
+  // request is taken, and the read data is left as it is, until the clk_reg half has answered a
+  // note raised after the reset: the note rises once the answer to any earlier note is seen low,
+  // and falls when the answer is seen high. The answer's synchroniser is not reset with the lane
+  // domain, so an answer to a note from before the reset is never taken for a new one.
+  sync_2ff u_taken_sync (
+    .clk   (clk_lane),
+    .rst_n (1'b1),
+    .d     (note_taken),
+    .q     (taken_seen)
+  );
+
+  always_ff @(posedge clk_lane) begin
+    if (!rst_lane_n) begin
+      note_pending <= 1'b1;
+      reset_note   <= 1'b0;
+    end else begin
+      note_pending <= note_pending && !(reset_note && taken_seen);
+      reset_note   <= note_pending && !taken_seen;
+    end
+  end
+
+  assign sample = request_seen && !busy && !acknowledge && !note_pending;
 
   // HELD BUSES
   // Sampled only once the synchronised request is high. They have been stable since
