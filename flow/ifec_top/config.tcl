@@ -1,7 +1,7 @@
 set design ifec_top
 set variant [expr {[info exists ::env(VARIANT)] ? $::env(VARIANT) : "base"}]
 set build_dir build/ifec_top/$variant
-set threads 8
+set threads 12
 
 # LANE PARTITION
 set lane_views build/ifec_lane/$variant/views
