@@ -52,9 +52,12 @@ commands that the plan now describes. Rows M1 to M8 are counterexamples of the m
        data while the lane domain was in reset.
      - serious
      - ``reg_ack`` is held low by a synchronised lane-reset flag, and read data is captured in
-       ``clk_reg``.
+       ``clk_reg``. A reset too short for that flag still let the lane side repeat the held access
+       under a completion on an acknowledge taken before it, so after a lane reset the lane side
+       takes no request until the ``clk_reg`` side has answered its reset note.
      - Bench ``resets`` (each domain alone, mid-traffic and mid-access, with an access in the first
-       cycle after each reset)
+       cycle after each reset); the register port's sweep of lane resets of 1 to 40 cycles at every
+       phase around the acknowledge (``tests/unit/run_reg_reset.sh``)
    * - R6
      - Address and data used directly in ``clk_lane`` could be sampled before they settled, and the
        4 ns budgets timed no ``clk_reg`` register.
