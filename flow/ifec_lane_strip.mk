@@ -70,10 +70,10 @@ lane-strip-grt: $(STRIP_DIR)/6_grt.odb
 
 $(STRIP_KEYS)/grt: $(STRIP_DIR)/5_cts.odb FORCE
 	@$(call lane_settings,SYNTHESIS|PLACEMENT|CLOCK TREE|GLOBAL ROUTE|STRIP) | $(STAMP) $@ - $(STRIP_DIR)/5_cts.odb \
-	  flow/ifec_lane/grt.tcl flow/ifec_lane/func.sdc $(LANE_COMMON)
+	  flow/ifec_lane/strip_grt.tcl flow/ifec_lane/grt.tcl flow/ifec_lane/func.sdc $(LANE_COMMON)
 
 $(STRIP_DIR)/6_grt.odb: $(STRIP_KEYS)/grt
-	$(STRIP_OPENROAD) flow/ifec_lane/grt.tcl > $(STRIP_DIR)/logs/grt.log 2>&1 \
+	$(STRIP_OPENROAD) flow/ifec_lane/strip_grt.tcl > $(STRIP_DIR)/logs/grt.log 2>&1 \
 	  || { tail -20 $(STRIP_DIR)/logs/grt.log; exit 1; }
 	@grep -A14 'Final congestion report' $(STRIP_DIR)/logs/grt.log | tail -15 > $(STRIP_DIR)/reports/grt_congestion.txt
 	@cat $(STRIP_DIR)/reports/grt_congestion.txt $(STRIP_DIR)/reports/grt.txt
