@@ -2110,13 +2110,83 @@ module ifec_top_tb;
     return slot_cycle(lane, period) + 1;
   endfunction
 
+  // READS OVER A SHORT LANE RESET
+  // Each read of CONFIG (5) meets a lane reset of four lane cycles, which starts in steps of
+  // 1 ns from E1 to E1 + 6 ns, E1 being the clk_reg edge two before the one that acknowledges a
+  // read without reset. A read acknowledged as soon as one without reset must return 5, read before the
+  // reset; a later one is carried out again after the reset and must return 8, the reset value.
+  // The lanes are idle, so a lane reset costs no relock.
+  task automatic reset_read_sweep();
+    localparam int TRIALS = 7;
+    logic [31:0] seen;
+    realtime     start;
+    realtime     ack_offset;
+    realtime     reset_at;
+    int          latency;
+    int          usual;
+    int          early;
+    int          late;
+    reset_both();
+    usual = 0;
+    early = 0;
+    late = 0;
+    for (int trial = 0; trial <= TRIALS; trial++) begin
+      reg_write(16'h0004, 32'd5);
+      @(negedge clk_reg);
+      reg_req = 1'b1;
+      reg_we = 1'b0;
+      reg_addr = 16'h0004;
+      start = $realtime;
+      if (trial > 0) begin
+        reset_at = start + ack_offset - 20.0 + 1.0 * (trial - 1);
+        fork
+          begin
+            #(reset_at - $realtime);
+            rst_lane_n = 1'b0;
+            #(4 * period_ns);
+            rst_lane_n = 1'b1;
+          end
+        join_none
+      end
+      latency = 0;
+      while (reg_ack !== 1'b1 && latency < 200) begin
+        @(negedge clk_reg);
+        latency++;
+      end
+      seen = reg_rdata;
+      reg_req = 1'b0;
+      while (reg_ack !== 1'b0) begin
+        @(negedge clk_reg);
+      end
+      if (latency >= 200) begin
+        fail($sformatf("read %0d over a lane reset not acknowledged", trial));
+      end else if (trial == 0) begin
+        usual = latency;
+        ack_offset = 10.0 * latency - 5.0;
+      end else if (latency <= usual + 1 && seen !== 32'd5) begin
+        fail($sformatf("read %0d over a lane reset from E1 %.2f ns: acknowledged after %0d clk_reg cycles as without reset, data 0x%08h, expected 5",
+                       trial, 1.0 * (trial - 1), latency, seen));
+      end else if (latency > usual + 1 && seen !== 32'd8) begin
+        fail($sformatf("read %0d over a lane reset from E1 %.2f ns: acknowledged after %0d clk_reg cycles, data 0x%08h, expected the reset value 8",
+                       trial, 1.0 * (trial - 1), latency, seen));
+      end
+      if (trial > 0 && latency <= usual + 1) begin
+        early++;
+      end else if (trial > 0) begin
+        late++;
+      end
+    end
+    $display("reads over a lane reset: %0d acknowledged as without reset, %0d carried out again", early, late);
+  endtask
+
   task automatic test_resets();
     logic [31:0] seen;
     int          waited;
     bit          early;
     longint      released;
     int          loss_period;
-    watchdog_cycles = 5500;
+    watchdog_cycles = 7500;
+    reset_read_sweep();
     // back to FEC during the first lane reset, so the relocked lanes start on FEC
     switch_at[3] = 1'b1;
     switch_at[5] = 1'b1;
