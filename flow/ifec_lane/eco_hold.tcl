@@ -225,11 +225,44 @@ for {set attempt 1} {1} {incr attempt} {
   }
   stage_report $report "route attempt $attempt stopped on $pin; the wires of its cell are routed again"
 }
-set violations 0
-if {[file exists $build_dir/reports/eco_hold_violations.rpt]} {
-  set channel [open $build_dir/reports/eco_hold_violations.rpt]
-  set violations [regexp -all -line {^violation type:} [read $channel]]
+
+# VIOLATIONS
+# In lane-base-14 the route ended with 187 violations (spacing, shorts, end-of-line and cut rules)
+# where new wires met old ones, and its last 60 iterations removed none. The wires of every signal
+# net that the report names are destroyed and those nets routed again, up to
+# violation_rounds times.
+set violation_rounds 2
+proc route_violations {file} {
+  if {![file exists $file]} {
+    return {0 {}}
+  }
+  set channel [open $file]
+  set text [read $channel]
   close $channel
+  set names {}
+  foreach {-> name} [regexp -all -inline {net:(\S+)} $text] {
+    dict set names $name 1
+  }
+  return [list [regexp -all -line {^violation type:} $text] [dict keys $names]]
+}
+lassign [route_violations $build_dir/reports/eco_hold_violations.rpt] violations names
+for {set round 1} {$violations > 0 && $round <= $violation_rounds} {incr round} {
+  set rerouted 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ ""} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "violation on net $name, which is not in the database"
+    }
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+  stage_report $report "violation round $round: $violations violations, wires of $rerouted nets routed again"
+  detailed_route -output_drc $build_dir/reports/eco_hold_violations.rpt -droute_end_iter $drt_end_iteration -verbose 1
+  lassign [route_violations $build_dir/reports/eco_hold_violations.rpt] violations names
 }
 filler_placement $fillers
 global_connect
