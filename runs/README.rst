@@ -441,7 +441,17 @@ from its clock-tree stage and starts from ``lane-base-11``'s databases.
      - 3 edges of one track, left to the detailed route
      - 0 (ten passes)
      - 6,210 um2 in 171.7 x 80.2 um
+   * - ``lane-strip-11``
+     - ``aef5148`` (deinterleaver change), flow of ``a6a3b5b`` and ``22d8d44``; rebuilt from ``lane-base-14``'s floorplan and clock tree
+     - global route, stopped by overflow after its first repair round
+     - 36,978 after the clock tree
+     - +27.0 ps (global route, before repair)
+     - 0
+     - -17.4 ps (global route, before repair)
+     - 2,895 edges after the repair round's full route, up to 73 tracks
+     - not reached
+     - not measured
 
 Records: :doc:`lane-base-1`, :doc:`lane-base-4`, :doc:`lane-base-5`, :doc:`lane-base-6`, :doc:`top-base-6`,
 :doc:`top-base-7`, :doc:`top-base-8`, :doc:`top-base-9`, :doc:`top-base-10`, :doc:`lane-base-7` (with ``lane-base-8``), :doc:`top-base-11`,
-:doc:`lane-base-9`, :doc:`lane-base-10`, :doc:`top-base-12`, :doc:`top-base-13`, :doc:`lane-base-11`, :doc:`lane-base-12`, :doc:`lane-strip-6`, :doc:`top-base-14`, :doc:`top-base-15`, :doc:`lane-strip-7`, :doc:`lane-strip-8`, :doc:`top-base-16`, :doc:`lane-base-13`, :doc:`top-base-17`, :doc:`lane-strip-9`, :doc:`top-base-18`, :doc:`lane-strip-10`.
+:doc:`lane-base-9`, :doc:`lane-base-10`, :doc:`top-base-12`, :doc:`top-base-13`, :doc:`lane-base-11`, :doc:`lane-base-12`, :doc:`lane-strip-6`, :doc:`top-base-14`, :doc:`top-base-15`, :doc:`lane-strip-7`, :doc:`lane-strip-8`, :doc:`top-base-16`, :doc:`lane-base-13`, :doc:`top-base-17`, :doc:`lane-strip-9`, :doc:`top-base-18`, :doc:`lane-strip-10`, :doc:`lane-strip-11`.
