@@ -227,42 +227,31 @@ for {set attempt 1} {1} {incr attempt} {
 }
 
 # VIOLATIONS
-# In lane-base-14 the route ended with 187 violations (spacing, shorts, end-of-line and cut rules)
-# where new wires met old ones, and its last 60 iterations removed none. The wires of every signal
-# net that the report names are destroyed and those nets routed again, up to
-# violation_rounds times.
-set violation_rounds 2
+# In lane-base-14 the local route ended with 187 violations (spacing and shorts against the power
+# grid, end-of-line and cut rules) where new wires met old ones, with no change over its last 60
+# iterations, and routing the 89 signal nets that the report names again gave the same 187 twice.
+# So if the local route leaves any, every signal wire is destroyed and the whole block routed
+# again on the guides it has, as the last round's whole reroute is; clock wires stay.
 proc route_violations {file} {
   if {![file exists $file]} {
-    return {0 {}}
+    return 0
   }
   set channel [open $file]
   set text [read $channel]
   close $channel
-  set names {}
-  foreach {-> name} [regexp -all -inline {net:(\S+)} $text] {
-    dict set names $name 1
-  }
-  return [list [regexp -all -line {^violation type:} $text] [dict keys $names]]
+  return [regexp -all -line {^violation type:} $text]
 }
-lassign [route_violations $build_dir/reports/eco_hold_violations.rpt] violations names
-for {set round 1} {$violations > 0 && $round <= $violation_rounds} {incr round} {
+set violations [route_violations $build_dir/reports/eco_hold_violations.rpt]
+if {$violations > 0} {
   set rerouted 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ ""} $name]]
-    }
-    if {$net eq "NULL"} {
-      error "violation on net $name, which is not in the database"
-    }
+  foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
-  stage_report $report "violation round $round: $violations violations, wires of $rerouted nets routed again"
+  stage_report $report "local route left $violations violations; wires of all $rerouted signal nets routed again"
   detailed_route -output_drc $build_dir/reports/eco_hold_violations.rpt -droute_end_iter $drt_end_iteration -verbose 1
-  lassign [route_violations $build_dir/reports/eco_hold_violations.rpt] violations names
+  set violations [route_violations $build_dir/reports/eco_hold_violations.rpt]
 }
 filler_placement $fillers
 global_connect
