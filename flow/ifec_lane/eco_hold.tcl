@@ -225,33 +225,11 @@ for {set attempt 1} {1} {incr attempt} {
   }
   stage_report $report "route attempt $attempt stopped on $pin; the wires of its cell are routed again"
 }
-
-# VIOLATIONS
-# In lane-base-14 the local route ended with 187 violations (spacing and shorts against the power
-# grid, end-of-line and cut rules) where new wires met old ones, with no change over its last 60
-# iterations, and routing the 89 signal nets that the report names again gave the same 187 twice.
-# So if the local route leaves any, every signal wire is destroyed and the whole block routed
-# again on the guides it has, as the last round's whole reroute is; clock wires stay.
-proc route_violations {file} {
-  if {![file exists $file]} {
-    return 0
-  }
-  set channel [open $file]
-  set text [read $channel]
+set violations 0
+if {[file exists $build_dir/reports/eco_hold_violations.rpt]} {
+  set channel [open $build_dir/reports/eco_hold_violations.rpt]
+  set violations [regexp -all -line {^violation type:} [read $channel]]
   close $channel
-  return [regexp -all -line {^violation type:} $text]
-}
-set violations [route_violations $build_dir/reports/eco_hold_violations.rpt]
-if {$violations > 0} {
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-  stage_report $report "local route left $violations violations; wires of all $rerouted signal nets routed again"
-  detailed_route -output_drc $build_dir/reports/eco_hold_violations.rpt -droute_end_iter $drt_end_iteration -verbose 1
-  set violations [route_violations $build_dir/reports/eco_hold_violations.rpt]
 }
 filler_placement $fillers
 global_connect
