@@ -441,6 +441,26 @@ from its clock-tree stage and starts from ``lane-base-11``'s databases.
      - 3 edges of one track, left to the detailed route
      - 0 (ten passes)
      - 6,210 um2 in 171.7 x 80.2 um
+   * - ``lane-base-14``
+     - ``aef5148`` (deinterleaver change), flow of ``a6a3b5b``; hold round also on ``7db3ba1`` and ``bef09d3``
+     - last ECO round and its views; hold round stopped with 187 router violations
+     - 36,209 after global routing
+     - +28.3 ps (extraction of ``11_eco.odb``)
+     - 0
+     - +8.4 ps (FF, extraction of ``11_eco.odb``)
+     - 0
+     - 0 in the detailed route and both whole-reroute rounds; 187 in the hold round
+     - 6,031 um2 at global routing, in 171.7 x 85.9 um
+   * - ``top-base-19``
+     - ``0a8489f`` (reset note), flow of ``ec70808`` at twelve threads; against ``lane-base-14``'s first-ECO-round views
+     - filled database
+     - 13,115 after synthesis
+     - +4.5 ps (global route)
+     - 0
+     - +9.1 ps (FF, global route)
+     - 0
+     - 0 (eight passes)
+     - not measured
    * - ``lane-strip-11``
      - ``aef5148`` (deinterleaver change), flow of ``a6a3b5b`` and ``22d8d44``; rebuilt from ``lane-base-14``'s floorplan and clock tree
      - global route, stopped by overflow after its first repair round
@@ -454,4 +474,4 @@ from its clock-tree stage and starts from ``lane-base-11``'s databases.
 
 Records: :doc:`lane-base-1`, :doc:`lane-base-4`, :doc:`lane-base-5`, :doc:`lane-base-6`, :doc:`top-base-6`,
 :doc:`top-base-7`, :doc:`top-base-8`, :doc:`top-base-9`, :doc:`top-base-10`, :doc:`lane-base-7` (with ``lane-base-8``), :doc:`top-base-11`,
-:doc:`lane-base-9`, :doc:`lane-base-10`, :doc:`top-base-12`, :doc:`top-base-13`, :doc:`lane-base-11`, :doc:`lane-base-12`, :doc:`lane-strip-6`, :doc:`top-base-14`, :doc:`top-base-15`, :doc:`lane-strip-7`, :doc:`lane-strip-8`, :doc:`top-base-16`, :doc:`lane-base-13`, :doc:`top-base-17`, :doc:`lane-strip-9`, :doc:`top-base-18`, :doc:`lane-strip-10`, :doc:`lane-strip-11`.
+:doc:`lane-base-9`, :doc:`lane-base-10`, :doc:`top-base-12`, :doc:`top-base-13`, :doc:`lane-base-11`, :doc:`lane-base-12`, :doc:`lane-strip-6`, :doc:`top-base-14`, :doc:`top-base-15`, :doc:`lane-strip-7`, :doc:`lane-strip-8`, :doc:`top-base-16`, :doc:`lane-base-13`, :doc:`top-base-17`, :doc:`lane-strip-9`, :doc:`top-base-18`, :doc:`lane-strip-10`, :doc:`lane-base-14`, :doc:`top-base-19`, :doc:`lane-strip-11`.

@@ -8,35 +8,35 @@ cycle through a deskew FIFO. It is hardened once and placed eight times under th
 which holds the mode-switch sequencer, the deskew controller, the lane counters and a register
 port. A mode switch in either direction loses, repeats and corrupts no codeword.
 
-![Top final database, run top-base-18](runs/top-base-18.png)
+![Top final database, run top-base-18 (RTL before commits aef5148 and 0a8489f)](runs/top-base-18.png)
 
-**Status: not signed off.** The partition's base revision passes sign-off: the fourth final
-database of `lane-base-13` (flow of commit `55f8cd2`) gives **SIGNOFF PASS for `ifec_lane-base`**
-(28 checks passed, commit `d637236`, recorded): setup +10.7 ps at SS, hold +3.0 ps at FF, port
-skew 36.5 ps, and the own scan-shift and SLVT checks pass on it. The partition's timing models
-were found to leave out two things that the top's flat timing counts: `write_timing_model` sets
-the constraints' derates aside, and it times every input from an ideal edge. The models' input
-setup and hold arcs are now timed again with the derates and with setup at an 80 ps input slew,
-which each input carries as its `max_transition` (`flow/ifec_lane/views_checks.tcl`; on
-`rx_soft[383]` the slow setup arc went from -98.9 to -48.1 ps). The top was routed against those
-final views (`top-base-18`). Sign-off of its slack, electrical and clock checks alone passes setup
-at every corner, misses hold by 5.8 ps at FF on 19 equalizer inputs of `u_lane1` (the slew
-budget keeps the kit's slow-edged delay cells off the partitions' pins), and finds slew over
-the limit on 60 pins at SS: 54 partition control inputs over the 80 ps budget, which they need
-not have, three equalizer inputs and one scan input just over it, and two top pins over 0.32 ns
-(`outward_lane[12]`'s scan input 0.405 ns, `hold27084/A`); so the top is not signed off. The strip revision's partition reached a final database as
-`lane-strip-10` after four tries of its hold round, a stage that routes `clk_lane` to its pin
-again and a threshold-voltage round. Its second whole sign-off run gives SIGNOFF OPEN (26 passed;
-setup +3.2 ps, hold +3.1 ps): slew over the limit on 63 pins at SS, port skew 50.9 ps on five
-status registers, clock slew 86.7 ps at TT and IR drop 0.83 % on VDD stay open, so it is not
-signed off; its own scan-shift, SLVT, pin and utilisation checks pass. The top's strip revision reached global routing (`top-strip-1`),
-and release 1.0 is not made. The RTL is frozen (see RTL freeze). Each miss is listed in
-`signoff/pending`. The figures below come from the runs named in the table (records in
-`runs/`). `make ci` passed in a clean clone with an empty HOME in 13 minutes (`.ci/run` on commit
+**Status: not signed off.** Two RTL defects were mended: the deinterleaver let blocks built
+after a loss of lock through as valid, so their decoder events were counted (commit `aef5148`),
+and a short lane reset let the register port's lane half repeat a held read under the `clk_reg`
+load of its data (commit `0a8489f`; the lane half now waits for the `clk_reg` half to answer a
+reset note). Each has a test that fails before the mend and passes after it (bench `valid_drop`,
+new expectations in `registers`, `quick_relock` and `quick_relock_plain`, and
+`tests/unit/run_reg_reset.sh`), and the bench passes at both levels. Every layout in this
+README that predates those commits is of the RTL before them, and no level is laid out to a final
+database on the current RTL. The base partition was rebuilt on it (`lane-base-14`) through its
+last ECO round (setup +28.3 ps at SS, hold +8.4 ps at FF on the flow's extraction), but its hold
+round, which had only 22 slew buffers to add, stopped with 187 router violations that neither a
+reroute of the named nets nor of every signal wire removed, so it has no final database and no
+sign-off run. The strip partition stopped at global routing with overflow after its first repair
+round (`lane-strip-11`), and the base top was laid out to its filled database against the
+partition's first-ECO-round views (`top-base-19`). The last sign-off results, all of the RTL
+before the mends, stand in the table below: `lane-base-13` gave **SIGNOFF PASS for
+`ifec_lane-base`**, `lane-strip-10` SIGNOFF OPEN, and `top-base-18` a partial run that missed hold
+at FF and slew. Release 1.0 is not made. Each miss is listed in `signoff/pending`, keyed to the
+variant and items that its figure is of. The figures below come from the runs named in the table
+(records in `runs/`). `make ci` passed in a clean clone with an empty HOME in 13 minutes (`.ci/run` on commit
 `f7de0c4`, with no other run on the machine; its lock check was not applicable there, since that
 clone had no lock beside it).
 
 ## Targets
+
+Every layout figure below is of the RTL before commits `aef5148` and `0a8489f`, except where the
+run is `lane-base-14` or `top-base-19`; the bench figures are of the current RTL.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -45,8 +45,8 @@ clone had no lock beside it).
 | Throughput, eight lanes | at least 1700 Gb/s | 1700.2 Gb/s | bench `workload` | met in RTL and gate simulation of the lane |
 | Lane latency, either mode | at most 127 cycles | 118 cycles | bench `workload` | met in RTL simulation |
 | Lock and switches both ways, all lanes, shortened marker spacing, under 50,000 cycles | pass | pass, 3,139 cycles at G = 1 | bench `switch_back` | met in RTL simulation |
-| Partition cells | about 26,000 | 29,098 after synthesis (`LRP_COUNT` 1) | lane-base-6 | 12 % over the estimate |
-| Top cells | about 13,000 | 13,095 after synthesis; port, repair and clock buffers come on top (36,049 routed) | top-base-11 | |
+| Partition cells | about 26,000 | 29,153 after synthesis (`LRP_COUNT` 1) | lane-base-14 | 12 % over the estimate |
+| Top cells | about 13,000 | 13,115 after synthesis; port, repair and clock buffers come on top (30,531 at global routing) | top-base-19 | |
 | Partition utilisation | 50 % base, 55 % strip | base 50.0 % of the free area at floorplan; strip 54.8 % of its free area (frozen netlist, placed), 21 rows (5.67 um) less, and 63.0 % with every cell of its final database (sign-off's figure) | lane-base-6, lane-strip-2, lane-strip-10 | met |
 | SLVT share | at most 32 % | lane 0.1 % (21 cells) on its final database, top 0.0 % (11 cells) | lane-base-13, top-base-16 | met |
 | Channels between partitions | at most 10 um | 8.046 um | top-base-16 | met |
@@ -68,6 +68,8 @@ table or a failing test, written in its commit. Changes since the first full-siz
 | Commit | Change | Reason |
 |---|---|---|
 | `2e3362b` | One register stage per lane on the sequencer and deskew broadcasts, anchored halfway to the lane | run `top-base-9` missed setup by 318 ps on those broadcasts |
+| `aef5148` | The deinterleaver's loss of lock takes effect with branch 2's delay, and drops a lock still in flight | after one cycle of `eqN_valid` low on an error-free FEC line each lane counted about 120 corrected bits (bench `valid_drop` failed) |
+| `0a8489f` | The register port's lane half takes no request after a lane reset until the `clk_reg` half answers its reset note | read data changed within a lane period before the edge that loaded `reg_rdata` when a short lane reset met a read (`tests/unit/run_reg_reset.sh` failed) |
 
 ## Sign-off
 
@@ -87,6 +89,7 @@ table or a failing test, written in its commit. Changes since the first full-siz
 | `ifec_lane` strip | lane-strip-10, first final (threshold-voltage round on the hold round's result, flow of `428261a`, commit `c094a43`) | SIGNOFF FAIL, 23 passed, recorded | routing, lvs and parasitics (`clk_lane` open at its pin), electrical (slew 0.782 ns at SS on `_33114_/A2`, 63 pins), clocks (port skew 54.7 ps at SS on 5 registers, clock slew 86.7 ps at TT on 18 pins), ir (VDD 0.83 %) |
 | `ifec_lane` strip | lane-strip-10, second final (`clk_lane` routed to its pin again, flow of `8dea247`, commit `59ca279`) | SIGNOFF OPEN, 26 passed, recorded | electrical (slew 0.782 ns at SS, 63 pins), clocks (port skew 50.9 ps at SS on 5 registers, clock slew 86.7 ps at TT on 18 pins), ir (VDD 0.83 %), all on pending rows |
 | `ifec_top` | top-base-18, final, slack, electrical and clocks only (commit `428261a`) | SIGNOFF PARTIAL | slack (hold -5.8 ps at FF on 19 equalizer inputs of `u_lane1`; setup +3.5 ps), electrical (60 partition pins over the 80 ps input budget), clocks (clock slew 94.1 ps at TT on 3 pins) |
+| `ifec_lane`, `ifec_lane` strip, `ifec_top` | lane-base-14, lane-strip-11, top-base-19 (current RTL) | not run: no final database of either partition | |
 | `ifec_top` | top-base-11 | SIGNOFF FAIL, 17 passed, routing not run | slack, electrical, clocks, lvs (two shorts), ir (VSS 20.6 %), levels |
 | `ifec_top` | top-base-12 | not judged: the run was killed for memory after its first checks (size, structure, equiv, design, rtl, bench, gatesim, coverage, mutants and placement passed) | |
 | `ifec_top` | top-base-15, final | not judged: the run was killed for memory beside the strip's ECO round, after lock to crossings and placement passed and lvs failed only on its stale row | |
@@ -122,16 +125,16 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs
 | Command | What it does |
 |---|---|
 | `make ci` | The test command, which `.ci/run` calls: lock, design, bench, coverage and mutant checks of both levels, the lane from synthesis through placement with its floorplan check, and the early sign-off runs of both levels |
-| `make test` | Lock, design, bench, coverage and mutant checks of both levels |
+| `make test` | Lock, design, bench, coverage and mutant checks of both levels, and the register port's sweep of lane resets against reads (`tests/unit/run_reg_reset.sh`) |
 | `make lane`, `make top` | Each level through the flow stages in `flow/` to GDS (`VARIANT=base`); the top is laid out up to its filled database against the abstract and timing models of the partition's first ECO round (`make lane-views-eco`), and its ECO rounds and final database take the partition's final views, against which sign-off judges it; it merges the partition's final GDS |
 | `make lane-eco`, `make lane-eco-last` | The first ECO round of the routed partition against the flow's extraction (or sign-off's, where `ECO_SPEF_DIR` names its parasitics), and the last round on its result for the clock slew, slew and hold that its routes left; part of `make lane` |
-| `make lane-views` | Abstract and timing models of the partition's final database, one corner a session, each model's input setup and hold arcs then timed again with the constraints' derates and setup at an 80 ps input slew, which each data input carries as its `max_transition` (`flow/ifec_lane/views_checks.tcl`, see `doc/integration.rst`); part of `make lane` |
+| `make lane-views` | Abstract and timing models of the partition's final database, one corner a session, each model's input setup and hold arcs then timed again with the constraints' derates and setup at the input's slew budget (80 ps on the equalizer inputs, 200 ps on the others), which each data input carries as its `max_transition` (`flow/ifec_lane/views_checks.tcl`, see `doc/integration.rst`); part of `make lane` |
 | `make lane-views-eco` | Abstract and timing models of the partition's first ECO round, against which `make top` lays out the top (`LANE_VIEWS` names others); these keep `write_timing_model`'s nominal input arcs |
 | `make top-eco`, `make top-eco-hold`, `make top-eco-vt` | ECO of the routed top against its extraction (whole reroute of the touched nets and their neighbours), a hold round on its routed result with only the touched signal nets routed again, and a threshold-voltage round that swaps cells between LVT, RVT and SLVT without touching a wire; part of `make top` |
-| `make lane VARIANT=strip` | The strip revision of the partition to GDS and views, under `build/ifec_lane/strip`: an ECO on the base's databases (which `make lane` builds first) up to global routing, the base's stages from detailed routing on (its ECO rounds through `strip_eco.tcl` and `strip_hold.tcl`, which change only how they route globally), then a stage that routes `clk_lane` to its pin again (`strip_pins.tcl`) and a threshold-voltage round (`strip_vt.tcl`, `make lane-strip-vt`) that the base does not run |
+| `make lane VARIANT=strip` | The strip revision of the partition to GDS and views, under `build/ifec_lane/strip`: an ECO on the base's databases (which `make lane` builds first) up to global routing (its global-route stage through `strip_grt.tcl`, whose incremental route after the slew repair ends with congestion allowed), the base's stages from detailed routing on (its ECO rounds through `strip_eco.tcl` and `strip_hold.tcl`, which change only how they route globally), then a stage that routes `clk_lane` to its pin again (`strip_pins.tcl`) and a threshold-voltage round (`strip_vt.tcl`, `make lane-strip-vt`) that the base does not run |
 | `make lane-strip` | The strip revision's first stages alone: floorplan, power grid, placement, clock tree and abstract; `lane-strip-grt` adds the global-route stage, `lane-strip-route-probe` routes its placement globally, `signoff-strip-try` runs sign-off's frozen and equiv checks on its latest stage |
 | `make lane-strip-checks` | Own checks of the strip: north and east pins against the base's abstract (`check-pins-strip`), the frozen netlist's share of its free area (`check-utilisation-strip`), each with its failing case |
-| `make signoff` | Both revisions of both levels to GDS, the whole sign-off run of each of the four configurations (recorded), the own checks and the hand-off views of each revision (`scripts/signoff_all.sh`) |
+| `make signoff` | Both revisions of both levels to GDS, the whole sign-off run of each of the four configurations (recorded), the own checks and the hand-off views of each revision (`scripts/signoff_all.sh`); a level whose run ends with any verdict but SIGNOFF PASS is listed as not signed off, and the command fails |
 | `make handoff VARIANT=base`, `make handoff VARIANT=strip` | The hand-off views of one revision into `build/handoff/VARIANT`: both levels' GDS, databases, netlists, SPEF of each corner and SDC of each mode, the partition's abstract and Liberty models at three corners, pin lists of both levels, and a manifest with the commit and hashes (see `doc/integration.rst`) |
 | `make top VARIANT=strip` | The strip revision of the top against the strip partition's views: the base's row with the die cut by 24 rows at the south, bumps into `signoff/ifec_top_power_strip.toml` |
 | `make model` | Murphi models of the mode switch |
@@ -153,6 +156,22 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs
 
 ## Open items
 
+- Layout on the current RTL: both revisions of both levels are to be laid out again and signed
+  off. The base partition's hold round (`lane-base-14`) leaves 187 router violations (spacing,
+  shorts and end-of-line rules, 85 of them against the power nets) that come back unchanged after
+  every signal wire is routed again, so they stand against the power grid, the clock wires or the
+  placement; their cause is the next thing to find, from the failed database
+  (`12_eco-failed.odb`) and its violation report. The strip partition's global route overflows
+  after its first repair round (`lane-strip-11`: 2,895 edges in the north-east of the core, over
+  the decoders and the deskew FIFO's outputs, up to 73 tracks); its incremental route after the
+  slew repair now ends with congestion allowed (`flow/ifec_lane/strip_grt.tcl`), since it had not
+  ended after 40 minutes. The base top reached its filled database against the first-ECO-round
+  views (`top-base-19`); its ECO rounds wait for the partition's final views. The partition's
+  final views will carry the new slew budget a group (80 ps on the equalizer inputs, 200 ps on
+  the other data inputs), which no top has yet been laid out against.
+- Bench time: the twelve runs of the top's bench took 48 s together on a loaded machine (41 s for
+  eleven before), over the 40 s that the sign-off command's gate-level and mutant checks prefer;
+  neither has run on the current bench.
 - Top: the last top judged by a whole sign-off run, `top-base-16`, missed setup at SS (-27.5 ps on
   the equalizer inputs, from a port reference picked for both corners at once, since fixed) and
   slew on four pins. `top-base-18` is routed to a final database and GDS against the partition's
@@ -167,10 +186,11 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs
   budget, 54 of them control inputs (worst `u_lane5/seq_cmd_target` at 0.300 ns), with two top
   pins over 0.32 ns (`outward_lane[12]`'s scan input 0.405 ns, `hold27084/A` 0.332 ns).
   The budget was put on every data input of the partition, where only the equalizer inputs need
-  a tight one: the models should carry one budget a group, each group's setup timed at its own.
-  The top is not signed off. `counter[438]`'s scan
+  a tight one; the models now carry one budget a group (commit `a71d7bc`), not yet written for a
+  final database. The top is not signed off. `counter[438]`'s scan
   input (0.617 ns in `top-base-16`) has no fix of its own; the hold round now repairs slew after
-  hold. Each top route works over the whole die (about an hour at eight threads).
+  hold. Each top route works over the whole die (1 h 16 min at twelve threads beside the
+  partitions' runs in `top-base-19`).
 - Flat timing of the top failed setup at SS by 80.1 ps on `top-base-16`: 24 ps were the
   partition model's missing derates and 26 ps the input slew that the model did not count, both
   now in the models (`flow/ifec_lane/views_checks.tcl`), and 30 ps the flow's port reference,
@@ -179,26 +199,31 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs
   `write_timing_model`'s file and writes the new values over it; the early views for the top's
   layout (`make lane-views-eco`) keep the nominal ones, so the top's stages up to its filled
   database see arcs up to about 50 ps more lenient than its ECO rounds and sign-off.
-- The mutant check's survivors: the sequencer's majority compare (`mode_sequencer.sv` line 167)
-  is an equivalent mutant, since `{mode_total, 1'b0}` is even and forcing bit 0 of `good_total`
-  to 1 changes no comparison (all 256 pairs enumerated), which the tool's proof did not decide
-  within its time. The path select's lock term (`path_select.sv` line 131, `~locked` stuck at 0)
-  keeps lane 7's FEC path asleep for up to about 104 cycles after a loss of lock on the plain
-  path. With `CONFIG.groups` of 1 or more a relock takes a whole period, and every memory and
-  pipeline is rewritten before FEC output is used again. It is caught by the `quick_relock` run,
-  in which lane 7 loses lock just behind a switch marker to FEC and relocks at groups 0 on marker
-  blocks alone before that marker reaches its path select, so that the one FEC block in flight
-  is decoded from memories written while the lane was unlocked. The other two survivors of
-  `top-base-15`'s run are caught by the `resets` and `registers` runs. The partition's own mutant
-  check left three survivors in `lane-base-13`: the aligner's sync compare with one constant bit
-  inverted (`bit_aligner.sv` line 118), now caught by `offset_sweep`, which moves every lane
-  through all 96 symbol offsets; the path select's FEC wake term stuck at 1 (`path_select.sv`
-  line 131), now caught by `quick_relock_plain`; and the write clock of one deinterleaver RAM
-  inverted (`ram_128x64.sv` line 12), which is equivalent at the ports. Its write enable, address
-  and data come from `clk_lane` flops, so a write on the falling edge lands half a cycle early
-  with the same values, and the read port, which samples on rising edges and never reads the
-  address being written (the read address is the write address less 5), sees the same words in
-  every cycle. The tool cuts the macro out of its proof, so this stays an argument, not a proof.
+- The mutant check's survivors. The top's check on the current RTL (`--only mutants`, three
+  jobs, after commit `6aafcb9`) passes and leaves three. The sequencer's majority compare
+  (`mode_sequencer.sv` line 167) is an equivalent mutant, since `{mode_total, 1'b0}` is even and
+  forcing bit 0 of `good_total` to 1 changes no comparison (all 256 pairs enumerated), which the
+  tool's proof did not decide within its time. The path select's lock term (`path_select.sv` line
+  131, `~locked` stuck at 0) keeps the FEC path asleep on the plain path from a loss of lock until
+  `blk_valid` falls at the select about 23 cycles later; the memory writes it misses belong only
+  to blocks that the aligner took partly after the loss, which the deinterleaver now marks
+  invalid, and no relock with data blocks comes within those cycles, so we hold it equivalent by
+  this argument, not by proof (`quick_relock` caught it while such blocks still counted). The
+  test enable of decoder B's input gate inverted (`cw_gearbox.sv`, the gate `u_gate_b`) opens
+  that gate on first cycles too; decoder B's input is then used only in blocks that a moved
+  marker slot cut, which no longer count (`registers` caught it while they did), so it too is
+  argued equivalent, not proved. The reset note's gate in the lane half (`reg_lane_port.sv` line
+  61) survived the first check on the new RTL and is caught by the `resets` run since commit
+  `6aafcb9`. The partition's own mutant check left three survivors in `lane-base-13`: the
+  aligner's sync compare with one constant bit inverted (`bit_aligner.sv` line 118), now caught by
+  `offset_sweep`, which moves every lane through all 96 symbol offsets; the path select's FEC wake
+  term stuck at 1 (`path_select.sv` line 131), caught then by `quick_relock_plain`, whose expected
+  counts have since changed; and the write clock of one deinterleaver RAM inverted
+  (`ram_128x64.sv` line 12), which is equivalent at the ports. Its write enable, address and data
+  come from `clk_lane` flops, so a write on the falling edge lands half a cycle early with the
+  same values, and the read port, which samples on rising edges and never reads the address
+  being written (the read address is the write address less 5), sees the same words in every
+  cycle. The tool cuts the macro out of its proof, so this stays an argument, not a proof.
 - Strip revision: the partition's hold round (`lane-strip-10`) needed four tries. It now runs
   through `flow/ifec_lane/strip_hold.tcl`: its incremental global route ends with congestion
   allowed, every port net loses its wire, and the whole block is routed globally again; three
