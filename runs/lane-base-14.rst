@@ -70,7 +70,10 @@ against what the round keeps, the power grid, the clock wires or the placement, 
 the signal routes. They are spread over the core and not gathered at the 22 new buffers: the
 cells nearest them are ordinary logic, scan flops, clock buffers, tap cells and macro edges, from
 (17.1, 26.2) to (130.1, 2.9) um, several within 4 um of the south edge. Their cause is not found.
-A standalone ``drt::check_drc`` was tried as a way to see whether the last round's database
+Among the 28 shorts, signal wires touch ``VDD`` on M3 in slivers 3 nm wide at x = 87.927 um at
+several heights (8.35, 21.85 and 22.39 um), which points at a power shape on M3 there; others are
+between two signal nets on M2 near the south edge, which a whole reroute should have cleared
+unless a pin, not a wire, takes part. A standalone ``drt::check_drc`` was tried as a way to see whether the last round's database
 already held them: it reported 682 markers on ``11_eco.odb`` and 609 on ``7_drt.odb``, whose
 route had ended with none, mostly end-of-line keep-out, so outside the router's own run it does
 not measure the same thing, and it was not used further.
