@@ -16,7 +16,8 @@ and a short lane reset let the register port's lane half repeat a held read unde
 load of its data (commit `0a8489f`; the lane half now waits for the `clk_reg` half to answer a
 reset note). Each has a test that fails before the mend and passes after it (bench `valid_drop`,
 new expectations in `registers`, `quick_relock` and `quick_relock_plain`, and
-`tests/unit/run_reg_reset.sh`), and the bench passes at both levels. Every layout in this
+`tests/unit/run_reg_reset.sh`), and sign-off's bench check passes at both levels (16 and 14
+items, commit `4dc9390`). Every layout in this
 README that predates those commits is of the RTL before them, and no level is laid out to a final
 database on the current RTL. The base partition was rebuilt on it (`lane-base-14`) through its
 last ECO round (setup +28.3 ps at SS, hold +8.4 ps at FF on the flow's extraction), but its hold
@@ -169,9 +170,10 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs
   views (`top-base-19`); its ECO rounds wait for the partition's final views. The partition's
   final views will carry the new slew budget a group (80 ps on the equalizer inputs, 200 ps on
   the other data inputs), which no top has yet been laid out against.
-- Bench time: the twelve runs of the top's bench took 48 s together on a loaded machine (41 s for
-  eleven before), over the 40 s that the sign-off command's gate-level and mutant checks prefer;
-  neither has run on the current bench.
+- Bench time: on commit `4dc9390` the twelve runs of the top's bench took 58 s together and the
+  lane's eleven 53 s, the two checks running side by side (41 s for eleven before), over the 40 s
+  that the sign-off command's gate-level and mutant checks prefer. The gate-level check has not
+  run on the current bench; the top's mutant check has (705 s at three jobs).
 - Top: the last top judged by a whole sign-off run, `top-base-16`, missed setup at SS (-27.5 ps on
   the equalizer inputs, from a port reference picked for both corners at once, since fixed) and
   slew on four pins. `top-base-18` is routed to a final database and GDS against the partition's
