@@ -208,9 +208,9 @@ it left the aligner, as the memory's read data, which is also the first stage of
 gearbox. The counter is never gated, so a path that is woken addresses correctly at
 once and is full after 84 cycles. No memory reads the address that it writes in the same cycle.
 The flags and tag of the aligner are delayed alongside the data, but a loss of lock takes effect
-with branch 2's delay of 4 cycles, so a block leaves valid only if all three of its branches were
-written while the lane was locked. A lock still in flight when an earlier loss of lock takes effect
-is dropped.
+with branch 2's delay of 4 cycles less one, so a block leaves valid only if all three branches of
+both its cycles were written while the lane was locked. A lock still in flight when an earlier
+loss of lock takes effect is dropped.
 
 Decoders
 ~~~~~~~~
