@@ -216,16 +216,21 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs
   marker slot cut, which no longer count (`registers` caught it while they did), so it too is
   argued equivalent, not proved. The reset note's gate in the lane half (`reg_lane_port.sv` line
   61) survived the first check on the new RTL and is caught by the `resets` run since commit
-  `6aafcb9`. The partition's own mutant check left three survivors in `lane-base-13`: the
-  aligner's sync compare with one constant bit inverted (`bit_aligner.sv` line 118), now caught by
-  `offset_sweep`, which moves every lane through all 96 symbol offsets; the path select's FEC wake
-  term stuck at 1 (`path_select.sv` line 131), caught then by `quick_relock_plain`, whose expected
-  counts have since changed; and the write clock of one deinterleaver RAM inverted
-  (`ram_128x64.sv` line 12), which is equivalent at the ports. Its write enable, address and data
-  come from `clk_lane` flops, so a write on the falling edge lands half a cycle early with the
-  same values, and the read port, which samples on rising edges and never reads the address
-  being written (the read address is the write address less 5), sees the same words in every
-  cycle. The tool cuts the macro out of its proof, so this stays an argument, not a proof.
+  `6aafcb9`. The partition's own mutant check on the current RTL (`make ci` in a clean clone,
+  commit `359f0a0`) passes and leaves two. The path select's FEC wake term stuck at 1
+  (`path_select.sv` line 131), which keeps the FEC path awake, was caught by `quick_relock_plain`
+  while that run counted a block whose branch 0 the sleeping path had not written; that block is
+  now one the deinterleaver marks invalid, so the mutant survives, and it needs a better test:
+  a hold command that moves a locked lane from plain to FEC about 66 cycles before its marker
+  reaches the select, so that the first blocks behind it come from memory written while the path
+  slept. The write clock of one deinterleaver RAM inverted (`ram_128x64.sv` line 12) is
+  equivalent at the ports. Its write enable, address and data come from `clk_lane` flops, so a
+  write on the falling edge lands half a cycle early with the same values, and the read port,
+  which samples on rising edges and never reads the address being written (the read address is
+  the write address less 5), sees the same words in every cycle. The tool cuts the macro out of
+  its proof, so this stays an argument, not a proof. In `lane-base-13` the aligner's sync compare
+  with one constant bit inverted (`bit_aligner.sv` line 118) also survived, and is caught by
+  `offset_sweep`, which moves every lane through all 96 symbol offsets.
 - Strip revision: the partition's hold round (`lane-strip-10`) needed four tries. It now runs
   through `flow/ifec_lane/strip_hold.tcl`: its incremental global route ends with congestion
   allowed, every port net loses its wire, and the whole block is routed globally again; three
