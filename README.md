@@ -30,8 +30,8 @@ before the mends, stand in the table below: `lane-base-13` gave **SIGNOFF PASS f
 `ifec_lane-base`**, `lane-strip-10` SIGNOFF OPEN, and `top-base-18` a partial run that missed hold
 at FF and slew. Release 1.0 is not made. Each miss is listed in `signoff/pending`, keyed to the
 variant and items that its figure is of. The figures below come from the runs named in the table
-(records in `runs/`). `make ci` passed in a clean clone with an empty HOME in 13 minutes (`.ci/run` on commit
-`f7de0c4`, with no other run on the machine; its lock check was not applicable there, since that
+(records in `runs/`). `make ci` passed in a clean clone with an empty HOME in about 22 minutes (`.ci/run` on commit
+`359f0a0`, with no other run on the machine; its lock check was not applicable there, since that
 clone had no lock beside it).
 
 ## Targets
