@@ -176,11 +176,11 @@ $(LANE_KEYS)/eco_last: $(LANE_DIR)/9_eco.odb FORCE
 
 # The first round's extraction, in a session of its own, which the last round and the early views
 # read.
-$(LANE_DIR)/eco_parasitics/9_eco.spef: $(LANE_DIR)/9_eco.odb flow/ifec_lane/eco_last.tcl
+$(LANE_DIR)/eco_parasitics/9_eco.spef: $(LANE_DIR)/9_eco.odb $(LANE_KEYS)/eco_last
 	ECO_LAST_STEP=extract $(LANE_OPENROAD) flow/ifec_lane/eco_last.tcl > $(LANE_DIR)/logs/eco_last_parasitics.log 2>&1 \
 	  || { tail -20 $(LANE_DIR)/logs/eco_last_parasitics.log; exit 1; }
 
-$(LANE_DIR)/11_eco.odb: $(LANE_KEYS)/eco_last $(LANE_DIR)/eco_parasitics/9_eco.spef
+$(LANE_DIR)/11_eco.odb: $(LANE_KEYS)/eco_last | $(LANE_DIR)/eco_parasitics/9_eco.spef
 	$(call lane_eco_run,eco_last.tcl) > $(LANE_DIR)/logs/eco_last.log 2>&1 \
 	  || { tail -20 $(LANE_DIR)/logs/eco_last.log; exit 1; }
 	@cat $(LANE_DIR)/reports/eco_last.txt
@@ -204,11 +204,11 @@ $(LANE_KEYS)/eco_hold: $(LANE_DIR)/11_eco.odb FORCE
 	  $(LANE_DIR)/11_eco.odb flow/ifec_lane/eco_hold.tcl flow/ifec_lane/port_moves.tcl flow/common/scan.tcl \
 	  flow/ifec_lane/func.sdc $(LANE_COMMON) $(LANE_STRIP_HOLD)
 
-$(LANE_DIR)/eco_parasitics/11_eco.spef: $(LANE_DIR)/11_eco.odb flow/ifec_lane/eco_hold.tcl
+$(LANE_DIR)/eco_parasitics/11_eco.spef: $(LANE_DIR)/11_eco.odb $(LANE_KEYS)/eco_hold
 	ECO_HOLD_STEP=extract $(LANE_OPENROAD) flow/ifec_lane/eco_hold.tcl > $(LANE_DIR)/logs/eco_hold_parasitics.log 2>&1 \
 	  || { tail -20 $(LANE_DIR)/logs/eco_hold_parasitics.log; exit 1; }
 
-$(LANE_DIR)/12_eco.odb: $(LANE_KEYS)/eco_hold $(LANE_DIR)/eco_parasitics/11_eco.spef
+$(LANE_DIR)/12_eco.odb: $(LANE_KEYS)/eco_hold | $(LANE_DIR)/eco_parasitics/11_eco.spef
 	$(lane_hold_run) > $(LANE_DIR)/logs/eco_hold.log 2>&1 \
 	  || { tail -20 $(LANE_DIR)/logs/eco_hold.log; exit 1; }
 	@cat $(LANE_DIR)/reports/eco_hold.txt
@@ -234,11 +234,11 @@ $(LANE_KEYS)/vt: $(LANE_DIR)/12_pins.odb FORCE
 	@$(call lane_settings,SYNTHESIS) | $(STAMP) $@ - $(LANE_DIR)/12_pins.odb flow/ifec_lane/strip_vt.tcl \
 	  flow/ifec_lane/func.sdc $(LANE_COMMON)
 
-$(LANE_DIR)/eco_parasitics/12_pins.spef: $(LANE_DIR)/12_pins.odb flow/ifec_lane/strip_vt.tcl
+$(LANE_DIR)/eco_parasitics/12_pins.spef: $(LANE_DIR)/12_pins.odb $(LANE_KEYS)/vt
 	ECO_VT_STEP=extract $(LANE_OPENROAD) flow/ifec_lane/strip_vt.tcl > $(LANE_DIR)/logs/vt_parasitics.log 2>&1 \
 	  || { tail -20 $(LANE_DIR)/logs/vt_parasitics.log; exit 1; }
 
-$(LANE_DIR)/13_vt.odb: $(LANE_KEYS)/vt $(LANE_DIR)/eco_parasitics/12_pins.spef
+$(LANE_DIR)/13_vt.odb: $(LANE_KEYS)/vt | $(LANE_DIR)/eco_parasitics/12_pins.spef
 	$(LANE_OPENROAD) flow/ifec_lane/strip_vt.tcl > $(LANE_DIR)/logs/vt.log 2>&1 \
 	  || { tail -20 $(LANE_DIR)/logs/vt.log; exit 1; }
 	@cat $(LANE_DIR)/reports/vt.txt

@@ -197,11 +197,11 @@ $(TOP_KEYS)/eco_hold: $(TOP_DIR)/9_eco.odb $(LANE_FINAL_LIBS) FORCE
 	@$(call top_settings,LANE PARTITION|SYNTHESIS|PLACEMENT|REPAIR|DETAILED ROUTE|FILL|ECO|HOLD ECO) | $(STAMP) $@ - \
 	  $(TOP_DIR)/9_eco.odb flow/ifec_top/eco_hold.tcl flow/ifec_top/net_names.tcl $(TOP_FINAL_TIMING) $(TOP_COMMON)
 
-$(TOP_DIR)/eco_parasitics/9_eco.spef: $(TOP_DIR)/9_eco.odb flow/ifec_top/eco_hold.tcl
+$(TOP_DIR)/eco_parasitics/9_eco.spef: $(TOP_DIR)/9_eco.odb $(TOP_KEYS)/eco_hold
 	ECO_HOLD_STEP=extract $(TOP_FINAL_OPENROAD) flow/ifec_top/eco_hold.tcl > $(TOP_DIR)/logs/eco_hold_parasitics.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/eco_hold_parasitics.log; exit 1; }
 
-$(TOP_DIR)/10_eco.odb: $(TOP_KEYS)/eco_hold $(TOP_DIR)/eco_parasitics/9_eco.spef
+$(TOP_DIR)/10_eco.odb: $(TOP_KEYS)/eco_hold | $(TOP_DIR)/eco_parasitics/9_eco.spef
 	$(TOP_FINAL_OPENROAD) flow/ifec_top/eco_hold.tcl > $(TOP_DIR)/logs/eco_hold.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/eco_hold.log; exit 1; }
 	ECO_HOLD_STEP=route $(TOP_FINAL_OPENROAD) flow/ifec_top/eco_hold.tcl > $(TOP_DIR)/logs/eco_hold_route.log 2>&1 \
@@ -218,11 +218,11 @@ $(TOP_KEYS)/eco_vt: $(TOP_DIR)/10_eco.odb $(LANE_FINAL_LIBS) FORCE
 	  $(TOP_DIR)/10_eco.odb flow/ifec_top/eco_vt.tcl flow/ifec_top/vt_libs.tcl flow/ifec_top/net_names.tcl \
 	  $(TOP_FINAL_TIMING) $(TOP_COMMON)
 
-$(TOP_DIR)/eco_parasitics/10_eco.spef: $(TOP_DIR)/10_eco.odb flow/ifec_top/net_names.tcl
+$(TOP_DIR)/eco_parasitics/10_eco.spef: $(TOP_DIR)/10_eco.odb $(TOP_KEYS)/eco_vt
 	ECO_VT_STEP=extract $(TOP_FINAL_OPENROAD) flow/ifec_top/eco_vt.tcl > $(TOP_DIR)/logs/eco_vt_parasitics.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/eco_vt_parasitics.log; exit 1; }
 
-$(TOP_DIR)/11_eco.odb: $(TOP_KEYS)/eco_vt $(TOP_DIR)/eco_parasitics/10_eco.spef
+$(TOP_DIR)/11_eco.odb: $(TOP_KEYS)/eco_vt | $(TOP_DIR)/eco_parasitics/10_eco.spef
 	$(TOP_FINAL_OPENROAD) flow/ifec_top/eco_vt.tcl > $(TOP_DIR)/logs/eco_vt.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/eco_vt.log; exit 1; }
 	@cat $(TOP_DIR)/reports/eco_vt.txt
