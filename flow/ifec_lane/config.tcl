@@ -141,6 +141,13 @@ set eco_last_wire_slew_share 0.5
 set eco_hold_fix_margin 5              ;# ps
 set eco_hold_leaf_reach_um 30.0        ;# from a port register to the leaf it may move to
 set eco_hold_leaf_added 8              ;# moved registers a leaf may take
+# In lane-base-14 the local reroute of the round's touched nets ended with 187 violations that no
+# reroute of signal wires on the incremental guides removed, while the last round's whole reroute
+# of the same placement, from fresh guides and access points, had ended with none. The base's round
+# therefore routes every wire again, as the last round does, and buffers slew at a lower share of
+# the limit, since the new routes of untouched nets can be longer.
+set eco_hold_whole_route [expr {$variant ne "strip"}]
+set eco_hold_slew_share 0.75
 
 # STRIP
 # The strip revision is an ECO on the frozen base's databases: its floorplan is cut from the base's,
@@ -158,6 +165,11 @@ set strip_m6_offset 0.243              ;# the base's 0.513 less the strip's 5.67
 # 14 % of its area. Its placement density is capped at the base's share there (run lane-strip-1).
 set strip_input_band {80.0 18.0}       ;# um from the core's west edge, um down from its north edge
 set strip_input_density 50             ;# percent, during global placement
+# In lane-strip-11 the placer packed the east half's north 40 um to 85 to 100 % of each 10 um bin
+# (the base: about 75 %), and global routing overflowed there after the first repair round. That
+# band is capped as well.
+set strip_east_band {100.0 40.0}       ;# um from the core's west edge to the band, um down from its north edge
+set strip_east_density 75              ;# percent, during global placement
 if {$variant eq "strip"} {
   set threads $strip_threads
 

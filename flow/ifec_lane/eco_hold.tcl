@@ -2,8 +2,9 @@
 # clock wires too, and in lane-base-12 it left two endpoints short of hold at FF on the flow's
 # extraction (-12.2 ps on a scan hop, -1.3 ps behind rx_valid), after the round's repair had seen
 # them over its 15 ps margin, and two pins over the slew limit. This round buffers the nets over
-# the slew limit and repairs hold against the extraction of the routed database, and routes only
-# the nets it touches, so the clock wires stay as routed.
+# the slew limit and repairs hold against the extraction of the routed database. The strip routes
+# only the nets it touches, so its clock wires stay as routed; the base routes every wire again
+# (eco_hold_whole_route, config.tcl).
 # ECO_HOLD_STEP=extract writes the extraction in a session of its own, since extraction drops the
 # router's patches from the database it reads.
 source flow/common/views.tcl
@@ -77,7 +78,7 @@ global_route -start_incremental
 # _33114_/A2 in sign-off of the last round's result). Each signal net with a load pin over the
 # last round's share of the limit gets one buffer halfway from its driver to the farthest such
 # pin, driving them all, as in the last round; pins of held cells are left out.
-set limit_ps [expr {320.0 * $eco_last_slew_share}]
+set limit_ps [expr {320.0 * ($eco_hold_whole_route ? $eco_hold_slew_share : $eco_last_slew_share)}]
 set added 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
@@ -182,6 +183,15 @@ foreach inst [$block getInsts] {
 foreach net $moved_clock_nets {
   dict set nets $net 1
 }
+if {$eco_hold_whole_route} {
+  # Every wire, clock wires too, is routed again from fresh guides and access points, as in the
+  # last round.
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set nets $net 1
+    }
+  }
+}
 foreach net [dict keys $nets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -191,6 +201,14 @@ stage_report $report "changed cells: [llength $changed], nets routed again: [dic
 global_route -end_incremental -congestion_report_file $build_dir/reports/eco_hold_congestion.rpt
 if {[file exists $build_dir/reports/eco_hold_congestion.rpt] && [file size $build_dir/reports/eco_hold_congestion.rpt] > 0} {
   error "global route overflows: $build_dir/reports/eco_hold_congestion.rpt"
+}
+if {$eco_hold_whole_route} {
+  pin_access
+  set_global_routing_layer_adjustment $min_layer-$max_layer $grt_repair_adjustment
+  global_route -congestion_report_file $build_dir/reports/eco_hold_congestion_full.rpt
+  if {[file exists $build_dir/reports/eco_hold_congestion_full.rpt] && [file size $build_dir/reports/eco_hold_congestion_full.rpt] > 0} {
+    error "global route overflows: $build_dir/reports/eco_hold_congestion_full.rpt"
+  }
 }
 
 # The router can stop on a pin without access point (DRT-1231) on a net that was not touched: the
