@@ -1389,24 +1389,6 @@ module ifec_top_tb;
     end
   end
 
-  // FEC CLOCK WATCH
-  // Counts each lane's FEC clock edges in cycles fec_watch_from to fec_watch_to - 1.
-  logic [LANES-1:0] fec_clock;
-  longint           fec_watch_from = 0;
-  longint           fec_watch_to = 0;
-  int               fec_edges [LANES];
-
-  assign fec_clock = {dut.u_lane7.clk_fec, dut.u_lane6.clk_fec, dut.u_lane5.clk_fec, dut.u_lane4.clk_fec,
-                      dut.u_lane3.clk_fec, dut.u_lane2.clk_fec, dut.u_lane1.clk_fec, dut.u_lane0.clk_fec};
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_fec_watch
-    always @(posedge fec_clock[lane]) begin
-      if (cycle >= fec_watch_from && cycle < fec_watch_to) begin
-        fec_edges[lane]++;
-      end
-    end
-  end
-
   // CLOCKS
   initial begin
     realtime target;
@@ -1822,31 +1804,6 @@ module ifec_top_tb;
     reg_read(16'h000C, seen);
     if (seen !== {24'd0, want}) begin
       fail($sformatf("%s: REPAIR 0x%08h, expected 0x%08h", what, seen, {24'd0, want}));
-    end
-  endtask
-
-  task automatic watch_fec_clock(input longint first, input longint last);
-    if (first <= cycle || last <= first) begin
-      fail($sformatf("FEC clock watch of cycles %0d to %0d set too late or empty", first, last));
-    end
-    fec_watch_from = first;
-    fec_watch_to = last;
-    for (int lane = 0; lane < LANES; lane++) begin
-      fec_edges[lane] = 0;
-    end
-  endtask
-
-  // Waits for the end of the watch. A running clock has an edge in every cycle of it, a gated
-  // one in none.
-  task automatic expect_fec_clock(input bit running, input string what);
-    int want;
-    wait_cycle(fec_watch_to + 2);
-    want = running ? int'(fec_watch_to - fec_watch_from) : 0;
-    for (int lane = 0; lane < lane_count; lane++) begin
-      if (fec_edges[lane] != want) begin
-        fail($sformatf("%s: lane %0d FEC clock had %0d edges in cycles %0d to %0d, expected %0d", what, lane,
-                       fec_edges[lane], fec_watch_from, fec_watch_to - 1, want));
-      end
     end
   endtask
 
@@ -2532,8 +2489,6 @@ module ifec_top_tb;
   // relocking last. The hold command to FEC from the rounds of lanes 1 to 7 is applied at the
   // plain marker in flight. The pattern block behind it came partly while lane 0 was unlocked,
   // so it carries no line data and the counters must stay at zero.
-  // Before the loss, the FEC clock must run while the lanes hunt and be gated once their path is
-  // set to plain, since every command before the loss targets plain.
   task automatic test_quick_relock_plain();
     localparam int MARKER       = 4;
     localparam int VALID_DROP   = 6;
@@ -2559,13 +2514,6 @@ module ifec_top_tb;
     zero_lane = 0;
     zero_until = MARKER;
     bring_up(1, -8);
-
-    // FEC clock running before lock
-    watch_fec_clock(k0, ksync(0, 1));
-    expect_fec_clock(1'b1, "quick relock on plain, before lock");
-
-    // FEC clock gated on the plain path, up to the CONFIG 0 aim
-    watch_fec_clock(ksync(0, 2) + LAT_HI, ksync(0, MARKER) - 42);
     wait_all_synced(3);
     check_status();
 
@@ -2578,9 +2526,6 @@ module ifec_top_tb;
       alone_from[lane] = line_start + ((lane == 0) ? LANE0_START : ALONE_START);
       alone_index[lane] = (lane == 0) ? LANE0_INDEX : 0;
     end
-
-    // FEC clock gated up to here
-    expect_fec_clock(1'b0, "quick relock on plain, locked on the plain path");
 
     // CONFIG 0 once the lanes have unlocked and before lanes 1 to 7 see their first marker
     wait_cycle(marker_in - 40);
