@@ -218,12 +218,14 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs
   61) survived the first check on the new RTL and is caught by the `resets` run since commit
   `6aafcb9`. The partition's own mutant check on the current RTL (`make ci` in a clean clone,
   commit `359f0a0`) passes and leaves two. The path select's FEC wake term stuck at 1
-  (`path_select.sv` line 131), which keeps the FEC path awake, was caught by `quick_relock_plain`
-  while that run counted a block whose branch 0 the sleeping path had not written; that block is
-  now one the deinterleaver marks invalid, so the mutant survives, and it needs a better test:
-  a hold command that moves a locked lane from plain to FEC about 66 cycles before its marker
-  reaches the select, so that the first blocks behind it come from memory written while the path
-  slept. The write clock of one deinterleaver RAM inverted (`ram_128x64.sv` line 12) is
+  (`path_select.sv` line 131) keeps the FEC path awake and survives. The only difference at the
+  ports that we found needs a hold command that moves a locked lane from plain to FEC about 66
+  cycles before its marker reaches the select, and the plan promises a full path only for a
+  command at least a period before its marker. Otherwise it changes only whether the FEC path's
+  clock is gated. A bench check of each lane's FEC clock killed it (commit `8cac943`), but
+  sign-off's design check fails a bench that reaches inside the design, so that check was
+  withdrawn (`ea45c09`). We hold the mutant to act on power alone, by this argument and not by
+  proof. The write clock of one deinterleaver RAM inverted (`ram_128x64.sv` line 12) is
   equivalent at the ports. Its write enable, address and data come from `clk_lane` flops, so a
   write on the falling edge lands half a cycle early with the same values, and the read port,
   which samples on rising edges and never reads the address being written (the read address is
