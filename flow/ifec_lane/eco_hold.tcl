@@ -79,12 +79,12 @@ global_route -start_incremental
 # last round's share of the limit gets one buffer halfway from its driver to the farthest such
 # pin, driving them all, as in the last round; pins of held cells are left out.
 set limit_ps [expr {320.0 * ($eco_hold_whole_route ? $eco_hold_slew_share : $eco_last_slew_share)}]
-set wire_bound [ord::microns_to_dbu $eco_hold_wire_um]
 set added 0
-set long_nets 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
   set driver ""
+  set pins {}
+  set far 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
@@ -93,47 +93,28 @@ foreach net [$block getNets] {
   if {$driver eq ""} continue
   set dx [[$driver getBBox] xCenter]
   set dy [[$driver getBBox] yCenter]
-  set loads {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal] || [dict exists $held [$iterm getInst]]} continue
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set slew [get_property [get_pins $name] slew_max]
+    if {$slew <= $limit_ps} continue
+    lappend pins $name
     set lx [[$iterm getBBox] xCenter]
     set ly [[$iterm getBBox] yCenter]
-    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    lappend loads [list $name [get_property [get_pins $name] slew_max] [expr {abs($lx - $dx) + abs($ly - $dy)}] \
-      [ord::dbu_to_microns [expr {($lx + $dx) / 2}]] [ord::dbu_to_microns [expr {($ly + $dy) / 2}]]]
-  }
-
-  # A whole reroute lays a long net of few loads anew, and in lane-base-15 it took such nets across
-  # the macro row to 0.879 ns (80 um from a BUFx2) that had been within half the limit, so every
-  # such net gets the buffer, whatever its slew.
-  set long 0
-  if {$eco_hold_whole_route && [llength $loads] > 0 && [llength $loads] <= $eco_last_wire_loads} {
-    foreach load $loads {
-      if {[lindex $load 2] > $wire_bound} {
-        set long 1
-      }
-    }
-  }
-  set pins {}
-  set far -1
-  foreach load $loads {
-    lassign $load name slew distance mid_x mid_y
-    if {!$long && $slew <= $limit_ps} continue
-    lappend pins $name
+    set distance [expr {abs($lx - $dx) + abs($ly - $dy)}]
     if {$distance >= $far} {
       set far $distance
-      set mid [list $mid_x $mid_y]
+      set mid [list [ord::dbu_to_microns [expr {($lx + $dx) / 2}]] [ord::dbu_to_microns [expr {($ly + $dy) / 2}]]]
     }
-    stage_report $report [format "%s %s: %.1f ps on %s, %.1f um from its driver" [expr {$long ? "long" : "slew"}] \
-      [$net getName] $slew $name [ord::dbu_to_microns $distance]]
+    stage_report $report [format "slew %s: %.1f ps on %s, %.1f um from its driver" [$net getName] $slew $name \
+      [ord::dbu_to_microns $distance]]
   }
   if {[llength $pins] == 0} continue
   insert_buffer -buffer_cell $eco_last_buffer -net [$net getName] -load_pins $pins -location $mid \
     -buffer_name eco_hold_slew_$added -net_name eco_hold_slew_net_$added
   incr added
-  incr long_nets $long
 }
-stage_report $report "slew buffers added: $added, of them on long nets: $long_nets"
+stage_report $report "slew buffers added: $added"
 
 # PORT REGISTERS
 # The last round's reroute left 22 port registers of lane-base-13 beyond sign-off's skew bound
@@ -217,20 +198,16 @@ foreach net [dict keys $nets] {
   }
 }
 stage_report $report "changed cells: [llength $changed], nets routed again: [dict size $nets]"
+global_route -end_incremental -congestion_report_file $build_dir/reports/eco_hold_congestion.rpt
+if {[file exists $build_dir/reports/eco_hold_congestion.rpt] && [file size $build_dir/reports/eco_hold_congestion.rpt] > 0} {
+  error "global route overflows: $build_dir/reports/eco_hold_congestion.rpt"
+}
 if {$eco_hold_whole_route} {
-  # The incremental route of every net had not ended after 40 minutes on one core, and the full
-  # route below replaces it, so it ends with congestion allowed.
-  global_route -end_incremental -allow_congestion
   pin_access
   set_global_routing_layer_adjustment $min_layer-$max_layer $grt_repair_adjustment
   global_route -congestion_report_file $build_dir/reports/eco_hold_congestion_full.rpt
   if {[file exists $build_dir/reports/eco_hold_congestion_full.rpt] && [file size $build_dir/reports/eco_hold_congestion_full.rpt] > 0} {
     error "global route overflows: $build_dir/reports/eco_hold_congestion_full.rpt"
-  }
-} else {
-  global_route -end_incremental -congestion_report_file $build_dir/reports/eco_hold_congestion.rpt
-  if {[file exists $build_dir/reports/eco_hold_congestion.rpt] && [file size $build_dir/reports/eco_hold_congestion.rpt] > 0} {
-    error "global route overflows: $build_dir/reports/eco_hold_congestion.rpt"
   }
 }
 
