@@ -471,7 +471,37 @@ from its clock-tree stage and starts from ``lane-base-11``'s databases.
      - 2,895 edges after the repair round's full route, up to 73 tracks
      - not reached
      - not measured
+   * - ``lane-base-15``
+     - ``0a8489f``, flow of ``e55d7ff`` (hold round as a whole reroute); ``lane-base-14``'s database up to its last ECO round
+     - final database, GDS and views; sign-off FAIL (ir, goals), electrical open
+     - 38,984 (final)
+     - +23.9 ps (sign-off)
+     - 0
+     - +10.6 ps (FF, sign-off)
+     - 0 (hold round's full route)
+     - 0 (eight passes in the hold round)
+     - 6,251 um2 in 171.7 x 85.9 um
+   * - ``top-base-20``
+     - ``0a8489f``, flow of ``ec70808`` (top) at twelve threads; ``top-base-19``'s filled database, ECO rounds against ``lane-base-15``'s final views
+     - final database and GDS; sign-off (see its record)
+     - 34,246 top cells (final)
+     - +7.6 ps (flow's final report)
+     - 0
+     - -3.6 ps (FF, sign-off, 2 endpoints)
+     - 0
+     - 0 in the ECO round and the hold round
+     - 4,352.5 um2 of top cells
+   * - ``lane-strip-12``
+     - ``0a8489f``, flow of ``e55d7ff`` (east band capped at 75 %); rebuilt from the strip's floorplan
+     - global route; detailed route stopped three times for memory
+     - 37,521 after global routing
+     - +25.3 ps (global route)
+     - 0
+     - -6.3 ps (global route)
+     - 0
+     - not reached
+     - 6,122 um2 at global routing, in 171.7 x 80.2 um
 
 Records: :doc:`lane-base-1`, :doc:`lane-base-4`, :doc:`lane-base-5`, :doc:`lane-base-6`, :doc:`top-base-6`,
 :doc:`top-base-7`, :doc:`top-base-8`, :doc:`top-base-9`, :doc:`top-base-10`, :doc:`lane-base-7` (with ``lane-base-8``), :doc:`top-base-11`,
-:doc:`lane-base-9`, :doc:`lane-base-10`, :doc:`top-base-12`, :doc:`top-base-13`, :doc:`lane-base-11`, :doc:`lane-base-12`, :doc:`lane-strip-6`, :doc:`top-base-14`, :doc:`top-base-15`, :doc:`lane-strip-7`, :doc:`lane-strip-8`, :doc:`top-base-16`, :doc:`lane-base-13`, :doc:`top-base-17`, :doc:`lane-strip-9`, :doc:`top-base-18`, :doc:`lane-strip-10`, :doc:`lane-base-14`, :doc:`top-base-19`, :doc:`lane-strip-11`.
+:doc:`lane-base-9`, :doc:`lane-base-10`, :doc:`top-base-12`, :doc:`top-base-13`, :doc:`lane-base-11`, :doc:`lane-base-12`, :doc:`lane-strip-6`, :doc:`top-base-14`, :doc:`top-base-15`, :doc:`lane-strip-7`, :doc:`lane-strip-8`, :doc:`top-base-16`, :doc:`lane-base-13`, :doc:`top-base-17`, :doc:`lane-strip-9`, :doc:`top-base-18`, :doc:`lane-strip-10`, :doc:`lane-base-14`, :doc:`top-base-19`, :doc:`lane-strip-11`, :doc:`lane-base-15`, :doc:`lane-strip-12`, :doc:`top-base-20`.
