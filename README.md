@@ -8,7 +8,7 @@ cycle through a deskew FIFO. It is hardened once and placed eight times under th
 which holds the mode-switch sequencer, the deskew controller, the lane counters and a register
 port. A mode switch in either direction loses, repeats and corrupts no codeword.
 
-![Top final database, run top-base-18 (RTL before commits aef5148 and 0a8489f)](runs/top-base-18.png)
+![Top final database, run top-base-20 (current RTL)](runs/top-base-20.png)
 
 **Status: not signed off.** Two RTL defects were mended: the deinterleaver let blocks built
 after a loss of lock through as valid, so their decoder events were counted (commit `aef5148`),
@@ -18,44 +18,46 @@ reset note). Each has a test that fails before the mend and passes after it (ben
 new expectations in `registers`, `quick_relock` and `quick_relock_plain`, and
 `tests/unit/run_reg_reset.sh`), and sign-off's bench check passes at both levels (16 and 14
 items, commit `4dc9390`). Every layout in this
-README that predates those commits is of the RTL before them, and no level is laid out to a final
-database on the current RTL. The base partition was rebuilt on it (`lane-base-14`) through its
-last ECO round (setup +28.3 ps at SS, hold +8.4 ps at FF on the flow's extraction), but its hold
-round, which had only 22 slew buffers to add, stopped with 187 router violations that neither a
-reroute of the named nets nor of every signal wire removed, so it has no final database and no
-sign-off run. The strip partition stopped at global routing with overflow after its first repair
-round (`lane-strip-11`), and the base top was laid out to its filled database against the
-partition's first-ECO-round views (`top-base-19`). The last sign-off results, all of the RTL
-before the mends, stand in the table below: `lane-base-13` gave **SIGNOFF PASS for
-`ifec_lane-base`**, `lane-strip-10` SIGNOFF OPEN, and `top-base-18` a partial run that missed hold
-at FF and slew. Release 1.0 is not made. Each miss is listed in `signoff/pending`, keyed to the
+README that predates those commits is of the RTL before them. The base partition (`lane-base-15`) and the base top (`top-base-20`)
+are laid out on it to final databases and GDS, and neither is signed off. The partition's whole
+sign-off run gives SIGNOFF FAIL with 25 checks passed (setup +23.9 ps, hold +10.6 ps, port skew
+28.0 ps): static drop reaches 1.023 % of VDD (at most 0.75 %) where two RAM clock buffers stand
+3.5 um apart, its die is one site wider than the RTL-freeze outline (15,305 against 15,301 um2,
+since the mends grew the synthesized cells), and 18 pins miss slew at SS (up to 0.879 ns, long nets
+across the macro row that the hold round's whole reroute laid anew). The top's whole sign-off run, against that partition's final views, had not ended when this was written: 19 checks passed (drc, lvs, crossings, power, grid, bench, gatesim and mutants among them), hold misses by 3.6 ps at FF on two equalizer inputs and 27 pins miss slew at SS, both open on their pending rows, and its clocks, ir, routing and constraint checks had not reported. The strip
+partition reached global routing without overflow (`lane-strip-12`) but was not routed, and the
+strip top was not laid out, so the strip revision is not delivered on the current RTL. Earlier
+sign-off results, of the RTL before the mends, stand in the table below (`lane-base-13` gave
+SIGNOFF PASS for `ifec_lane-base`). Release 1.0 is not made. Each miss is listed in `signoff/pending`, keyed to the
 variant and items that its figure is of. The figures below come from the runs named in the table
-(records in `runs/`). `make ci` passed in a clean clone with an empty HOME in about 22 minutes (`.ci/run` on commit
-`359f0a0`, with no other run on the machine; its lock check was not applicable there, since that
+(records in `runs/`). `make ci` passed in a clean clone with an empty HOME in 21.5 minutes (`.ci/run` on commit
+`75956fc`, beside the top's sign-off run; its lock check was not applicable there, since that
 clone had no lock beside it).
 
 ## Targets
 
-Every layout figure below is of the RTL before commits `aef5148` and `0a8489f`, except where the
-run is `lane-base-14` or `top-base-19`; the bench figures are of the current RTL.
+Layout figures from runs `lane-base-14`, `lane-base-15`, `lane-strip-12`, `top-base-19` and
+`top-base-20` are of the current RTL, and those from earlier runs of the RTL before commits
+`aef5148` and `0a8489f`; the bench figures are of the current RTL.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Lane clock, setup at SS 0.63 V 100 C, 5 % OCV, 25 ps uncertainty | 0.8462 ns | lane met in sign-off, +10.7 ps; strip partition met in sign-off (+3.2 ps); top met in sign-off of its timing checks against the derated partition models | lane-base-13, lane-strip-10, top-base-18 | met |
-| Hold at SS and FF, 8 ps uncertainty | no violation | lane met in sign-off, +3.0 ps at FF; strip partition met in sign-off (+1.9 ps); top -5.8 ps at FF in sign-off on 19 equalizer inputs of `u_lane1` against the derated models (met in `top-base-16` against the nominal ones) | lane-base-13, lane-strip-10, top-base-18 | met in the partitions, open at the top |
+| Lane clock, setup at SS 0.63 V 100 C, 5 % OCV, 25 ps uncertainty | 0.8462 ns | partition met in sign-off, +23.9 ps; top met in sign-off against the derated partition models (flow's final report +7.6 ps); strip partition met in sign-off on the RTL before the mends (+3.2 ps) | lane-base-15, top-base-20, lane-strip-10 | met in the base partition and at the top |
+| Hold at SS and FF, 8 ps uncertainty | no violation | partition met in sign-off, +10.6 ps at FF; top -3.6 ps at FF in sign-off on 2 equalizer inputs against the derated models; flat timing across the hierarchy +4.6 ps at FF; strip partition met on the RTL before the mends (+1.9 ps) | lane-base-15, top-base-20, lane-strip-10 | met in the base partition, open at the top |
 | Throughput, eight lanes | at least 1700 Gb/s | 1700.2 Gb/s | bench `workload` | met in RTL and gate simulation of the lane |
 | Lane latency, either mode | at most 127 cycles | 118 cycles | bench `workload` | met in RTL simulation |
 | Lock and switches both ways, all lanes, shortened marker spacing, under 50,000 cycles | pass | pass, 3,139 cycles at G = 1 | bench `switch_back` | met in RTL simulation |
 | Partition cells | about 26,000 | 29,153 after synthesis (`LRP_COUNT` 1) | lane-base-14 | 12 % over the estimate |
 | Top cells | about 13,000 | 13,115 after synthesis; port, repair and clock buffers come on top (30,531 at global routing) | top-base-19 | |
 | Partition utilisation | 50 % base, 55 % strip | base 50.0 % of the free area at floorplan; strip 54.8 % of its free area (frozen netlist, placed), 21 rows (5.67 um) less, and 63.0 % with every cell of its final database (sign-off's figure) | lane-base-6, lane-strip-2, lane-strip-10 | met |
-| SLVT share | at most 32 % | lane 0.1 % (21 cells) on its final database, top 0.0 % (11 cells) | lane-base-13, top-base-16 | met |
-| Channels between partitions | at most 10 um | 8.046 um | top-base-16 | met |
-| Static IR drop | 0.75 % lane, 2.25 % top | lane within its share in sign-off of the final database (0.61 % VDD, 0.57 % VSS); top within 2.25 % in sign-off (VDD 1.96 %, VSS 1.87 %; the check failed only on its stale pending row, since removed) | lane-base-13, top-base-16 | met |
-| Power, lane | | 58.2 mW (sign-off, workload activity) | lane-base-13 | estimate: RAM power from the specification |
-| DRC, LVS | no class of error beyond a stock block's | lane: both pass on the final GDS; top: both pass in sign-off | lane-base-13, top-base-16 | met |
-| Layers | lane M1-M6, top M7, M8-M9 power | lane routing check passes | lane-base-12 | |
-| Port budgets | 300 ps in, 380 ps out, 4 ns register port | lane: met in sign-off, port skew 36.5 ps against 42.3; top: not judged | lane-base-13, top-base-13 | open at the top |
+| Partition die area | at most 15,301 um2 (RTL-freeze outline, 173.826 x 88.020 um) | 15,305 um2 (173.880 x 88.020 um: the mends grew the synthesized cells by 2.9 um2, and the core rounded one site wider) | lane-base-15 | missed |
+| SLVT share | at most 32 % | partition 0.1 % (21 cells), top 0.0 % (7 cells), final databases | lane-base-15, top-base-20 | met |
+| Channels between partitions | at most 10 um | 8.424 um | top-base-20 | met |
+| Static IR drop | 0.75 % lane, 2.25 % top | partition VDD 1.023 % in sign-off, at two RAM clock buffers 3.5 um apart (0.61 % in `lane-base-13`); top not reported yet in its sign-off run | lane-base-15, top-base-20 | missed in the partition |
+| Power, lane | | 58.0 mW (sign-off, workload activity) | lane-base-15 | estimate: RAM power from the specification |
+| DRC, LVS | no class of error beyond a stock block's | partition: both pass in sign-off; top: both pass in sign-off | lane-base-15, top-base-20 | met |
+| Layers | lane M1-M6, top M7, M8-M9 power | partition routing check passes in sign-off | lane-base-15 | |
+| Port budgets | 300 ps in, 380 ps out, 4 ns register port | partition: met in sign-off, port skew 28.0 ps against 42.3; top: not judged | lane-base-15, top-base-20 | open at the top |
 
 ## RTL freeze
 
@@ -90,7 +92,9 @@ table or a failing test, written in its commit. Changes since the first full-siz
 | `ifec_lane` strip | lane-strip-10, first final (threshold-voltage round on the hold round's result, flow of `428261a`, commit `c094a43`) | SIGNOFF FAIL, 23 passed, recorded | routing, lvs and parasitics (`clk_lane` open at its pin), electrical (slew 0.782 ns at SS on `_33114_/A2`, 63 pins), clocks (port skew 54.7 ps at SS on 5 registers, clock slew 86.7 ps at TT on 18 pins), ir (VDD 0.83 %) |
 | `ifec_lane` strip | lane-strip-10, second final (`clk_lane` routed to its pin again, flow of `8dea247`, commit `59ca279`) | SIGNOFF OPEN, 26 passed, recorded | electrical (slew 0.782 ns at SS, 63 pins), clocks (port skew 50.9 ps at SS on 5 registers, clock slew 86.7 ps at TT on 18 pins), ir (VDD 0.83 %), all on pending rows |
 | `ifec_top` | top-base-18, final, slack, electrical and clocks only (commit `428261a`) | SIGNOFF PARTIAL | slack (hold -5.8 ps at FF on 19 equalizer inputs of `u_lane1`; setup +3.5 ps), electrical (60 partition pins over the 80 ps input budget), clocks (clock slew 94.1 ps at TT on 3 pins) |
-| `ifec_lane`, `ifec_lane` strip, `ifec_top` | lane-base-14, lane-strip-11, top-base-19 (current RTL) | not run: no final database of either partition | |
+| `ifec_lane` | lane-base-15, final (hold round as a whole reroute, flow of `e55d7ff`, commit `676fa40`; current RTL) | SIGNOFF FAIL, 25 passed, recorded | ir (VDD 1.023 % at two RAM clock buffers), goals (die area 15,305 um2, at most 15,301); electrical open on its pending row (slew 0.879 ns at SS, 18 pins) |
+| `ifec_top` | top-base-20, final (ECO rounds against `lane-base-15`'s final views, flow of `ec70808`, commit `75956fc`; current RTL) | not ended when this was written: 19 passed | slack (hold -3.6 ps at FF on 2 equalizer inputs) and electrical (27 pins at SS, worst `u_lane5/seq_cmd_valid` 0.317 ns against 0.2), both open on their pending rows; clocks, ir, routing, sdc, constrained, exceptions, levels and goals not reported |
+| `ifec_lane` strip, `ifec_top` strip | lane-strip-12 (current RTL) | not run: the strip partition was not routed | |
 | `ifec_top` | top-base-11 | SIGNOFF FAIL, 17 passed, routing not run | slack, electrical, clocks, lvs (two shorts), ir (VSS 20.6 %), levels |
 | `ifec_top` | top-base-12 | not judged: the run was killed for memory after its first checks (size, structure, equiv, design, rtl, bench, gatesim, coverage, mutants and placement passed) | |
 | `ifec_top` | top-base-15, final | not judged: the run was killed for memory beside the strip's ECO round, after lock to crossings and placement passed and lvs failed only on its stale row | |
@@ -107,15 +111,18 @@ beside it, buffers each net over 90 % of the slew limit, and each net of at most
 70 um long and over half the limit, halfway to its far load, repairs setup at a 10 ps and hold at
 a 20 ps margin, and routes every wire again (`lane-base-10`,
 `lane-base-11` and `lane-base-12` record why). Up to `lane-base-11` a second round repaired
-slew, setup and hold and routed every wire again between the two.
+slew, setup and hold and routed every wire again between the two. A hold round follows on the
+last round's result: it buffers nets over 75 % of the slew limit (90 % in the strip), moves late port registers,
+repairs hold at a 5 ps margin and setup without one, and, in the base, routes every wire again
+from fresh guides and access points (`lane-base-15`); the strip's routes only the touched nets.
+The whole reroute leaves long nets across the macro row over the slew limit, which is open.
 
-Own checks on the final database of `lane-base-12`: scan shift through the 16 chains of 642
-flops (706 bits each, 1,349 cycles) passes and the SLVT share is 0.0 % (15 cells). On
-`lane-base-11`: scan shift passes and the SLVT share is 0.0 %. Own checks on the final database of `lane-base-10`: scan shift through the 16 chains of 706 bits
-passes and the SLVT share is 0.1 %. On `top-base-12`: scan shift through the 20 chains of 5,200
-bits and the channel and pin-side check pass, and flat timing fails (setup -14.0 ps only inside
-the partitions, `lane-base-6`'s own miss; hold -19.8 ps at SS and -41.1 ps at FF on the east
-stages' paths). On `top-base-16`: scan shift through the 20 chains of 5,200 bits (10,337 cycles), the SLVT share (0.0 %) and the channel and pin-side check pass; flat timing passes at FF (setup +202.7 ps, hold +4.3 ps) and fails at SS (setup -80.1 ps, TNS -54.8 ns, on the equalizer inputs; hold +12.1 ps). The four-state reset simulation passes.
+Own checks on the current RTL: on `lane-base-15`'s final database, scan shift through the 16
+chains of 642 flops (706 bits each, 1,349 cycles) and the SLVT share (0.1 %, 21 cells) pass. On
+`top-base-20`'s, scan shift through the 20 chains of 5,200 bits (10,337 cycles), the SLVT share
+(0.0 %, 7 cells), the channel and pin-side check (channels of 8.424 um) and flat timing at both
+corners pass. The four-state reset simulation passes (241 samples of 25 control outputs, commit
+`be410fb`). Earlier runs' own checks stand in their records.
 
 ## Use
 
@@ -157,52 +164,52 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs
 
 ## Open items
 
-- Layout on the current RTL: both revisions of both levels are to be laid out again and signed
-  off. The base partition's hold round (`lane-base-14`) leaves 187 router violations (spacing,
-  shorts and end-of-line rules, 85 of them against the power nets) that come back unchanged after
-  every signal wire is routed again, so they stand against the power grid, the clock wires or the
-  placement; their cause is the next thing to find, from the failed database
-  (`12_eco-failed.odb`) and its violation report. The strip partition's global route overflows
-  after its first repair round (`lane-strip-11`: 2,895 edges in the north-east of the core, over
-  the decoders and the deskew FIFO's outputs, up to 73 tracks); its incremental route after the
-  slew repair now ends with congestion allowed (`flow/ifec_lane/strip_grt.tcl`), since it had not
-  ended after 40 minutes. The base top reached its filled database against the first-ECO-round
-  views (`top-base-19`); its ECO rounds wait for the partition's final views. The partition's
-  final views will carry the new slew budget a group (80 ps on the equalizer inputs, 200 ps on
-  the other data inputs), which no top has yet been laid out against.
-- Bench time: on commit `4dc9390` the twelve runs of the top's bench took 58 s together and the
-  lane's eleven 53 s, the two checks running side by side (41 s for eleven before), over the 40 s
-  that the sign-off command's gate-level and mutant checks prefer. The gate-level check has not
-  run on the current bench; the top's mutant check has (705 s at three jobs).
-- Top: the last top judged by a whole sign-off run, `top-base-16`, missed setup at SS (-27.5 ps on
-  the equalizer inputs, from a port reference picked for both corners at once, since fixed) and
-  slew on four pins. `top-base-18` is routed to a final database and GDS against the partition's
-  final views with derated input checks and the 80 ps input slew budget. On the flow's final
-  report it reads setup -0.3 ps at SS and hold -6.2 ps at FF on the equalizer inputs of
-  `u_lane1` (19 endpoints): the hold repairs put no delay cell on a partition pin, since the
-  kit's delay cells break the 80 ps budget there, although those pins have over 100 ps of setup
-  to spare. Sign-off of its slack, electrical and clock checks alone confirms it: setup passes
-  at every corner, by 3.5 ps at SS on `u_lane3`'s equalizer inputs, which leaves no room for a
-  looser budget, so the hold delay belongs ahead of the input buffer, on the port's own net;
-  hold misses by 5.8 ps at FF on those 19 inputs, and 58 partition pins at SS break the 80 ps
-  budget, 54 of them control inputs (worst `u_lane5/seq_cmd_target` at 0.300 ns), with two top
-  pins over 0.32 ns (`outward_lane[12]`'s scan input 0.405 ns, `hold27084/A` 0.332 ns).
-  The budget was put on every data input of the partition, where only the equalizer inputs need
-  a tight one; the models now carry one budget a group (commit `a71d7bc`), not yet written for a
-  final database. The top is not signed off. `counter[438]`'s scan
-  input (0.617 ns in `top-base-16`) has no fix of its own; the hold round now repairs slew after
-  hold. Each top route works over the whole die (1 h 16 min at twelve threads beside the
-  partitions' runs in `top-base-19`).
-- Flat timing of the top failed setup at SS by 80.1 ps on `top-base-16`: 24 ps were the
-  partition model's missing derates and 26 ps the input slew that the model did not count, both
-  now in the models (`flow/ifec_lane/views_checks.tcl`), and 30 ps the flow's port reference,
-  since fixed. The check has not run on `top-base-18`.
+- Base partition (`lane-base-15`), three misses that each need the partition laid out again from
+  its floorplan or tree, and with it the top:
+  - Static drop: two of the RAM clock tree's `BUFx12f` (`clkbuf_ram_2` and `clkbuf_ram_3`) stand
+    3.5 um apart on the first rows above the RAMs, and VDD drops 1.023 % there. The flow's own
+    estimate after the tree showed it (1.103 %), but the tree stage only reports the estimate; the
+    tree has to place those buffers apart or on strap pairs, and stop on the estimate.
+  - Die area: the floorplan sizes the core at 50 % of the synthesized cells, which the mends grew
+    by 2.9 um2, so the core rounded one site (0.054 um) wider than the RTL-freeze outline. The
+    floorplan has to keep that outline.
+  - Slew: the hold round now routes every wire again from fresh guides and access points (commit
+    `e55d7ff`), since its local reroute in `lane-base-14` ended with 187 router violations that no
+    reroute of signal wires removed, and their cause was not found. That whole reroute lays long
+    nets across the macro row anew, 18 pins over the limit at SS (up to 0.879 ns). Buffering every
+    net over 60 um first overflowed the macro row's channels (commit `85dec87`, reverted), a local
+    slew round by hand stopped twice on pins without access point (`DRT-1231`), and a faster
+    flavour on their drivers leaves the worst at 0.847 ns, since their wires set the slew.
+- Base top (`top-base-20`): hold misses by 3.6 ps at FF on two equalizer inputs
+  (`eq1_soft[144]`, `eq0_soft[66]`) against the partition models' derated hold arcs, where flat
+  timing reads +4.6 ps, and 27 pins miss slew at SS: 22 control inputs of the partitions over
+  their 200 ps budget (`u_lane5/seq_cmd_valid` 0.317 ns), four equalizer inputs over 80 ps
+  (85.7 ps at most) and one top pin (0.330 ns). The hold delay belongs ahead of the input buffer,
+  on the port's own net, since a delay cell on the partition pin breaks its 80 ps budget; the
+  equalizer paths have about 10 ps of setup to spare at SS.
+- Strip revision: the partition's placement now caps the east half's north band at 75 % (commit
+  `e55d7ff`), and global routing ends without overflow (`lane-strip-12`). Its detailed route was
+  stopped three times for memory beside the base's runs and the top's sign-off, so it has no
+  routed database, and the strip top is not laid out.
+- Bench time: in sign-off of `lane-base-15` and `top-base-20` the lane's runs took 44 s and the
+  top's 48 s, over the 40 s that the sign-off command's gate-level and mutant checks prefer. Both
+  checks pass at both levels (gate-level 22 and 24 items, mutants with two survivors each).
+- Top runs: each top route works over the whole die (52 minutes and 24.4 GB for the ECO round of
+  `top-base-20` at twelve threads), and the top's whole sign-off run takes over 16 GB in its main
+  process, so it cannot run beside a partition's detailed route on this 48 GB machine (the kernel
+  killed its first try). The top's ECO rounds now start 30 ps short of hold at FF on the filled
+  database, since its stages up to there see the early views' nominal input arcs.
+- Flat timing of the top passes on `top-base-20` at both corners (SS: setup +7.6 ps, hold
+  +11.6 ps; FF: setup +201.6 ps, hold +4.6 ps), where the hierarchical sign-off against the
+  partition models misses hold at FF by 3.6 ps.
 - The partition's models take their derated input checks from a second session that reads
   `write_timing_model`'s file and writes the new values over it; the early views for the top's
   layout (`make lane-views-eco`) keep the nominal ones, so the top's stages up to its filled
   database see arcs up to about 50 ps more lenient than its ECO rounds and sign-off.
 - The mutant check's survivors. The top's check on the current RTL (`--only mutants`, three
-  jobs, after commit `6aafcb9`) passes and leaves three. The sequencer's majority compare
+  jobs, after commit `6aafcb9`) passed and left three; in sign-off of `top-base-20` it passes and
+  leaves two, the sequencer's compare and decoder B's gate below, and the path select's lock term
+  is not among them. The sequencer's majority compare
   (`mode_sequencer.sv` line 167) is an equivalent mutant, since `{mode_total, 1'b0}` is even and
   forcing bit 0 of `good_total` to 1 changes no comparison (all 256 pairs enumerated), which the
   tool's proof did not decide within its time. The path select's lock term (`path_select.sv` line
@@ -217,7 +224,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs
   argued equivalent, not proved. The reset note's gate in the lane half (`reg_lane_port.sv` line
   61) survived the first check on the new RTL and is caught by the `resets` run since commit
   `6aafcb9`. The partition's own mutant check on the current RTL (`make ci` in a clean clone,
-  commit `359f0a0`) passes and leaves two. The path select's FEC wake term stuck at 1
+  commit `359f0a0`, and sign-off of `lane-base-15`) passes and leaves two. The path select's FEC wake term stuck at 1
   (`path_select.sv` line 131) keeps the FEC path awake and survives. The only difference at the
   ports that we found needs a hold command that moves a locked lane from plain to FEC about 66
   cycles before its marker reaches the select, and the plan promises a full path only for a
