@@ -71,8 +71,10 @@ had run over two hours when this record was written:
    OPEN  slack        28 of 30 items passed, 4242 s
          fail hold/func/FF: -0.00356 ns (at least 0), eq1_soft[144] to u_lane1/rx_soft[144]; 2 of 14485 endpoints miss
 
-Nineteen checks passed (lock, size, design, structure, equiv, rtl, bench, coverage, gatesim,
-crossings, mutants, grid, placement, lvs, macros, parasitics, corners, power, drc), and slack
-and electrical are open on their pending rows, whose figures were rewritten for this run. Its
-clocks, ir, routing, sdc, constrained, exceptions, levels and goals checks had not reported.
+Twenty-two checks passed (lock, size, design, structure, equiv, rtl, bench, coverage, gatesim,
+crossings, mutants, grid, placement, lvs, macros, parasitics, corners, power, drc, exceptions,
+constrained, sdc). Slack, electrical and clocks (clock slew 92.8 ps at TT, at most 60, on 5 of
+4,838 register clock pins, ``u_row_lane2.inward_strobe`` worst) are open on their pending rows,
+whose figures were rewritten for this run. Its ir, routing, levels and goals checks had not
+reported.
 The top is not signed off.

@@ -24,7 +24,7 @@ sign-off run gives SIGNOFF FAIL with 25 checks passed (setup +23.9 ps, hold +10.
 28.0 ps): static drop reaches 1.023 % of VDD (at most 0.75 %) where two RAM clock buffers stand
 3.5 um apart, its die is one site wider than the RTL-freeze outline (15,305 against 15,301 um2,
 since the mends grew the synthesized cells), and 18 pins miss slew at SS (up to 0.879 ns, long nets
-across the macro row that the hold round's whole reroute laid anew). The top's whole sign-off run, against that partition's final views, had not ended when this was written: 19 checks passed (drc, lvs, crossings, power, grid, bench, gatesim and mutants among them), hold misses by 3.6 ps at FF on two equalizer inputs and 27 pins miss slew at SS, both open on their pending rows, and its clocks, ir, routing and constraint checks had not reported. The strip
+across the macro row that the hold round's whole reroute laid anew). The top's whole sign-off run, against that partition's final views, had not ended when this was written: 22 checks passed (drc, lvs, crossings, power, grid, sdc, bench, gatesim and mutants among them), hold misses by 3.6 ps at FF on two equalizer inputs, 27 pins miss slew at SS and 5 register clock pins miss clock slew at TT (92.8 ps), all open on their pending rows, and its ir, routing, levels and goals checks had not reported. The strip
 partition reached global routing without overflow (`lane-strip-12`) but was not routed, and the
 strip top was not laid out, so the strip revision is not delivered on the current RTL. Earlier
 sign-off results, of the RTL before the mends, stand in the table below (`lane-base-13` gave
@@ -93,7 +93,7 @@ table or a failing test, written in its commit. Changes since the first full-siz
 | `ifec_lane` strip | lane-strip-10, second final (`clk_lane` routed to its pin again, flow of `8dea247`, commit `59ca279`) | SIGNOFF OPEN, 26 passed, recorded | electrical (slew 0.782 ns at SS, 63 pins), clocks (port skew 50.9 ps at SS on 5 registers, clock slew 86.7 ps at TT on 18 pins), ir (VDD 0.83 %), all on pending rows |
 | `ifec_top` | top-base-18, final, slack, electrical and clocks only (commit `428261a`) | SIGNOFF PARTIAL | slack (hold -5.8 ps at FF on 19 equalizer inputs of `u_lane1`; setup +3.5 ps), electrical (60 partition pins over the 80 ps input budget), clocks (clock slew 94.1 ps at TT on 3 pins) |
 | `ifec_lane` | lane-base-15, final (hold round as a whole reroute, flow of `e55d7ff`, commit `676fa40`; current RTL) | SIGNOFF FAIL, 25 passed, recorded | ir (VDD 1.023 % at two RAM clock buffers), goals (die area 15,305 um2, at most 15,301); electrical open on its pending row (slew 0.879 ns at SS, 18 pins) |
-| `ifec_top` | top-base-20, final (ECO rounds against `lane-base-15`'s final views, flow of `ec70808`, commit `75956fc`; current RTL) | not ended when this was written: 19 passed | slack (hold -3.6 ps at FF on 2 equalizer inputs) and electrical (27 pins at SS, worst `u_lane5/seq_cmd_valid` 0.317 ns against 0.2), both open on their pending rows; clocks, ir, routing, sdc, constrained, exceptions, levels and goals not reported |
+| `ifec_top` | top-base-20, final (ECO rounds against `lane-base-15`'s final views, flow of `ec70808`, commit `75956fc`; current RTL) | not ended when this was written: 22 passed | slack (hold -3.6 ps at FF on 2 equalizer inputs), electrical (27 pins at SS, worst `u_lane5/seq_cmd_valid` 0.317 ns against 0.2) and clocks (clock slew 92.8 ps at TT on 5 pins), all open on their pending rows; ir, routing, levels and goals not reported |
 | `ifec_lane` strip, `ifec_top` strip | lane-strip-12 (current RTL) | not run: the strip partition was not routed | |
 | `ifec_top` | top-base-11 | SIGNOFF FAIL, 17 passed, routing not run | slack, electrical, clocks, lvs (two shorts), ir (VSS 20.6 %), levels |
 | `ifec_top` | top-base-12 | not judged: the run was killed for memory after its first checks (size, structure, equiv, design, rtl, bench, gatesim, coverage, mutants and placement passed) | |
