@@ -33,15 +33,16 @@ ifec_lane_strip-final,wire_length_um,471995
 ifec_top-base,bench_cycles,9639
 ifec_top-base,bench_latency_cycles,118
 ifec_top-base,bench_throughput_gbps,1700.2
-ifec_top-base,cell_area_um2,5498.48
-ifec_top-base,core_area_um2,274673
-ifec_top-base,die_area_um2,278256
-ifec_top-base,excepted_endpoints,288
-ifec_top-base,exceptions,18
-ifec_top-base,hold_slack_ns,-0.029975
+ifec_top-base,cell_area_um2,4352.47
+ifec_top-base,core_area_um2,275238
+ifec_top-base,die_area_um2,278828
+ifec_top-base,excepted_endpoints,336
+ifec_top-base,exceptions,20
+ifec_top-base,hold_slack_ns,-0.00356
 ifec_top-base,max_delays_ns,0.8462
 ifec_top-base,period_ns,0.8462
-ifec_top-base,setup_slack_ns,-0.053494
-ifec_top-base,synth_cells,13095
-ifec_top-base,timed_endpoints,31982
-ifec_top-base,wire_length_um,1.80088e+06
+ifec_top-base,power_mw,510.605
+ifec_top-base,setup_slack_ns,0.004376
+ifec_top-base,synth_cells,13115
+ifec_top-base,timed_endpoints,32050
+ifec_top-base,wire_length_um,1.81167e+06

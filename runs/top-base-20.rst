@@ -60,21 +60,21 @@ Sign-off
 The whole run (``signoff run signoff/ifec_top.toml -j 4 --record``, commit ``75956fc``) was
 killed by the kernel for memory on its first try, beside the strip's detailed route and the own
 checks' scan simulation (its main process held 16 GB). The second try, with the strip stopped,
-had run over two hours when this record was written:
+took 2 h 48 min:
 
 .. code-block:: text
 
-   PASS  drc          3 of 3 items passed, 7300 s
-   PASS  lvs          7 of 7 items passed, 3738 s
-   OPEN  electrical   7 of 13 items passed, 4242 s
+   OPEN  electrical   7 of 13 items passed
          fail slew/func/SS: 27 pins over; worst u_lane5/seq_cmd_valid 0.3172 ns (at most 0.2), u_lane3/rst_lane_n 0.2828 ns (at most 0.2)
-   OPEN  slack        28 of 30 items passed, 4242 s
+   OPEN  slack        28 of 30 items passed
          fail hold/func/FF: -0.00356 ns (at least 0), eq1_soft[144] to u_lane1/rx_soft[144]; 2 of 14485 endpoints miss
+   OPEN  clocks       14 of 16 items passed
+         fail slew/func/TT: 92.784 ps (at most 60), u_row_lane2.inward_strobe$_SDFF_PN0_/CLK; 5 of 4838 pins over
+   PASS  ir           2 of 2 items passed
+   FAIL  levels       0 of 1 items passed
+         fail ifec_lane: build/signoff/ifec_lane-base/report.json says FAIL
+   SIGNOFF FAIL ifec_top-base (not signed off): 25 passed; failed: levels; open: slack, clocks, electrical
 
-Twenty-two checks passed (lock, size, design, structure, equiv, rtl, bench, coverage, gatesim,
-crossings, mutants, grid, placement, lvs, macros, parasitics, corners, power, drc, exceptions,
-constrained, sdc). Slack, electrical and clocks (clock slew 92.8 ps at TT, at most 60, on 5 of
-4,838 register clock pins, ``u_row_lane2.inward_strobe`` worst) are open on their pending rows,
-whose figures were rewritten for this run. Its ir, routing, levels and goals checks had not
-reported.
-The top is not signed off.
+Setup +4.4 ps and hold -3.6 ps in sign-off, static drop 1.91 % (13.4 mV), power 510.6 mW.
+Slack, electrical and clocks are open on their pending rows, whose figures were rewritten for this
+run, and levels fails on the partition's own FAIL (``lane-base-15``). The top is not signed off.

@@ -24,7 +24,7 @@ sign-off run gives SIGNOFF FAIL with 25 checks passed (setup +23.9 ps, hold +10.
 28.0 ps): static drop reaches 1.023 % of VDD (at most 0.75 %) where two RAM clock buffers stand
 3.5 um apart, its die is one site wider than the RTL-freeze outline (15,305 against 15,301 um2,
 since the mends grew the synthesized cells), and 18 pins miss slew at SS (up to 0.879 ns, long nets
-across the macro row that the hold round's whole reroute laid anew). The top's whole sign-off run, against that partition's final views, had not ended when this was written: 22 checks passed (drc, lvs, crossings, power, grid, sdc, bench, gatesim and mutants among them), hold misses by 3.6 ps at FF on two equalizer inputs, 27 pins miss slew at SS and 5 register clock pins miss clock slew at TT (92.8 ps), all open on their pending rows, and its ir, routing, levels and goals checks had not reported. The strip
+across the macro row that the hold round's whole reroute laid anew). The top's whole sign-off run, against that partition's final views, gives SIGNOFF FAIL with 25 checks passed (setup +4.4 ps, static drop 1.91 %, drc, lvs, routing, power 510.6 mW among them): its levels check fails on the partition's FAIL, hold misses by 3.6 ps at FF on two equalizer inputs, 27 pins miss slew at SS and 5 register clock pins miss clock slew at TT (92.8 ps), the last three open on their pending rows. The strip
 partition reached global routing without overflow (`lane-strip-12`) but was not routed, and the
 strip top was not laid out, so the strip revision is not delivered on the current RTL. Earlier
 sign-off results, of the RTL before the mends, stand in the table below (`lane-base-13` gave
@@ -42,7 +42,7 @@ Layout figures from runs `lane-base-14`, `lane-base-15`, `lane-strip-12`, `top-b
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Lane clock, setup at SS 0.63 V 100 C, 5 % OCV, 25 ps uncertainty | 0.8462 ns | partition met in sign-off, +23.9 ps; top met in sign-off against the derated partition models (flow's final report +7.6 ps); strip partition met in sign-off on the RTL before the mends (+3.2 ps) | lane-base-15, top-base-20, lane-strip-10 | met in the base partition and at the top |
+| Lane clock, setup at SS 0.63 V 100 C, 5 % OCV, 25 ps uncertainty | 0.8462 ns | partition met in sign-off, +23.9 ps; top met in sign-off against the derated partition models, +4.4 ps; strip partition met in sign-off on the RTL before the mends (+3.2 ps) | lane-base-15, top-base-20, lane-strip-10 | met in the base partition and at the top |
 | Hold at SS and FF, 8 ps uncertainty | no violation | partition met in sign-off, +10.6 ps at FF; top -3.6 ps at FF in sign-off on 2 equalizer inputs against the derated models; flat timing across the hierarchy +4.6 ps at FF; strip partition met on the RTL before the mends (+1.9 ps) | lane-base-15, top-base-20, lane-strip-10 | met in the base partition, open at the top |
 | Throughput, eight lanes | at least 1700 Gb/s | 1700.2 Gb/s | bench `workload` | met in RTL and gate simulation of the lane |
 | Lane latency, either mode | at most 127 cycles | 118 cycles | bench `workload` | met in RTL simulation |
@@ -53,7 +53,7 @@ Layout figures from runs `lane-base-14`, `lane-base-15`, `lane-strip-12`, `top-b
 | Partition die area | at most 15,301 um2 (RTL-freeze outline, 173.826 x 88.020 um) | 15,305 um2 (173.880 x 88.020 um: the mends grew the synthesized cells by 2.9 um2, and the core rounded one site wider) | lane-base-15 | missed |
 | SLVT share | at most 32 % | partition 0.1 % (21 cells), top 0.0 % (7 cells), final databases | lane-base-15, top-base-20 | met |
 | Channels between partitions | at most 10 um | 8.424 um | top-base-20 | met |
-| Static IR drop | 0.75 % lane, 2.25 % top | partition VDD 1.023 % in sign-off, at two RAM clock buffers 3.5 um apart (0.61 % in `lane-base-13`); top not reported yet in its sign-off run | lane-base-15, top-base-20 | missed in the partition |
+| Static IR drop | 0.75 % lane, 2.25 % top | partition VDD 1.023 % in sign-off, at two RAM clock buffers 3.5 um apart (0.61 % in `lane-base-13`); top 1.91 % in sign-off | lane-base-15, top-base-20 | missed in the partition, met at the top |
 | Power, lane | | 58.0 mW (sign-off, workload activity) | lane-base-15 | estimate: RAM power from the specification |
 | DRC, LVS | no class of error beyond a stock block's | partition: both pass in sign-off; top: both pass in sign-off | lane-base-15, top-base-20 | met |
 | Layers | lane M1-M6, top M7, M8-M9 power | partition routing check passes in sign-off | lane-base-15 | |
@@ -93,7 +93,7 @@ table or a failing test, written in its commit. Changes since the first full-siz
 | `ifec_lane` strip | lane-strip-10, second final (`clk_lane` routed to its pin again, flow of `8dea247`, commit `59ca279`) | SIGNOFF OPEN, 26 passed, recorded | electrical (slew 0.782 ns at SS, 63 pins), clocks (port skew 50.9 ps at SS on 5 registers, clock slew 86.7 ps at TT on 18 pins), ir (VDD 0.83 %), all on pending rows |
 | `ifec_top` | top-base-18, final, slack, electrical and clocks only (commit `428261a`) | SIGNOFF PARTIAL | slack (hold -5.8 ps at FF on 19 equalizer inputs of `u_lane1`; setup +3.5 ps), electrical (60 partition pins over the 80 ps input budget), clocks (clock slew 94.1 ps at TT on 3 pins) |
 | `ifec_lane` | lane-base-15, final (hold round as a whole reroute, flow of `e55d7ff`, commit `676fa40`; current RTL) | SIGNOFF FAIL, 25 passed, recorded | ir (VDD 1.023 % at two RAM clock buffers), goals (die area 15,305 um2, at most 15,301); electrical open on its pending row (slew 0.879 ns at SS, 18 pins) |
-| `ifec_top` | top-base-20, final (ECO rounds against `lane-base-15`'s final views, flow of `ec70808`, commit `75956fc`; current RTL) | not ended when this was written: 22 passed | slack (hold -3.6 ps at FF on 2 equalizer inputs), electrical (27 pins at SS, worst `u_lane5/seq_cmd_valid` 0.317 ns against 0.2) and clocks (clock slew 92.8 ps at TT on 5 pins), all open on their pending rows; ir, routing, levels and goals not reported |
+| `ifec_top` | top-base-20, final (ECO rounds against `lane-base-15`'s final views, flow of `ec70808`, commit `75956fc`; current RTL) | SIGNOFF FAIL, 25 passed, recorded | levels (the partition's FAIL); slack (hold -3.6 ps at FF on 2 equalizer inputs), electrical (27 pins at SS, worst `u_lane5/seq_cmd_valid` 0.317 ns against 0.2) and clocks (clock slew 92.8 ps at TT on 5 pins), all open on their pending rows |
 | `ifec_lane` strip, `ifec_top` strip | lane-strip-12 (current RTL) | not run: the strip partition was not routed | |
 | `ifec_top` | top-base-11 | SIGNOFF FAIL, 17 passed, routing not run | slack, electrical, clocks, lvs (two shorts), ir (VSS 20.6 %), levels |
 | `ifec_top` | top-base-12 | not judged: the run was killed for memory after its first checks (size, structure, equiv, design, rtl, bench, gatesim, coverage, mutants and placement passed) | |
