@@ -483,9 +483,9 @@ from its clock-tree stage and starts from ``lane-base-11``'s databases.
      - 6,251 um2 in 171.7 x 85.9 um
    * - ``top-base-20``
      - ``0a8489f``, flow of ``ec70808`` (top) at twelve threads; ``top-base-19``'s filled database, ECO rounds against ``lane-base-15``'s final views
-     - final database and GDS; sign-off (see its record)
+     - final database and GDS; sign-off FAIL (levels), slack, electrical and clocks open
      - 34,246 top cells (final)
-     - +7.6 ps (flow's final report)
+     - +4.4 ps (sign-off)
      - 0
      - -3.6 ps (FF, sign-off, 2 endpoints)
      - 0
