@@ -80,13 +80,14 @@ $(LANE_KEYS)/cts: $(LANE_DIR)/4_place.odb FORCE
 	@$(call lane_settings,SYNTHESIS|SCAN|POWER GRID|PLACEMENT|CLOCK TREE) | $(STAMP) $@ - $(LANE_DIR)/4_place.odb \
 	  flow/ifec_lane/cts.tcl flow/ifec_lane/ir_estimate.tcl flow/ifec_lane/func.sdc flow/common/scan.tcl $(LANE_COMMON)
 
-# The static drop is estimated on the placed tree, before routing.
+# The static drop is estimated on the placed tree, before routing; over the partition's share, the
+# stage stops and its database is kept as 5_cts-ir.odb.
 $(LANE_DIR)/5_cts.odb: $(LANE_KEYS)/cts
 	$(LANE_OPENROAD) flow/ifec_lane/cts.tcl > $(LANE_DIR)/logs/cts.log 2>&1 \
 	  || { tail -20 $(LANE_DIR)/logs/cts.log; exit 1; }
 	@cat $(LANE_DIR)/reports/cts.txt
 	IR_STAGE=5_cts $(LANE_OPENROAD) flow/ifec_lane/ir_estimate.tcl > $(LANE_DIR)/logs/ir_5_cts.log 2>&1 \
-	  || { tail -20 $(LANE_DIR)/logs/ir_5_cts.log; rm -f $@; exit 1; }
+	  || { tail -20 $(LANE_DIR)/logs/ir_5_cts.log; mv -f $@ $(LANE_DIR)/5_cts-ir.odb; exit 1; }
 	@cat $(LANE_DIR)/reports/ir_5_cts.txt
 
 # GLOBAL ROUTE

@@ -58,12 +58,18 @@ $(STRIP_DIR)/4_place.png: $(STRIP_DIR)/4_place.odb flow/common/layout_image.py
 # The base's stage, with the chains left as stitched.
 $(STRIP_KEYS)/cts: $(STRIP_DIR)/4_place.odb FORCE
 	@$(call lane_settings,SYNTHESIS|SCAN|PLACEMENT|CLOCK TREE|STRIP) | $(STAMP) $@ - $(STRIP_DIR)/4_place.odb \
-	  flow/ifec_lane/cts.tcl flow/ifec_lane/func.sdc flow/common/scan.tcl $(STRIP_SCAN) $(LANE_COMMON)
+	  flow/ifec_lane/cts.tcl flow/ifec_lane/ir_estimate.tcl flow/ifec_lane/func.sdc flow/common/scan.tcl \
+	  $(STRIP_SCAN) $(LANE_COMMON)
 
+# As in the base, the static drop is estimated on the placed tree and stops the stage over the
+# partition's share.
 $(STRIP_DIR)/5_cts.odb: $(STRIP_KEYS)/cts
 	STRIP_STAGE=flow/ifec_lane/cts.tcl $(STRIP_OPENROAD) flow/ifec_lane/strip_stage.tcl \
 	  > $(STRIP_DIR)/logs/cts.log 2>&1 || { tail -20 $(STRIP_DIR)/logs/cts.log; exit 1; }
 	@cat $(STRIP_DIR)/reports/cts.txt
+	IR_STAGE=5_cts $(STRIP_OPENROAD) flow/ifec_lane/ir_estimate.tcl > $(STRIP_DIR)/logs/ir_5_cts.log 2>&1 \
+	  || { tail -20 $(STRIP_DIR)/logs/ir_5_cts.log; mv -f $@ $(STRIP_DIR)/5_cts-ir.odb; exit 1; }
+	@cat $(STRIP_DIR)/reports/ir_5_cts.txt
 
 # GLOBAL ROUTE
 lane-strip-grt: $(STRIP_DIR)/6_grt.odb

@@ -1,7 +1,7 @@
 set design ifec_lane
 set variant [expr {[info exists ::env(VARIANT)] ? $::env(VARIANT) : "base"}]
 set build_dir build/ifec_lane/$variant
-set threads 12
+set threads 9
 
 # SYNTHESIS
 set rtl_files [expr {[info exists ::env(RTL_FILES)] ? $::env(RTL_FILES) : [concat rtl/ifec_pkg.sv [lsort [glob rtl/lib/*.sv]] [lsort [glob rtl/lane/*.sv]]]}]
@@ -22,7 +22,12 @@ set scan_swap {
 set scan_chains 16
 
 # FLOORPLAN
+# The outline frozen with the RTL (Goals, die area: 173.826 x 88.020 um), core width and height in
+# um. Sized from the synthesized cells instead, the core grew one site wider when the RTL mends
+# added 2.9 um2 of cells (lane-base-14 and 15, 15,304.9 um2 against at most 15,301).
+set core_size [expr {[info exists ::env(UTILISATION)] ? {} : {171.666 85.860}}]
 set utilisation [expr {[info exists ::env(UTILISATION)] ? $::env(UTILISATION) : 0.50}]
+set utilisation_max 0.52               ;# of the frozen outline's free area, cells and taps
 set aspect 2.0                         ;# width over height
 set core_margin 1.08                   ;# core to die, each side
 set strip_share 0.09                   ;# free area that the strip revision gives up

@@ -109,7 +109,53 @@ foreach inst [$block getInsts] {
       [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
   }
 }
-set used {}
+set taken_straps {}
+# Boxes that a RAM clock buffer may not overlap: fixed cells (taps, row ends), the RAMs with their
+# halos, and the buffers placed before it.
+set fixed_boxes $macro_boxes
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
+    set box [$inst getBBox]
+    lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+# The spot {x y orientation} on a row, at or above y (or the row nearest y, if near), whose sites
+# cover the cell within ten sites of x, clear of every fixed box.
+proc ram_buffer_spot {x width y near} {
+  global block fixed_boxes
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {!$near && [$box yMin] < $y} continue
+    lappend rows [list [expr {abs([$box yMin] - $y)}] $row]
+  }
+  foreach entry [lsort -integer -index 0 $rows] {
+    set row [lindex $entry 1]
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set origin [lindex [$row getOrigin] 0]
+    set snapped [expr {$origin + round(double($x - $origin) / $site) * $site}]
+    foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10} {
+      set x0 [expr {$snapped + $step * $site}]
+      set x1 [expr {$x0 + $width}]
+      if {$x0 < [$box xMin] || $x1 > [$box xMax]} continue
+      set y0 [$box yMin]
+      set y1 [$box yMax]
+      set free 1
+      foreach other $fixed_boxes {
+        lassign $other a0 b0 a1 b1
+        if {$x0 < $a1 && $x1 > $a0 && $y0 < $b1 && $y1 > $b0} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        return [list $x0 $y0 [$row getOrient]]
+      }
+    }
+  }
+  return ""
+}
 
 set joined 0
 dict for {ram entries} $rams {
@@ -154,22 +200,28 @@ dict for {ram entries} $rams {
   # lane-base-6). The VDD strap nearest to the offset is taken, clear of the RAM's halo.
   set width [[$buffer getMaster] getWidth]
   set target [expr {$x + $side * [ord::microns_to_dbu $ram_clock_buffer_offset]}]
+  # Each buffer above a row of RAMs takes a strap pair of its own: two on one pair, or 3.5 um apart
+  # after legalising, dropped 1.02 % at sign-off (lane-base-15, clkbuf_ram_2 and 3 of a facing
+  # pair).
   set clear [expr {[ord::microns_to_dbu [lindex $macro_halo 0]] + $width / 2}]
   set centre ""
   foreach strap $vdd_straps {
-    if {$side * ($strap - $x) < $clear} continue
+    if {$side * ($strap - $x) < $clear || [dict exists $taken_straps "$strap [$outline yMax]"]} continue
     if {$centre eq "" || abs($strap - $target) < abs($centre - $target)} {
       set centre $strap
     }
   }
   if {$centre eq ""} {
-    error "no M5 VDD strap beside $ram"
+    error "no free M5 VDD strap beside $ram"
   }
+  dict set taken_straps "$centre [$outline yMax]" 1
   set centre [expr {$centre + $pair_offset}]
 
   # Rows in the channels are cut short by the RAMs, so the buffer goes to the first whole row
   # above the RAM's halo where no other RAM stands: the channel rows at the clock pins dropped
-  # 1.77 % in lane-base-6.
+  # 1.77 % in lane-base-6. It is placed FIRM, on a site of that row in the row's orientation, so
+  # that legalising moves the cells round it: left PLACED, legalising took one down into a channel
+  # row (0.760 % estimated at clkbuf_ram_7, lane-base-16's first try).
   set left [expr {$centre - $width / 2}]
   set row_y [expr {[$outline yMax] + [ord::microns_to_dbu [lindex $macro_halo 1]]}]
   set row_y [expr {$core_y + int(ceil(double($row_y - $core_y) / $row_height)) * $row_height}]
@@ -183,12 +235,15 @@ dict for {ram entries} $rams {
   if {$blocked} {
     set row_y $y
   }
-  while {[dict exists $used "$left $row_y"]} {
-    incr row_y $row_height
+  set spot [ram_buffer_spot $left $width $row_y $blocked]
+  if {$spot eq ""} {
+    error "no free site for the clock buffer of $ram near its strap pair"
   }
-  dict set used "$left $row_y" 1
+  lassign $spot left row_y orient
+  lappend fixed_boxes [list $left $row_y [expr {$left + $width}] [expr {$row_y + $row_height}]]
+  $buffer setOrient $orient
   $buffer setLocation $left $row_y
-  $buffer setPlacementStatus PLACED
+  $buffer setPlacementStatus FIRM
   foreach entry $entries {
     [lindex $entry 0] connect $net
   }

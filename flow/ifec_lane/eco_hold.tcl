@@ -79,41 +79,46 @@ global_route -start_incremental
 # last round's share of the limit gets one buffer halfway from its driver to the farthest such
 # pin, driving them all, as in the last round; pins of held cells are left out.
 set limit_ps [expr {320.0 * ($eco_hold_whole_route ? $eco_hold_slew_share : $eco_last_slew_share)}]
-set added 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
-  set driver ""
-  set pins {}
-  set far 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
+proc slew_buffers {limit_ps prefix} {
+  global block held report eco_last_buffer
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
+    set driver ""
+    set pins {}
+    set far 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
     }
-  }
-  if {$driver eq ""} continue
-  set dx [[$driver getBBox] xCenter]
-  set dy [[$driver getBBox] yCenter]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [dict exists $held [$iterm getInst]]} continue
-    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    set slew [get_property [get_pins $name] slew_max]
-    if {$slew <= $limit_ps} continue
-    lappend pins $name
-    set lx [[$iterm getBBox] xCenter]
-    set ly [[$iterm getBBox] yCenter]
-    set distance [expr {abs($lx - $dx) + abs($ly - $dy)}]
-    if {$distance >= $far} {
-      set far $distance
-      set mid [list [ord::dbu_to_microns [expr {($lx + $dx) / 2}]] [ord::dbu_to_microns [expr {($ly + $dy) / 2}]]]
+    if {$driver eq ""} continue
+    set dx [[$driver getBBox] xCenter]
+    set dy [[$driver getBBox] yCenter]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [dict exists $held [$iterm getInst]]} continue
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set slew [get_property [get_pins $name] slew_max]
+      if {$slew <= $limit_ps} continue
+      lappend pins $name
+      set lx [[$iterm getBBox] xCenter]
+      set ly [[$iterm getBBox] yCenter]
+      set distance [expr {abs($lx - $dx) + abs($ly - $dy)}]
+      if {$distance >= $far} {
+        set far $distance
+        set mid [list [ord::dbu_to_microns [expr {($lx + $dx) / 2}]] [ord::dbu_to_microns [expr {($ly + $dy) / 2}]]]
+      }
+      stage_report $report [format "slew %s: %.1f ps on %s, %.1f um from its driver" [$net getName] $slew $name \
+        [ord::dbu_to_microns $distance]]
     }
-    stage_report $report [format "slew %s: %.1f ps on %s, %.1f um from its driver" [$net getName] $slew $name \
-      [ord::dbu_to_microns $distance]]
+    if {[llength $pins] == 0} continue
+    insert_buffer -buffer_cell $eco_last_buffer -net [$net getName] -load_pins $pins -location $mid \
+      -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added
+    incr added
   }
-  if {[llength $pins] == 0} continue
-  insert_buffer -buffer_cell $eco_last_buffer -net [$net getName] -load_pins $pins -location $mid \
-    -buffer_name eco_hold_slew_$added -net_name eco_hold_slew_net_$added
-  incr added
+  return $added
 }
+set added [slew_buffers $limit_ps eco_hold_slew]
 stage_report $report "slew buffers added: $added"
 
 # PORT REGISTERS
@@ -209,6 +214,42 @@ if {$eco_hold_whole_route} {
   if {[file exists $build_dir/reports/eco_hold_congestion_full.rpt] && [file size $build_dir/reports/eco_hold_congestion_full.rpt] > 0} {
     error "global route overflows: $build_dir/reports/eco_hold_congestion_full.rpt"
   }
+
+  # SLEW ON THE NEW ROUTES
+  # The whole reroute lays long nets across the macro row anew, after the buffers above went in:
+  # lane-base-15 had 18 pins over the slew limit at SS in sign-off (_34497_/B 0.879 ns, 80 um from
+  # a BUFx2). Nets over the same share on the new global route's estimate get a buffer the same
+  # way, placed among the unchanged cells and routed incrementally.
+  estimate_parasitics -global_routing
+  set placed {}
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  global_route -start_incremental
+  set added_route [slew_buffers $limit_ps eco_hold_route_slew]
+  set changed_route {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name] || [dict get $placed $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      lappend changed_route $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $build_dir/reports/eco_hold_congestion_slew.rpt
+  if {[file exists $build_dir/reports/eco_hold_congestion_slew.rpt] && [file size $build_dir/reports/eco_hold_congestion_slew.rpt] > 0} {
+    error "global route overflows: $build_dir/reports/eco_hold_congestion_slew.rpt"
+  }
+  estimate_parasitics -global_routing
+  stage_report $report "slew buffers on the new global route: $added_route, cells moved [llength $changed_route]" \
+    "after, on the global route's estimate: [hold_eco_slack]"
 }
 
 # The router can stop on a pin without access point (DRT-1231) on a net that was not touched: the

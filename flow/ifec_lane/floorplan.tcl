@@ -68,18 +68,35 @@ set channels [concat [lrepeat 6 $pair_channel] $stack_channel]
 set row_width [expr {12 * $wide_width + 2 * $fifo_width + [tcl::mathop::+ {*}$channels]}]
 
 # CORE SIZE
-# Taps are counted as cells. The free area is twice the cells at 50 %, the core is that and the
-# macros, and its width is at least the macro row's.
+# The core is the outline frozen with the RTL (core_size, config.tcl), which standard cells and
+# taps filled to 50 % at the freeze; the stage stops if they now fill more than utilisation_max of
+# its free area. Without core_size (UTILISATION set for a trial) it is sized as at the freeze:
+# taps are counted as cells, the free area is the cells over the utilisation, the core is that and
+# the macros, and its width is at least the macro row's.
 set tap_area [expr {[ord::dbu_to_microns [[[ord::get_db] findMaster $tap_cell] getWidth]] * $kit_row_height}]
-set core_height 80.0
-for {set pass 0} {$pass < 4} {incr pass} {
+if {[llength $core_size] == 2} {
+  lassign $core_size core_width core_height
   set rows [expr {round($core_height / $kit_row_height)}]
-  set core_width [expr {max($row_width, sqrt($aspect * ($cell_area / $utilisation + $macro_area)))}]
   set taps [expr {$rows * (int(ceil($core_width / $tap_distance)) + 2)}]
-  set free [expr {($cell_area + $taps * $tap_area) / $utilisation}]
-  set core_width [expr {max($row_width, sqrt($aspect * ($free + $macro_area)))}]
-  set core_width [expr {ceil($core_width / $kit_site_width) * $kit_site_width}]
-  set core_height [expr {round(($free + $macro_area) / $core_width / $kit_row_height) * $kit_row_height}]
+  if {$core_width < $row_width} {
+    error [format "core of %.3f um is narrower than the macro row's %.3f um" $core_width $row_width]
+  }
+  set fill [expr {($cell_area + $taps * $tap_area) / ($core_width * $core_height - $macro_area)}]
+  if {$fill > $utilisation_max} {
+    error [format "cells and taps fill %.1f %% of the frozen outline's free area, over %.1f %%" \
+      [expr {100.0 * $fill}] [expr {100.0 * $utilisation_max}]]
+  }
+} else {
+  set core_height 80.0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set rows [expr {round($core_height / $kit_row_height)}]
+    set core_width [expr {max($row_width, sqrt($aspect * ($cell_area / $utilisation + $macro_area)))}]
+    set taps [expr {$rows * (int(ceil($core_width / $tap_distance)) + 2)}]
+    set free [expr {($cell_area + $taps * $tap_area) / $utilisation}]
+    set core_width [expr {max($row_width, sqrt($aspect * ($free + $macro_area)))}]
+    set core_width [expr {ceil($core_width / $kit_site_width) * $kit_site_width}]
+    set core_height [expr {round(($free + $macro_area) / $core_width / $kit_row_height) * $kit_row_height}]
+  }
 }
 set free [expr {$core_width * $core_height - $macro_area}]
 set strip_rows [expr {round($strip_share * $free / $core_width / $kit_row_height)}]

@@ -29,6 +29,7 @@ foreach inst [$block getInsts] {
 foreach net {VDD VSS} {
   set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? $supply_volts : 0.0}]
 }
+set over_nets {}
 foreach net {VDD VSS} {
   set file $build_dir/reports/ir_${stage}_$net.csv
   analyze_power_grid -net $net -voltage_file $file
@@ -52,4 +53,13 @@ foreach net {VDD VSS} {
   close $channel
   stage_report $report [format "%s: worst %.3f %% at %s, %d cell pins over %.2f %%" $net \
     [expr {100.0 * $worst / $supply_volts}] $worst_name $over $ir_limit_pct]
+  if {$over > 0} {
+    lappend over_nets $net
+  }
+}
+# The stage stops on an estimate over the partition's share, since sign-off read the routed
+# layout within 0.1 point of it (lane-base-14: 1.103 % estimated at clkbuf_ram_2, lane-base-15:
+# 1.023 % there at sign-off), and routing takes two hours more.
+if {[llength $over_nets]} {
+  error "estimated drop over $ir_limit_pct % on [join $over_nets { and }]: $report"
 }
