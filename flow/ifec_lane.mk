@@ -325,7 +325,10 @@ lane-views-checks-bad: $(LANE_DIR)/views/ifec_lane_fast.lib
 
 # Early views of the first ECO round's database, on its extraction, so that the top can be laid
 # out beside the last round: that round adds hold and slew buffers and clock-leaf copies and keeps
-# the pins. Sign-off of the top reads the final views.
+# the pins. Sign-off of the top reads the final views. They carry the derated input arcs and the
+# input slew budgets as the final views do (views_checks.tcl): without the budgets, the top's
+# repair before routing left 22 control inputs over 200 ps, on nets that its ECO rounds do not
+# route again (top-base-20).
 lane-views-eco: $(LANE_DIR)/views_eco/ifec_lane.lef $(LANE_DIR)/views_eco/ifec_lane_slow.lib $(LANE_DIR)/views_eco/ifec_lane_fast.lib
 
 $(LANE_DIR)/views_eco/views.sdc: flow/ifec_lane/func.sdc
@@ -333,10 +336,13 @@ $(LANE_DIR)/views_eco/views.sdc: flow/ifec_lane/func.sdc
 	grep -v '^set_driving_cell' $< > $@
 
 $(LANE_DIR)/views_eco/ifec_lane_%.lib: $(LANE_DIR)/9_eco.odb $(LANE_DIR)/eco_parasitics/9_eco.spef \
-	$(LANE_DIR)/views_eco/views.sdc flow/ifec_lane/views.tcl flow/ifec_lane/abstract_origin.tcl
+	$(LANE_DIR)/views_eco/views.sdc flow/ifec_lane/views.tcl flow/ifec_lane/abstract_origin.tcl flow/ifec_lane/views_checks.tcl
 	VIEW_ROLE=$* VIEWS_DB=$(LANE_DIR)/9_eco.odb VIEWS_DIR=$(LANE_DIR)/views_eco VIEWS_SPEF=$(LANE_DIR)/eco_parasitics/9_eco.spef \
 	  $(LANE_OPENROAD) flow/ifec_lane/views.tcl > $(LANE_DIR)/logs/views_eco_$*.log 2>&1 \
-	  || { tail -20 $(LANE_DIR)/logs/views_eco_$*.log; exit 1; }
+	  || { tail -20 $(LANE_DIR)/logs/views_eco_$*.log; rm -f $@; exit 1; }
+	VIEW_ROLE=$* VIEWS_DB=$(LANE_DIR)/9_eco.odb VIEWS_DIR=$(LANE_DIR)/views_eco VIEWS_SPEF=$(LANE_DIR)/eco_parasitics/9_eco.spef \
+	  $(LANE_OPENROAD) flow/ifec_lane/views_checks.tcl > $(LANE_DIR)/logs/views_eco_checks_$*.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/logs/views_eco_checks_$*.log; rm -f $@; exit 1; }
 
 $(LANE_DIR)/views_eco/ifec_lane.lef: $(LANE_DIR)/views_eco/ifec_lane_typical.lib
 

@@ -214,43 +214,53 @@ if {$eco_hold_whole_route} {
   if {[file exists $build_dir/reports/eco_hold_congestion_full.rpt] && [file size $build_dir/reports/eco_hold_congestion_full.rpt] > 0} {
     error "global route overflows: $build_dir/reports/eco_hold_congestion_full.rpt"
   }
-
-  # SLEW ON THE NEW ROUTES
-  # The whole reroute lays long nets across the macro row anew, after the buffers above went in:
-  # lane-base-15 had 18 pins over the slew limit at SS in sign-off (_34497_/B 0.879 ns, 80 um from
-  # a BUFx2). Nets over the same share on the new global route's estimate get a buffer the same
-  # way, placed among the unchanged cells and routed incrementally.
-  estimate_parasitics -global_routing
-  set placed {}
-  foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
-  global_route -start_incremental
-  set added_route [slew_buffers $limit_ps eco_hold_route_slew]
-  set changed_route {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $placed $name] || [dict get $placed $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      lappend changed_route $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  check_placement -verbose
-  global_route -end_incremental -congestion_report_file $build_dir/reports/eco_hold_congestion_slew.rpt
-  if {[file exists $build_dir/reports/eco_hold_congestion_slew.rpt] && [file size $build_dir/reports/eco_hold_congestion_slew.rpt] > 0} {
-    error "global route overflows: $build_dir/reports/eco_hold_congestion_slew.rpt"
-  }
-  estimate_parasitics -global_routing
-  stage_report $report "slew buffers on the new global route: $added_route, cells moved [llength $changed_route]" \
-    "after, on the global route's estimate: [hold_eco_slack]"
 }
+
+# SLEW ON THE NEW ROUTES
+# The whole global route (the base's, and the strip's after its incremental end, strip_hold.tcl)
+# lays long nets anew after the buffers above went in: lane-base-15 had 18 pins over the slew limit
+# at SS in sign-off (_34497_/B 0.879 ns, 80 um from a BUFx2 across the macro row), lane-strip-10
+# had 63. Nets over the same share on the new global route's estimate get a buffer the same way,
+# placed among the unchanged cells and routed incrementally.
+estimate_parasitics -global_routing
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+global_route -start_incremental
+set added_route [slew_buffers $limit_ps eco_hold_route_slew]
+set changed_route {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed $name] || [dict get $placed $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    lappend changed_route $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+# Wires that the strip's local route would keep are destroyed on the changed cells' nets.
+foreach inst $changed_route {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental -congestion_report_file $build_dir/reports/eco_hold_congestion_slew.rpt
+if {[file exists $build_dir/reports/eco_hold_congestion_slew.rpt] && [file size $build_dir/reports/eco_hold_congestion_slew.rpt] > 0} {
+  error "global route overflows: $build_dir/reports/eco_hold_congestion_slew.rpt"
+}
+estimate_parasitics -global_routing
+stage_report $report "slew buffers on the new global route: $added_route, cells moved [llength $changed_route]" \
+  "after, on the global route's estimate: [hold_eco_slack]"
 
 # The router can stop on a pin without access point (DRT-1231) on a net that was not touched: the
 # wires of every signal net on its cell are destroyed too and the route runs again. Any other stop
