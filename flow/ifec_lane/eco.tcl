@@ -344,7 +344,11 @@ foreach net [dict keys $nets] {
   }
 }
 stage_report $report "changed cells: [llength $changed], nets routed again: [dict size $nets]"
-global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
+# With eco_reroute_all its guides are replaced by the full route below, which stops on overflow,
+# so the incremental end may leave congestion: at the frozen outline it stopped on GRT-0232 with
+# every wire destroyed (lane-base-16's first ECO try), as the strip's did in lane-strip-7.
+global_route -end_incremental {*}[expr {$eco_reroute_all ? "-allow_congestion" : ""}] \
+  -congestion_report_file $build_dir/reports/eco_congestion.rpt
 
 # With eco_reroute_all the global routes are made afresh too, as in the global-route stage: the
 # guides of the incremental route left port nets' pins unreached (DRT-0206 on rx_soft[215] in

@@ -203,9 +203,16 @@ foreach net [dict keys $nets] {
   }
 }
 stage_report $report "changed cells: [llength $changed], nets routed again: [dict size $nets]"
-global_route -end_incremental -congestion_report_file $build_dir/reports/eco_hold_congestion.rpt
-if {[file exists $build_dir/reports/eco_hold_congestion.rpt] && [file size $build_dir/reports/eco_hold_congestion.rpt] > 0} {
-  error "global route overflows: $build_dir/reports/eco_hold_congestion.rpt"
+# With the whole route, the full route below replaces the incremental guides and stops on overflow,
+# so the incremental end may leave congestion (GRT-0232 with every wire destroyed, lane-base-16's
+# first ECO try).
+if {$eco_hold_whole_route} {
+  global_route -end_incremental -allow_congestion
+} else {
+  global_route -end_incremental -congestion_report_file $build_dir/reports/eco_hold_congestion.rpt
+  if {[file exists $build_dir/reports/eco_hold_congestion.rpt] && [file size $build_dir/reports/eco_hold_congestion.rpt] > 0} {
+    error "global route overflows: $build_dir/reports/eco_hold_congestion.rpt"
+  }
 }
 if {$eco_hold_whole_route} {
   pin_access

@@ -278,7 +278,9 @@ foreach net [$block getNets] {
   }
 }
 stage_report $report "changed cells: [llength $changed], nets routed again: $nets"
-global_route -end_incremental -congestion_report_file $build_dir/reports/eco_last_congestion.rpt
+# The full route below replaces its guides and stops on overflow, so the incremental end may leave
+# congestion (GRT-0232 with every wire destroyed, lane-base-16's first ECO try).
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/eco_last_congestion.rpt
 pin_access
 set_global_routing_layer_adjustment $min_layer-$max_layer $grt_repair_adjustment
 global_route -congestion_report_file $build_dir/reports/eco_last_congestion_full.rpt
