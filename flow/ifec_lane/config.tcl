@@ -177,9 +177,10 @@ set strip_east_band {100.0 40.0}       ;# um from the core's west edge to the ba
 set strip_east_density 75              ;# percent, during global placement
 # In lane-strip-13 the global route after the repair round overflowed on 273 edges, about 240 of
 # them horizontal within 4 um below the east RAMs' tops (x 110 to 172 um), at the mouths of the
-# channels through which their read data leave. The band over the RAMs' tops there is capped
-# too, so that those routes have room to turn.
-set strip_macro_band {100.0 8.0}       ;# um from the core's west edge to the band, um above the RAMs' tops
+# channels through which their read data leave. With the band over the RAMs' tops capped from
+# x = 100 um, the first global route overflowed instead at the next channel's mouth (x 86 to 90 um,
+# six edges one track over after 50 extra iterations). The band now spans every channel.
+set strip_macro_band {0.0 8.0}         ;# um from the core's west edge to the band, um above the RAMs' tops
 set strip_macro_density 50             ;# percent, during global placement
 if {$variant eq "strip"} {
   set threads $strip_threads
