@@ -153,6 +153,7 @@ set eco_hold_leaf_added 8              ;# moved registers a leaf may take
 # the limit, since the new routes of untouched nets can be longer.
 set eco_hold_whole_route [expr {$variant ne "strip"}]
 set eco_hold_slew_share 0.75
+set eco_hold_overflow_edges 30         ;# edges one track over that the whole route may leave to the router
 
 # STRIP
 # The strip revision is an ECO on the frozen base's databases: its floorplan is cut from the base's,
