@@ -1,0 +1,36 @@
+lane-strip-13: the strip revision on the frozen outline, to detailed routing
+=============================================================================
+
+The strip revision of the partition from its floorplan (``make lane VARIANT=strip``, six threads)
+on the current RTL, cut from ``lane-base-16``'s floorplan (the frozen outline, 173.826 um wide)
+and stitched with the chains of its clock-tree stage. The tree stage now places the RAM clock
+buffers FIRM on strap pairs of their own and stops on its drop estimate (commit ``5676670``).
+
+Tries
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Flow
+     - Placement and tree
+     - Global route
+   * - a
+     - ``2fdc207``: input band (50 %) and east band (75 %) capped, as in ``lane-strip-12``
+     - 57.2 % of the free area; setup +74.5 ps, hold -14.2 ps; drop estimate 0.578 % (VDD)
+     - first route cleared its overflow after 14 extra iterations (54.25 % of the derated
+       resources, 545,138 um); the full route after the repair round ended with 273 edges over
+       (GRT-0116), about 240 of them horizontal within 4 um below the east RAMs' tops at the
+       mouths of the channels (x 110 to 172 um); stopped
+   * - b
+     - ``5101f58``: also a band 8 um over the RAMs' tops from x = 100 um, capped at 50 %
+     - 57.2 %; setup +87.3 ps, hold -14.3 ps; drop estimate 0.632 %
+     - first route left six edges one track over at the next channel's mouth (x 86 to 90 um)
+       after 50 extra iterations (GRT-0116); stopped
+   * - c
+     - ``42acc66``: the band over the RAMs' tops spans every channel
+     - 56.9 %; setup +88.5 ps, hold -14.7 ps; drop estimate 0.612 % (VDD), 0.606 % (VSS)
+     - no overflow after 21 extra iterations (550,534 um); after one repair round setup
+       +26.7 ps, hold -30.9 ps (TNS -2.37 ns, left to the ECO rounds), 38,348 cells,
+       6,192.3 um2
