@@ -502,6 +502,36 @@ from its clock-tree stage and starts from ``lane-base-11``'s databases.
      - not reached
      - 6,122 um2 at global routing, in 171.7 x 80.2 um
 
+   * - ``lane-base-16``
+     - ``0a8489f``, flow of ``506ad34`` at nine threads (frozen outline, RAM clock buffers FIRM on strap pairs, slew pass on the hold round's new global route); rebuilt from the floorplan
+     - final database, GDS and views; **SIGNOFF PASS**
+     - 39,648 (final)
+     - +9.5 ps (sign-off)
+     - 0
+     - +8.5 ps (sign-off)
+     - 0 (23 edges one track over in the hold round's full route, left to the router)
+     - 0 (ten passes in the hold round)
+     - 6,350 um2 in 171.7 x 85.9 um
+   * - ``top-base-21``
+     - ``0a8489f``, flow of ``2fdc207`` (top) at twelve threads; from the floorplan, against ``lane-base-16``'s early views with slew budgets
+     - global route
+     - 35,935 top cells after global routing
+     - -4.9 ps (global route, after repair)
+     - -161.3 ps
+     - -11.2 ps (FF, global route)
+     - 0
+     - not reached
+     - 4,520.2 um2 of top cells
+   * - ``lane-strip-13``
+     - ``0a8489f``, flow of ``42acc66`` at six threads (band over the RAMs' tops capped at 50 %); cut from ``lane-base-16``'s floorplan
+     - detailed route (third try; the first two stopped at global routing)
+     - 38,348 after global routing
+     - +26.7 ps (global route)
+     - 0
+     - -30.9 ps (global route)
+     - 0 (third try)
+     - see the record
+     - 6,192 um2 at global routing, in 171.7 x 80.2 um
 Records: :doc:`lane-base-1`, :doc:`lane-base-4`, :doc:`lane-base-5`, :doc:`lane-base-6`, :doc:`top-base-6`,
 :doc:`top-base-7`, :doc:`top-base-8`, :doc:`top-base-9`, :doc:`top-base-10`, :doc:`lane-base-7` (with ``lane-base-8``), :doc:`top-base-11`,
-:doc:`lane-base-9`, :doc:`lane-base-10`, :doc:`top-base-12`, :doc:`top-base-13`, :doc:`lane-base-11`, :doc:`lane-base-12`, :doc:`lane-strip-6`, :doc:`top-base-14`, :doc:`top-base-15`, :doc:`lane-strip-7`, :doc:`lane-strip-8`, :doc:`top-base-16`, :doc:`lane-base-13`, :doc:`top-base-17`, :doc:`lane-strip-9`, :doc:`top-base-18`, :doc:`lane-strip-10`, :doc:`lane-base-14`, :doc:`top-base-19`, :doc:`lane-strip-11`, :doc:`lane-base-15`, :doc:`lane-strip-12`, :doc:`top-base-20`.
+:doc:`lane-base-9`, :doc:`lane-base-10`, :doc:`top-base-12`, :doc:`top-base-13`, :doc:`lane-base-11`, :doc:`lane-base-12`, :doc:`lane-strip-6`, :doc:`top-base-14`, :doc:`top-base-15`, :doc:`lane-strip-7`, :doc:`lane-strip-8`, :doc:`top-base-16`, :doc:`lane-base-13`, :doc:`top-base-17`, :doc:`lane-strip-9`, :doc:`top-base-18`, :doc:`lane-strip-10`, :doc:`lane-base-14`, :doc:`top-base-19`, :doc:`lane-strip-11`, :doc:`lane-base-15`, :doc:`lane-strip-12`, :doc:`top-base-20`, :doc:`lane-base-16`, :doc:`top-base-21`, :doc:`lane-strip-13`.

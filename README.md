@@ -8,56 +8,62 @@ cycle through a deskew FIFO. It is hardened once and placed eight times under th
 which holds the mode-switch sequencer, the deskew controller, the lane counters and a register
 port. A mode switch in either direction loses, repeats and corrupts no codeword.
 
-![Top final database, run top-base-20 (current RTL)](runs/top-base-20.png)
+![Partition final database, run lane-base-16 (current RTL, signed off)](runs/lane-base-16.png)
 
-**Status: not signed off.** Two RTL defects were mended: the deinterleaver let blocks built
-after a loss of lock through as valid, so their decoder events were counted (commit `aef5148`),
-and a short lane reset let the register port's lane half repeat a held read under the `clk_reg`
-load of its data (commit `0a8489f`; the lane half now waits for the `clk_reg` half to answer a
-reset note). Each has a test that fails before the mend and passes after it (bench `valid_drop`,
-new expectations in `registers`, `quick_relock` and `quick_relock_plain`, and
-`tests/unit/run_reg_reset.sh`), and sign-off's bench check passes at both levels (16 and 14
-items, commit `4dc9390`). Every layout in this
-README that predates those commits is of the RTL before them. The base partition (`lane-base-15`) and the base top (`top-base-20`)
-are laid out on it to final databases and GDS, and neither is signed off. The partition's whole
-sign-off run gives SIGNOFF FAIL with 25 checks passed (setup +23.9 ps, hold +10.6 ps, port skew
-28.0 ps): static drop reaches 1.023 % of VDD (at most 0.75 %) where two RAM clock buffers stand
-3.5 um apart, its die is one site wider than the RTL-freeze outline (15,305 against 15,301 um2,
-since the mends grew the synthesized cells), and 18 pins miss slew at SS (up to 0.879 ns, long nets
-across the macro row that the hold round's whole reroute laid anew). The top's whole sign-off run, against that partition's final views, gives SIGNOFF FAIL with 25 checks passed (setup +4.4 ps, static drop 1.91 %, drc, lvs, routing, power 510.6 mW among them): its levels check fails on the partition's FAIL, hold misses by 3.6 ps at FF on two equalizer inputs, 27 pins miss slew at SS and 5 register clock pins miss clock slew at TT (92.8 ps), the last three open on their pending rows. The strip
-partition reached global routing without overflow (`lane-strip-12`) but was not routed, and the
-strip top was not laid out, so the strip revision is not delivered on the current RTL. Earlier
-sign-off results, of the RTL before the mends, stand in the table below (`lane-base-13` gave
-SIGNOFF PASS for `ifec_lane-base`). Release 1.0 is not made. Each miss is listed in `signoff/pending`, keyed to the
-variant and items that its figure is of. The figures below come from the runs named in the table
-(records in `runs/`). `make ci` passed in a clean clone with an empty HOME in 21.5 minutes (`.ci/run` on commit
-`75956fc`, beside the top's sign-off run; its lock check was not applicable there, since that
-clone had no lock beside it).
+**Status: the base partition is signed off; the base top and the strip revision are not.** Two
+RTL defects were mended: the deinterleaver let blocks built after a loss of lock through as
+valid, so their decoder events were counted (commit `aef5148`), and a short lane reset let the
+register port's lane half repeat a held read under the `clk_reg` load of its data (commit
+`0a8489f`; the lane half now waits for the `clk_reg` half to answer a reset note). Each has a test
+that fails before the mend and passes after it (bench `valid_drop`, new expectations in
+`registers`, `quick_relock` and `quick_relock_plain`, and `tests/unit/run_reg_reset.sh`), and
+sign-off's bench check passes at both levels. Every layout in this README that predates those
+commits is of the RTL before them.
+
+The base partition was laid out again from its floorplan on the current RTL (`lane-base-16`):
+the floorplan now keeps the outline frozen with the RTL, the RAM clock buffers stand on strap
+pairs of their own and the tree stage stops on its drop estimate, and the hold round buffers
+long nets again on its new global route. Its whole sign-off run gives **SIGNOFF PASS** for
+`ifec_lane-base` with 28 checks passed (setup +9.5 ps, hold +8.5 ps, worst slew 0.259 ns, static
+drop 0.561 %, port skew 34.8 ps, clock slew 58.2 ps at TT, die 15,300 um2, power 58.3 mW; record
+`runs/lane-base-16.rst`, commit `21b1af7`). The base top has not been laid out on that partition:
+its new run (`top-base-21`) reached global routing against the partition's early views, and the
+last top final database (`top-base-20`) was made against `lane-base-15`'s views and gave SIGNOFF
+FAIL with 25 checks passed (hold -3.6 ps at FF on two equalizer inputs, 27 pins over their slew
+limit, clock slew 92.8 ps at TT on five pins, and levels on that partition's FAIL). The strip
+partition was laid out again from its floorplan (`lane-strip-13`) and reached detailed routing
+after two tries that stopped at global routing on congestion at the channel mouths above the
+RAMs; it has no final database, and the strip top is not laid out, so the strip revision is not
+delivered on the current RTL. Release 1.0 is not made. Each miss is listed in `signoff/pending`,
+keyed to the variant and items that its figure is of. The figures below come from the runs named
+in the table (records in `runs/`). `make ci` passed in a clean clone with an empty HOME in 21.5
+minutes (`.ci/run` on commit `75956fc`); it was not run again on the flow changes of this
+README's commit.
 
 ## Targets
 
-Layout figures from runs `lane-base-14`, `lane-base-15`, `lane-strip-12`, `top-base-19` and
-`top-base-20` are of the current RTL, and those from earlier runs of the RTL before commits
+Layout figures from runs `lane-base-14` to `lane-base-16`, `lane-strip-12`, `lane-strip-13`,
+`top-base-19` to `top-base-21` are of the current RTL, and those from earlier runs of the RTL before commits
 `aef5148` and `0a8489f`; the bench figures are of the current RTL.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Lane clock, setup at SS 0.63 V 100 C, 5 % OCV, 25 ps uncertainty | 0.8462 ns | partition met in sign-off, +23.9 ps; top met in sign-off against the derated partition models, +4.4 ps; strip partition met in sign-off on the RTL before the mends (+3.2 ps) | lane-base-15, top-base-20, lane-strip-10 | met in the base partition and at the top |
-| Hold at SS and FF, 8 ps uncertainty | no violation | partition met in sign-off, +10.6 ps at FF; top -3.6 ps at FF in sign-off on 2 equalizer inputs against the derated models; flat timing across the hierarchy +4.6 ps at FF; strip partition met on the RTL before the mends (+1.9 ps) | lane-base-15, top-base-20, lane-strip-10 | met in the base partition, open at the top |
+| Lane clock, setup at SS 0.63 V 100 C, 5 % OCV, 25 ps uncertainty | 0.8462 ns | partition met in sign-off, +9.5 ps; top met in sign-off against the derated models of `lane-base-15`, +4.4 ps; strip partition met in sign-off on the RTL before the mends (+3.2 ps) | lane-base-16, top-base-20, lane-strip-10 | met in the base partition; the top is not laid out on the signed-off partition |
+| Hold at SS and FF, 8 ps uncertainty | no violation | partition met in sign-off, +8.5 ps; top -3.6 ps at FF in sign-off on 2 equalizer inputs against the derated models of `lane-base-15`; flat timing across that hierarchy +4.6 ps at FF; strip partition met on the RTL before the mends (+1.9 ps) | lane-base-16, top-base-20, lane-strip-10 | met in the base partition, open at the top |
 | Throughput, eight lanes | at least 1700 Gb/s | 1700.2 Gb/s | bench `workload` | met in RTL and gate simulation of the lane |
 | Lane latency, either mode | at most 127 cycles | 118 cycles | bench `workload` | met in RTL simulation |
 | Lock and switches both ways, all lanes, shortened marker spacing, under 50,000 cycles | pass | pass, 3,139 cycles at G = 1 | bench `switch_back` | met in RTL simulation |
-| Partition cells | about 26,000 | 29,153 after synthesis (`LRP_COUNT` 1) | lane-base-14 | 12 % over the estimate |
+| Partition cells | about 26,000 | 29,153 after synthesis (`LRP_COUNT` 1) | lane-base-16 | 12 % over the estimate |
 | Top cells | about 13,000 | 13,115 after synthesis; port, repair and clock buffers come on top (30,531 at global routing) | top-base-19 | |
 | Partition utilisation | 50 % base, 55 % strip | base 50.0 % of the free area at floorplan; strip 54.8 % of its free area (frozen netlist, placed), 21 rows (5.67 um) less, and 63.0 % with every cell of its final database (sign-off's figure) | lane-base-6, lane-strip-2, lane-strip-10 | met |
-| Partition die area | at most 15,301 um2 (RTL-freeze outline, 173.826 x 88.020 um) | 15,305 um2 (173.880 x 88.020 um: the mends grew the synthesized cells by 2.9 um2, and the core rounded one site wider) | lane-base-15 | missed |
-| SLVT share | at most 32 % | partition 0.1 % (21 cells), top 0.0 % (7 cells), final databases | lane-base-15, top-base-20 | met |
-| Channels between partitions | at most 10 um | 8.424 um | top-base-20 | met |
-| Static IR drop | 0.75 % lane, 2.25 % top | partition VDD 1.023 % in sign-off, at two RAM clock buffers 3.5 um apart (0.61 % in `lane-base-13`); top 1.91 % in sign-off | lane-base-15, top-base-20 | missed in the partition, met at the top |
-| Power, lane | | 58.0 mW (sign-off, workload activity) | lane-base-15 | estimate: RAM power from the specification |
-| DRC, LVS | no class of error beyond a stock block's | partition: both pass in sign-off; top: both pass in sign-off | lane-base-15, top-base-20 | met |
-| Layers | lane M1-M6, top M7, M8-M9 power | partition routing check passes in sign-off | lane-base-15 | |
-| Port budgets | 300 ps in, 380 ps out, 4 ns register port | partition: met in sign-off, port skew 28.0 ps against 42.3; top: not judged | lane-base-15, top-base-20 | open at the top |
+| Partition die area | at most 15,301 um2 (RTL-freeze outline, 173.826 x 88.020 um) | 15,300 um2 (173.826 x 88.020 um: the floorplan keeps the frozen outline) | lane-base-16 | met |
+| SLVT share | at most 32 % | partition 0.1 % (22 cells), top 0.0 % (7 cells), final databases | lane-base-16, top-base-20 | met |
+| Channels between partitions | at most 10 um | 8.046 um at the floorplan on the frozen partition outline (8.424 um in `top-base-20`) | top-base-21 | met |
+| Static IR drop | 0.75 % lane, 2.25 % top | partition 0.561 % (VSS) and 0.504 % (VDD) in sign-off; top 1.91 % in sign-off | lane-base-16, top-base-20 | met |
+| Power, lane | | 58.3 mW (sign-off, workload activity) | lane-base-16 | estimate: RAM power from the specification |
+| DRC, LVS | no class of error beyond a stock block's | partition: both pass in sign-off; top: both pass in sign-off | lane-base-16, top-base-20 | met |
+| Layers | lane M1-M6, top M7, M8-M9 power | partition routing check passes in sign-off | lane-base-16 | |
+| Port budgets | 300 ps in, 380 ps out, 4 ns register port | partition: met in sign-off, port skew 34.8 ps against 42.3; top: not judged | lane-base-16, top-base-20 | open at the top |
 
 ## RTL freeze
 
@@ -94,7 +100,9 @@ table or a failing test, written in its commit. Changes since the first full-siz
 | `ifec_top` | top-base-18, final, slack, electrical and clocks only (commit `428261a`) | SIGNOFF PARTIAL | slack (hold -5.8 ps at FF on 19 equalizer inputs of `u_lane1`; setup +3.5 ps), electrical (60 partition pins over the 80 ps input budget), clocks (clock slew 94.1 ps at TT on 3 pins) |
 | `ifec_lane` | lane-base-15, final (hold round as a whole reroute, flow of `e55d7ff`, commit `676fa40`; current RTL) | SIGNOFF FAIL, 25 passed, recorded | ir (VDD 1.023 % at two RAM clock buffers), goals (die area 15,305 um2, at most 15,301); electrical open on its pending row (slew 0.879 ns at SS, 18 pins) |
 | `ifec_top` | top-base-20, final (ECO rounds against `lane-base-15`'s final views, flow of `ec70808`, commit `75956fc`; current RTL) | SIGNOFF FAIL, 25 passed, recorded | levels (the partition's FAIL); slack (hold -3.6 ps at FF on 2 equalizer inputs), electrical (27 pins at SS, worst `u_lane5/seq_cmd_valid` 0.317 ns against 0.2) and clocks (clock slew 92.8 ps at TT on 5 pins), all open on their pending rows |
-| `ifec_lane` strip, `ifec_top` strip | lane-strip-12 (current RTL) | not run: the strip partition was not routed | |
+| `ifec_lane` | lane-base-16, final (rebuilt from the floorplan on the frozen outline, flow of `506ad34`, commit `21b1af7`; current RTL) | **SIGNOFF PASS**, 28 passed, recorded | none |
+| `ifec_top` | top-base-21 (current RTL, against `lane-base-16`'s early views) | not run: global route only | |
+| `ifec_lane` strip, `ifec_top` strip | lane-strip-13 (current RTL) | not run: the strip partition has no final database | |
 | `ifec_top` | top-base-11 | SIGNOFF FAIL, 17 passed, routing not run | slack, electrical, clocks, lvs (two shorts), ir (VSS 20.6 %), levels |
 | `ifec_top` | top-base-12 | not judged: the run was killed for memory after its first checks (size, structure, equiv, design, rtl, bench, gatesim, coverage, mutants and placement passed) | |
 | `ifec_top` | top-base-15, final | not judged: the run was killed for memory beside the strip's ECO round, after lock to crossings and placement passed and lvs failed only on its stale row | |
@@ -114,11 +122,16 @@ a 20 ps margin, and routes every wire again (`lane-base-10`,
 slew, setup and hold and routed every wire again between the two. A hold round follows on the
 last round's result: it buffers nets over 75 % of the slew limit (90 % in the strip), moves late port registers,
 repairs hold at a 5 ps margin and setup without one, and, in the base, routes every wire again
-from fresh guides and access points (`lane-base-15`); the strip's routes only the touched nets.
-The whole reroute leaves long nets across the macro row over the slew limit, which is open.
+from fresh guides and access points (`lane-base-15`); the strip's routes only the touched nets
+and then the whole block globally. After that whole global route it buffers, the same way, the
+nets over its slew share on the new route's estimate and routes them incrementally (19 buffers in
+`lane-base-16`, whose sign-off then found no pin over the limit); up to 30 edges one track over
+in the whole global route pass to the detailed route. Where a round's incremental global route
+ends with every wire destroyed and a full route follows, it may end with congestion, which the
+full route must then clear.
 
-Own checks on the current RTL: on `lane-base-15`'s final database, scan shift through the 16
-chains of 642 flops (706 bits each, 1,349 cycles) and the SLVT share (0.1 %, 21 cells) pass. On
+Own checks on the current RTL: on `lane-base-16`'s final database, scan shift through the 16
+chains of 642 flops (706 bits each, 1,349 cycles) and the SLVT share (0.1 %, 22 cells) pass. On
 `top-base-20`'s, scan shift through the 20 chains of 5,200 bits (10,337 cycles), the SLVT share
 (0.0 %, 7 cells), the channel and pin-side check (channels of 8.424 um) and flat timing at both
 corners pass. The four-state reset simulation passes (241 samples of 25 control outputs, commit
@@ -164,48 +177,38 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs
 
 ## Open items
 
-- Base partition (`lane-base-15`), three misses that each need the partition laid out again from
-  its floorplan or tree, and with it the top:
-  - Static drop: two of the RAM clock tree's `BUFx12f` (`clkbuf_ram_2` and `clkbuf_ram_3`) stand
-    3.5 um apart on the first rows above the RAMs, and VDD drops 1.023 % there. The flow's own
-    estimate after the tree showed it (1.103 %), but the tree stage only reports the estimate; the
-    tree has to place those buffers apart or on strap pairs, and stop on the estimate.
-  - Die area: the floorplan sizes the core at 50 % of the synthesized cells, which the mends grew
-    by 2.9 um2, so the core rounded one site (0.054 um) wider than the RTL-freeze outline. The
-    floorplan has to keep that outline.
-  - Slew: the hold round now routes every wire again from fresh guides and access points (commit
-    `e55d7ff`), since its local reroute in `lane-base-14` ended with 187 router violations that no
-    reroute of signal wires removed, and their cause was not found. That whole reroute lays long
-    nets across the macro row anew, 18 pins over the limit at SS (up to 0.879 ns). Buffering every
-    net over 60 um first overflowed the macro row's channels (commit `85dec87`, reverted), a local
-    slew round by hand stopped twice on pins without access point (`DRT-1231`), and a faster
-    flavour on their drivers leaves the worst at 0.847 ns, since their wires set the slew.
-- Base top (`top-base-20`): hold misses by 3.6 ps at FF on two equalizer inputs
-  (`eq1_soft[144]`, `eq0_soft[66]`) against the partition models' derated hold arcs, where flat
-  timing reads +4.6 ps, and 27 pins miss slew at SS: 22 control inputs of the partitions over
-  their 200 ps budget (`u_lane5/seq_cmd_valid` 0.317 ns), four equalizer inputs over 80 ps
-  (85.7 ps at most) and one top pin (0.330 ns). The hold delay belongs ahead of the input buffer,
-  on the port's own net, since a delay cell on the partition pin breaks its 80 ps budget; the
-  equalizer paths have about 10 ps of setup to spare at SS.
-- Strip revision: the partition's placement now caps the east half's north band at 75 % (commit
-  `e55d7ff`), and global routing ends without overflow (`lane-strip-12`). Its detailed route was
-  stopped three times for memory beside the base's runs and the top's sign-off, so it has no
-  routed database, and the strip top is not laid out.
-- Bench time: in sign-off of `lane-base-15` and `top-base-20` the lane's runs took 44 s and the
+- Base top: not laid out on the signed-off partition. `top-base-21` reached global routing
+  against `lane-base-16`'s early views (setup -4.9 ps at SS and hold -11.2 ps at FF after its
+  repair there, no pin over its slew limit, since those views now carry the input slew budgets);
+  its detailed route (about 75 minutes, 23 GB) could not run beside the partitions' routes on this
+  machine, and its ECO rounds need the partition's final views, which now exist. The last top
+  final database (`top-base-20`, against `lane-base-15`) missed hold by 3.6 ps at FF on two
+  equalizer inputs against the partition models' derated hold arcs (flat timing read +4.6 ps), 27
+  pins' slew at SS (22 control inputs of the partitions over their 200 ps budget on east-pin nets
+  that the ECO rounds hold, which the early views' new budgets now let the repair before routing
+  see) and clock slew at TT on five pins (92.8 ps, `u_row_lane2.inward_strobe`). The equalizer
+  inputs' window is narrow: on `top-base-20`, `eq1_soft[87]` had +4.4 ps of setup at SS behind a
+  hold buffer that costs 99.9 ps at SS and 44 ps at FF, so a hold repair there has to add delay
+  at FF without adding the same at SS.
+- Strip revision (`lane-strip-13`): on the frozen outline the strip's global route overflowed
+  twice at the mouths of the channels just below the RAMs' tops (273 edges after the repair round
+  with the band over the east RAMs uncapped, six at the next channel with it capped from x =
+  100 um); with a band 8 um over every RAM's top capped at 50 % it routed globally without
+  overflow after 21 extra iterations, and its detailed route ran (see its record). Its ECO, hold
+  and threshold-voltage rounds, final database and sign-off, and the strip top, are not done.
+- Bench time: in sign-off of `lane-base-16` and `top-base-20` the lane's runs took 51 s and the
   top's 48 s, over the 40 s that the sign-off command's gate-level and mutant checks prefer. Both
   checks pass at both levels (gate-level 22 and 24 items, mutants with two survivors each).
 - Top runs: each top route works over the whole die (52 minutes and 24.4 GB for the ECO round of
-  `top-base-20` at twelve threads), and the top's whole sign-off run takes over 16 GB in its main
-  process, so it cannot run beside a partition's detailed route on this 48 GB machine (the kernel
-  killed its first try). The top's ECO rounds now start 30 ps short of hold at FF on the filled
-  database, since its stages up to there see the early views' nominal input arcs.
+  `top-base-20` at twelve threads, 22.8 GB for its detailed route), and the top's whole sign-off
+  run takes over 16 GB in its main process, so it cannot run beside a partition's detailed route
+  on this 48 GB machine (the kernel killed its first try).
 - Flat timing of the top passes on `top-base-20` at both corners (SS: setup +7.6 ps, hold
   +11.6 ps; FF: setup +201.6 ps, hold +4.6 ps), where the hierarchical sign-off against the
   partition models misses hold at FF by 3.6 ps.
-- The partition's models take their derated input checks from a second session that reads
-  `write_timing_model`'s file and writes the new values over it; the early views for the top's
-  layout (`make lane-views-eco`) keep the nominal ones, so the top's stages up to its filled
-  database see arcs up to about 50 ps more lenient than its ECO rounds and sign-off.
+- The partition's models take their derated input checks and input slew budgets from a second
+  session that reads `write_timing_model`'s file and writes the new values over it; the early
+  views for the top's layout (`make lane-views-eco`) get the same since commit `2fdc207`.
 - The mutant check's survivors. The top's check on the current RTL (`--only mutants`, three
   jobs, after commit `6aafcb9`) passed and left three; in sign-off of `top-base-20` it passes and
   leaves two, the sequencer's compare and decoder B's gate below, and the path select's lock term
