@@ -34,3 +34,15 @@ Tries
      - no overflow after 21 extra iterations (550,534 um); after one repair round setup
        +26.7 ps, hold -30.9 ps (TNS -2.37 ns, left to the ECO rounds), 38,348 cells,
        6,192.3 um2
+
+Detailed route
+--------------
+
+Try c's detailed route (six threads, beside ``lane-base-16``'s rounds and sign-off) left
+38325 14105 11932 4598 3623 3237 2978 2861 2521 2333 violations after its first ten passes (the
+base's ends with none after ten), mostly end-of-line keep-out and shorts on M2 to M4, at 15.1 GB;
+it was stopped in its eleventh pass, after about two hours, at the end of the working session.
+The strip has no routed database, and its ECO rounds, final database, sign-off and the strip top
+were not run. The congestion at the channel mouths, which three tries moved but did not remove,
+is the strip's open cause: at 57 % of its free area the strip leaves the router less room at the
+RAMs' tops than the base does.

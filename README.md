@@ -31,14 +31,14 @@ its new run (`top-base-21`) reached global routing against the partition's early
 last top final database (`top-base-20`) was made against `lane-base-15`'s views and gave SIGNOFF
 FAIL with 25 checks passed (hold -3.6 ps at FF on two equalizer inputs, 27 pins over their slew
 limit, clock slew 92.8 ps at TT on five pins, and levels on that partition's FAIL). The strip
-partition was laid out again from its floorplan (`lane-strip-13`) and reached detailed routing
-after two tries that stopped at global routing on congestion at the channel mouths above the
-RAMs; it has no final database, and the strip top is not laid out, so the strip revision is not
+partition was laid out again from its floorplan (`lane-strip-13`) and routed globally without
+overflow after two tries that stopped on congestion at the channel mouths below the RAMs' tops;
+its detailed route was stopped unfinished, so it has no routed database, and the strip top is not laid out, so the strip revision is not
 delivered on the current RTL. Release 1.0 is not made. Each miss is listed in `signoff/pending`,
 keyed to the variant and items that its figure is of. The figures below come from the runs named
-in the table (records in `runs/`). `make ci` passed in a clean clone with an empty HOME in 21.5
-minutes (`.ci/run` on commit `75956fc`); it was not run again on the flow changes of this
-README's commit.
+in the table (records in `runs/`). `make ci` passed in a clean clone with an empty HOME in 22.5
+minutes (`.ci/run` on commit `21ce0d5`, beside the strip's detailed route; its lock check was not
+applicable there, since that clone had no lock beside it).
 
 ## Targets
 
@@ -194,8 +194,11 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs
   twice at the mouths of the channels just below the RAMs' tops (273 edges after the repair round
   with the band over the east RAMs uncapped, six at the next channel with it capped from x =
   100 um); with a band 8 um over every RAM's top capped at 50 % it routed globally without
-  overflow after 21 extra iterations, and its detailed route ran (see its record). Its ECO, hold
-  and threshold-voltage rounds, final database and sign-off, and the strip top, are not done.
+  overflow after 21 extra iterations. Its detailed route converged slowly (38,325 violations
+  after the first pass, 2,333 after the tenth, against the base's 10 passes to none) and was
+  stopped unfinished in its eleventh pass, after about two hours at six threads, so the strip has no routed database.
+  Its ECO, hold and threshold-voltage rounds, final database and sign-off, and the strip top,
+  are not done.
 - Bench time: in sign-off of `lane-base-16` and `top-base-20` the lane's runs took 51 s and the
   top's 48 s, over the 40 s that the sign-off command's gate-level and mutant checks prefer. Both
   checks pass at both levels (gate-level 22 and 24 items, mutants with two survivors each).
