@@ -524,13 +524,13 @@ from its clock-tree stage and starts from ``lane-base-11``'s databases.
      - 4,520.2 um2 of top cells
    * - ``lane-strip-13``
      - ``0a8489f``, flow of ``42acc66`` at six threads (band over the RAMs' tops capped at 50 %); cut from ``lane-base-16``'s floorplan
-     - detailed route (third try; the first two stopped at global routing)
+     - detailed route, stopped unfinished (third try; the first two stopped at global routing)
      - 38,348 after global routing
      - +26.7 ps (global route)
      - 0
      - -30.9 ps (global route)
      - 0 (third try)
-     - see the record
+     - 2,333 after ten passes (stopped)
      - 6,192 um2 at global routing, in 171.7 x 80.2 um
 Records: :doc:`lane-base-1`, :doc:`lane-base-4`, :doc:`lane-base-5`, :doc:`lane-base-6`, :doc:`top-base-6`,
 :doc:`top-base-7`, :doc:`top-base-8`, :doc:`top-base-9`, :doc:`top-base-10`, :doc:`lane-base-7` (with ``lane-base-8``), :doc:`top-base-11`,
