@@ -171,18 +171,10 @@ set strip_m6_offset 0.243              ;# the base's 0.513 less the strip's 5.67
 # 14 % of its area. Its placement density is capped at the base's share there (run lane-strip-1).
 set strip_input_band {80.0 18.0}       ;# um from the core's west edge, um down from its north edge
 set strip_input_density 50             ;# percent, during global placement
-# In lane-strip-11 the placer packed the east half's north 40 um to 85 to 100 % of each 10 um bin
-# (the base: about 75 %), and global routing overflowed there after the first repair round. That
-# band is capped as well.
-set strip_east_band {100.0 40.0}       ;# um from the core's west edge to the band, um down from its north edge
-set strip_east_density 75              ;# percent, during global placement
-# In lane-strip-13 the global route after the repair round overflowed on 273 edges, about 240 of
-# them horizontal within 4 um below the east RAMs' tops (x 110 to 172 um), at the mouths of the
-# channels through which their read data leave. With the band over the RAMs' tops capped from
-# x = 100 um, the first global route overflowed instead at the next channel's mouth (x 86 to 90 um,
-# six edges one track over after 50 extra iterations). The band now spans every channel.
-set strip_macro_band {0.0 8.0}         ;# um from the core's west edge to the band, um above the RAMs' tops
-set strip_macro_density 50             ;# percent, during global placement
+# No other band is capped. The placer packs the movable cells into the area that the partial
+# blockages leave (their capped share counts as fixed), so each further cap raises the density of
+# the rest: with the input band, the channels and the north band, the strip's cells fill 72.2 % of
+# that area at the start of global placement, where the base's fill 61.1 % (lane-strip-14).
 if {$variant eq "strip"} {
   set threads $strip_threads
 

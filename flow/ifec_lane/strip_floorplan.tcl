@@ -103,27 +103,13 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# INPUT, EAST AND MACRO BANDS
-# Partial blockages, which the placement stage removes after global placement as it does the
+# INPUT BAND
+# A partial blockage, which the placement stage removes after global placement as it does the
 # channels' caps.
 lassign $strip_input_band band_width band_depth
 set band [odb::dbBlockage_create $block [$core xMin] [expr {[$core yMax] - [ord::microns_to_dbu $band_depth]}] \
   [expr {[$core xMin] + [ord::microns_to_dbu $band_width]}] [$core yMax]]
 $band setMaxDensity $strip_input_density
-lassign $strip_east_band east_start east_depth
-set east [odb::dbBlockage_create $block [expr {[$core xMin] + [ord::microns_to_dbu $east_start]}] \
-  [expr {[$core yMax] - [ord::microns_to_dbu $east_depth]}] [$core xMax] [$core yMax]]
-$east setMaxDensity $strip_east_density
-set macro_top [$core yMin]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set macro_top [expr {max($macro_top, [[$inst getBBox] yMax])}]
-  }
-}
-lassign $strip_macro_band macro_band_start macro_band_height
-set over_macros [odb::dbBlockage_create $block [expr {[$core xMin] + [ord::microns_to_dbu $macro_band_start]}] \
-  $macro_top [$core xMax] [expr {$macro_top + [ord::microns_to_dbu $macro_band_height]}]]
-$over_macros setMaxDensity $strip_macro_density
 
 # CHECKS
 set placed 0
@@ -156,9 +142,6 @@ stage_report $report \
   [format "utilisation: %.1f %% (cells and taps %.1f um2)" [expr {100.0 * $cell_area / $free}] $cell_area] \
   "rows removed: $rows_removed, taps removed: $taps_removed, south pin shapes moved: $moved" \
   [format "input band: %.1f x %.1f um at the north-west corner, capped at %d %%" $band_width $band_depth $strip_input_density] \
-  [format "east band: from %.1f um to the east edge, %.1f um deep, capped at %d %%" $east_start $east_depth $strip_east_density] \
-  [format "band over the RAMs: from %.1f um to the east edge, %.1f um above their tops, capped at %d %%" $macro_band_start \
-    $macro_band_height $strip_macro_density] \
   [format "macro row: %.3f um above the core's south edge" [um [expr {$macro_bottom - $core_south}]]]
 
 write_db $build_dir/2_floorplan.odb

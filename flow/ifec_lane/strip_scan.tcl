@@ -49,11 +49,20 @@ proc strip_chains {block chains in_format out_format} {
   return $result
 }
 
-# Stitching after global placement: the chains of the frozen base, flop by flop, as its clock-tree
+# Stitching before global placement: the chains of the frozen base, flop by flop, as its clock-tree
 # stage stitched them (strip_chain_stage); no later stage of the base restitches them, so they are
 # the chains of its final database, against which sign-off's [frozen] check compares the strip.
 # The scan_out ports leave their constant drivers as in the base flow's own stitching.
+# The base stitches by location after its global placement, so its hops are short. The strip's
+# placement differs, so its hops are laid by the placer with the rest of the nets: the strip's
+# global placement stitches first (below), and the stage's own call after it finds the chains in
+# place. Stitched after placement instead, the nets with a scan input spanned 161,000 um against
+# the base's 89,000 um, and 2,715 of them over 20 um against 1,146 (lane-strip-14).
+set strip_stitched 0
 proc scan_stitch {block chains in_format out_format} {
+  if {$::strip_stitched} {
+    return [lmap flops [strip_chains $block $chains $in_format $out_format] {llength $flops}]
+  }
   set frozen_db [odb::dbDatabase_create]
   odb::read_db $frozen_db $::strip_base_dir/$::strip_chain_stage.odb
   set frozen [strip_chains [[$frozen_db getChip] getBlock] $chains $in_format $out_format]
@@ -94,7 +103,16 @@ proc scan_stitch {block chains in_format out_format} {
     error "scan_stitch: [dict size $stitched] flops on the frozen chains, $flops here"
   }
   puts "scan chains of $::strip_base_dir/$::strip_chain_stage.odb: $flops flops"
+  set ::strip_stitched 1
   return $lengths
+}
+
+if {[info commands strip_global_placement] eq ""} {
+  rename global_placement strip_global_placement
+}
+proc global_placement {args} {
+  scan_stitch [ord::get_db_block] $::scan_chains {scan_in[%d]} {scan_out[%d]}
+  uplevel 1 [list strip_global_placement {*}$args]
 }
 
 # After the tree the chains stay as stitched; the stage's hold repair takes care of each hop. Any
