@@ -9,7 +9,7 @@ LANE_COMMON = flow/common/kit.tcl flow/common/views.tcl
 # only when that changes, so a stage reruns when its inputs changed in content.
 lane_settings = awk -v keep='|$(1)|$(if $(filter strip,$(VARIANT)),STRIP|)' '/^\# [A-Z ]+$$/ { section = substr($$0, 3) } section == "" || index(keep, "|" section "|")' flow/ifec_lane/config.tcl
 
-.PHONY: lane lane-macro-libs lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-grt lane-drt lane-fill lane-eco lane-eco-last lane-eco-hold lane-strip-vt lane-final lane-gds \
+.PHONY: lane lane-macro-libs lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-grt lane-drt lane-fill lane-eco lane-eco-last lane-eco-hold lane-vt lane-strip-vt lane-final lane-gds \
 	lane-views lane-views-eco lane-views-checks-bad lane-route-probe ci-lane-place check-floorplan-lane check-floorplan-lane-bad signoff-early-lane \
 	lane-clean FORCE
 
@@ -214,13 +214,14 @@ $(LANE_DIR)/12_eco.odb: $(LANE_KEYS)/eco_hold | $(LANE_DIR)/eco_parasitics/11_ec
 	  || { tail -20 $(LANE_DIR)/logs/eco_hold.log; exit 1; }
 	@cat $(LANE_DIR)/reports/eco_hold.txt
 
-# THRESHOLD-VOLTAGE ROUND (strip revision)
-# The strip's hold round left setup and hold short on its extraction (lane-strip-10); this round
-# swaps flavours on the routed database without touching a wire (strip_vt.tcl), against the
-# extraction of the hold round's result, made in a session of its own. The base has no such round.
-lane-strip-vt: $(LANE_DIR)/13_vt.odb
+# THRESHOLD-VOLTAGE ROUND
+# The hold round's whole reroute moves slack after its repair (lane-strip-10, lane-base-17); this
+# round swaps flavours on the routed database without touching a wire (eco_vt.tcl), against the
+# extraction of the hold round's result, made in a session of its own.
+lane-vt: $(LANE_DIR)/13_vt.odb
+lane-strip-vt: lane-vt
 
-# Before it, the strip's clock pin is routed again (strip_pins.tcl): the hold round's route left
+# In the strip the clock pin is routed again first (strip_pins.tcl): the hold round's route left
 # clk_lane's wire short of its pin, which sign-off's lvs found open (lane-strip-10).
 $(LANE_KEYS)/pins: $(LANE_DIR)/12_eco.odb FORCE
 	@$(call lane_settings,SYNTHESIS|DETAILED ROUTE|FILL) | $(STAMP) $@ - $(LANE_DIR)/12_eco.odb flow/ifec_lane/strip_pins.tcl \
@@ -231,31 +232,28 @@ $(LANE_DIR)/12_pins.odb: $(LANE_KEYS)/pins
 	  || { tail -20 $(LANE_DIR)/logs/pins.log; exit 1; }
 	@cat $(LANE_DIR)/reports/pins.txt
 
-$(LANE_KEYS)/vt: $(LANE_DIR)/12_pins.odb FORCE
-	@$(call lane_settings,SYNTHESIS) | $(STAMP) $@ - $(LANE_DIR)/12_pins.odb flow/ifec_lane/strip_vt.tcl \
+LANE_VT_SOURCE = $(if $(filter strip,$(VARIANT)),12_pins,12_eco)
+
+$(LANE_KEYS)/vt: $(LANE_DIR)/$(LANE_VT_SOURCE).odb FORCE
+	@$(call lane_settings,SYNTHESIS) | $(STAMP) $@ - $(LANE_DIR)/$(LANE_VT_SOURCE).odb flow/ifec_lane/eco_vt.tcl \
 	  flow/ifec_lane/func.sdc $(LANE_COMMON)
 
-$(LANE_DIR)/eco_parasitics/12_pins.spef: $(LANE_DIR)/12_pins.odb $(LANE_KEYS)/vt
-	ECO_VT_STEP=extract $(LANE_OPENROAD) flow/ifec_lane/strip_vt.tcl > $(LANE_DIR)/logs/vt_parasitics.log 2>&1 \
+$(LANE_DIR)/eco_parasitics/$(LANE_VT_SOURCE).spef: $(LANE_DIR)/$(LANE_VT_SOURCE).odb $(LANE_KEYS)/vt
+	ECO_VT_STEP=extract $(LANE_OPENROAD) flow/ifec_lane/eco_vt.tcl > $(LANE_DIR)/logs/vt_parasitics.log 2>&1 \
 	  || { tail -20 $(LANE_DIR)/logs/vt_parasitics.log; exit 1; }
 
-$(LANE_DIR)/13_vt.odb: $(LANE_KEYS)/vt | $(LANE_DIR)/eco_parasitics/12_pins.spef
-	$(LANE_OPENROAD) flow/ifec_lane/strip_vt.tcl > $(LANE_DIR)/logs/vt.log 2>&1 \
+$(LANE_DIR)/13_vt.odb: $(LANE_KEYS)/vt | $(LANE_DIR)/eco_parasitics/$(LANE_VT_SOURCE).spef
+	$(LANE_OPENROAD) flow/ifec_lane/eco_vt.tcl > $(LANE_DIR)/logs/vt.log 2>&1 \
 	  || { tail -20 $(LANE_DIR)/logs/vt.log; exit 1; }
 	@cat $(LANE_DIR)/reports/vt.txt
 
 # FINAL DATABASE
-# final.odb and the netlist, SDC and SPEF views, from the hold ECO's database, and for the strip
-# from its threshold-voltage round's, through strip_final.tcl (final.tcl unchanged).
+# final.odb and the netlist, SDC and SPEF views, from the threshold-voltage round's database,
+# through final_vt.tcl (final.tcl unchanged).
 lane-final: $(LANE_DIR)/final.odb
-ifeq ($(VARIANT),strip)
 LANE_FINAL_SOURCE = 13_vt.odb
-LANE_FINAL_WRAP = flow/ifec_lane/strip_final.tcl
-lane_final_run = $(LANE_OPENROAD) flow/ifec_lane/strip_final.tcl
-else
-LANE_FINAL_SOURCE = 12_eco.odb
-lane_final_run = $(LANE_OPENROAD) flow/ifec_lane/final.tcl
-endif
+LANE_FINAL_WRAP = flow/ifec_lane/final_vt.tcl
+lane_final_run = $(LANE_OPENROAD) flow/ifec_lane/final_vt.tcl
 
 $(LANE_KEYS)/final: $(LANE_DIR)/$(LANE_FINAL_SOURCE) FORCE
 	@$(call lane_settings,SYNTHESIS) | $(STAMP) $@ - $(LANE_DIR)/$(LANE_FINAL_SOURCE) flow/ifec_lane/final.tcl \

@@ -143,7 +143,11 @@ set eco_last_wire_slew_share 0.5
 # Hold alone on the last round's routed result, against its extraction, with only the touched nets
 # routed again (lane-base-12: the last round's whole reroute left two endpoints at -12.2 and
 # -1.3 ps at FF, after its repair had seen them over 15 ps).
-set eco_hold_fix_margin 5              ;# ps
+# The round's whole reroute after the repair moves hold at FF by up to about 14 ps: in lane-base-17
+# it repaired nothing at 5 ps (worst +5.4 ps on its input) and its result read -8.6 ps. At 12 ps it
+# repairs the 57 endpoints that lay below that there; the threshold-voltage round after it takes
+# what the reroute leaves (eco_vt.tcl).
+set eco_hold_fix_margin 12             ;# ps
 set eco_hold_leaf_reach_um 30.0        ;# from a port register to the leaf it may move to
 set eco_hold_leaf_added 8              ;# moved registers a leaf may take
 # In lane-base-14 the local reroute of the round's touched nets ended with 187 violations that no

@@ -1,23 +1,22 @@
-# The strip revision's threshold-voltage round, on its hold round's routed result with the clock
-# pin routed again (12_pins.odb, strip_pins.tcl, into 13_vt.odb), which the base does not run.
-# The strip's hold round routed every port net and its touched nets again from a whole global
-# route, and the final report of its result read setup -39.1 ps at SS (u_aligner.sel_rest[3] to
-# seq_mk_good, through a 112 ps INVx1 at the end of a long wire) and hold -6.5 ps at FF, where
-# its repair had seen +3.3 and +5.0 ps on the placement estimate (run lane-strip-10). Another
-# routed round takes over an hour at 57 % of the free area and moves slack again. The kit's LVT,
-# RVT and SLVT cells of one function have the same outline, pins and obstructions (their LEFs
-# differ in the implant layer alone), so a cell that changes flavour keeps every wire and the
-# extraction stays valid. Cells on paths short of setup go one flavour faster (RVT to LVT, LVT to
+# The threshold-voltage round of both revisions, on the hold round's routed result (12_eco.odb;
+# in the strip, 12_pins.odb, with its clock pin routed again by strip_pins.tcl), into 13_vt.odb.
+# The hold round routes every signal wire again after its repair, and that route moves slack by
+# up to about 14 ps at FF (lane-base-17: hold +5.4 ps at FF on the round's input, -8.6 ps in the
+# final report of its result; lane-strip-10: setup -39.1 ps at SS and hold -6.5 ps at FF, where
+# the strip's repair had seen +3.3 and +5.0 ps). Another routed round takes most of an hour and
+# moves slack again. The kit's LVT, RVT and SLVT cells of one function have the same outline, pins
+# and obstructions (their LEFs differ in the implant layer alone), so a cell that changes flavour
+# keeps every wire and the extraction stays valid. Cells on paths short of setup go one flavour faster (RVT to LVT, LVT to
 # SLVT) and cells on paths short of hold one slower; a swap stays only where the sum of the
 # shortfalls below the margins (setup and hold at SS and FF, with scan_en and test_mode free as in
 # the flow) falls. The top's round (flow/ifec_top/eco_vt.tcl) works the same way.
-# ECO_VT_STEP=extract writes the extraction of 12_pins.odb in a session of its own, since
+# ECO_VT_STEP=extract writes the extraction of the source database in a session of its own, since
 # extraction drops the router's patches from the database it reads; swap (the default) swaps and
 # writes 13_vt.odb; try swaps without writing.
 source flow/common/views.tcl
 source flow/ifec_lane/config.tcl
 set_thread_count $threads
-set source_db 12_pins
+set source_db [expr {$variant eq "strip" ? "12_pins" : "12_eco"}]
 set target_db 13_vt
 set vt_setup_margin 3.0                ;# ps
 set vt_hold_margin 3.0                 ;# ps
