@@ -99,6 +99,7 @@ set balance_buffer BUFx4_ASAP7_75t_L
 set balance_step 20.0                  ;# ps, one balance buffer's delay until a chain is measured
 set balance_rounds 4
 set leaf_reach 30.0                    ;# um, from a leaf buffer to the centre of its flops
+set leaf_buffer BUFx8_ASAP7_75t_L       ;# for flops far down an upper tree net, as the builder's leaves
 
 # REPAIR
 set setup_margin 10                    ;# ps, against routing

@@ -139,7 +139,11 @@ repair_clock_nets
 # that the long wire comes before it: first the leaf buffers, whose loads are flops only, then
 # the buffers above them whose loads lie close together. In run top-base-11 only leaves moved,
 # and a buffer in the spine that drove eleven leaf buffers and one flop in the south channel left
-# that flop at 103.8 ps at TT.
+# that flop at 103.8 ps at TT. repair_clock_nets, just before, puts buffers (wire*) in long clock
+# wires: in top-base-22 one stood in the spine (y 99.6 um) over twelve leaf buffers in the south
+# channel 90 um below, one leaf and one flop 50 to 70 um west of them, among them the leaf of
+# u_row_lane2's registers, whose clock pins were over the slew bound at TT in top-base-20's
+# sign-off (92.8 ps). Such a buffer moves to the centre of its loads whatever their spread.
 set moved 0
 foreach pass {leaf upper} {
   foreach net [$block getNets] {
@@ -162,11 +166,12 @@ foreach pass {leaf upper} {
       }
     }
     if {!$clock_only || $driver eq "" || [llength $points] == 0 || ($pass eq "leaf") != $leaf} continue
-    if {![string match clkbuf_* [$driver getName]] || [$driver isFixed]} continue
+    set wire_buffer [string match wire* [$driver getName]]
+    if {!([string match clkbuf_* [$driver getName]] || $wire_buffer) || [$driver isFixed]} continue
     set xs [lmap point $points {lindex $point 0}]
     set ys [lmap point $points {lindex $point 1}]
     set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$pass eq "upper" && $spread > [ord::microns_to_dbu [expr {2 * $leaf_reach}]]} continue
+    if {$pass eq "upper" && !$wire_buffer && $spread > [ord::microns_to_dbu [expr {2 * $leaf_reach}]]} continue
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $points]}]
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $points]}]
     lassign [$driver getLocation] driver_x driver_y
@@ -177,6 +182,58 @@ foreach pass {leaf upper} {
   }
 }
 stage_report $report "tree buffers moved to their loads: $moved"
+
+# FLOPS ON UPPER NETS
+# The builder hangs some flops on a net that also drives tree buffers, and such a net can run far:
+# in top-base-23, after the moves above, two flops of u_south_b_lane7 in the south channel hung on
+# a net whose driver stood in the spine 100 um above them (131 ps of clock slew at SS on the
+# placement's estimate), and two of u_east_lane7 on a net that ran 95 um west to five leaves
+# (106 ps). The flops of such a net that lie further than leaf_reach from its driver get a leaf
+# buffer of their own at their centre, so that the long wire comes before it.
+set leaf_master [[ord::get_db] findMaster $leaf_buffer]
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set buffers 0
+  set flops {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      incr buffers
+    } elseif {[string match SDF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend flops $iterm
+    }
+  }
+  if {$driver eq "" || $buffers == 0 || [llength $flops] == 0} continue
+  if {![string match clkbuf_* [$driver getName]] && ![string match wire* [$driver getName]]} continue
+  lassign [$driver getLocation] driver_x driver_y
+  set far {}
+  foreach iterm $flops {
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > [ord::microns_to_dbu $leaf_reach]} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far] == 0} continue
+  set xs [lmap iterm $far {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $far {lindex [[$iterm getInst] getLocation] 1}]
+  set inst [odb::dbInst_create $block $leaf_master "clkbuf_flops_$split"]
+  set output [odb::dbNet_create $block "clknet_flops_$split"]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $inst setPlacementStatus PLACED
+  incr split
+}
+stage_report $report "leaf buffers for flops far down upper tree nets: $split"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -57,8 +57,12 @@ estimate_parasitics -placement
 # spare takes an earlier clock, from a net higher up its own clock branch (a node of the balance
 # chain or of the tree above its leaf), by no more than its D setup slack allows. These are the
 # registered broadcasts at the centre, whose 700 um of wire to the far partitions does not fit
-# after the balanced clock. No cell is added; the hold repair below pads the short paths that the
-# earlier launch opens.
+# after the balanced clock. The hold repair below pads the short paths that the earlier launch
+# opens. A node whose driver lies further than leaf_reach from the flop is taken through a balance
+# buffer of its own beside the flop, counted at the buffers' mean delay: joined to such nets
+# directly, two flops of u_south_b_lane7 hung 100 um below their driver in the spine and two of
+# u_east_lane7 95 um east of theirs (131 and 106 ps of clock slew at SS on the placement's
+# estimate, top-base-23).
 proc clock_branch {iterm} {
   set branch {}
   set net [$iterm getNet]
@@ -78,6 +82,20 @@ proc clock_branch {iterm} {
   }
   return $branch
 }
+proc clock_driver_far {net iterm} {
+  set driver ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  if {$driver eq ""} {
+    return 0
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  lassign [[$iterm getInst] getLocation] x y
+  return [expr {abs($x - $driver_x) + abs($y - $driver_y) > [ord::microns_to_dbu $::leaf_reach]}]
+}
 set early {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] eq "NULL" || [on_port_path $inst]} continue
@@ -92,8 +110,10 @@ foreach inst [$block getInsts] {
   set chosen ""
   foreach node [clock_branch $clock] {
     lassign $node net arrival
-    if {$arrival <= $now - $shift + $skew_step / 2} {
-      set chosen [list $net [expr {$now - $arrival}]]
+    set far [clock_driver_far $net $clock]
+    set reach [expr {$arrival + ($far ? $skew_step : 0.0)}]
+    if {$reach <= $now - $shift + $skew_step / 2} {
+      set chosen [list $net [expr {$now - $reach}] $far]
       break
     }
   }
@@ -102,13 +122,28 @@ foreach inst [$block getInsts] {
   }
 }
 set moved 0.0
+set early_master [[ord::get_db] findMaster $balance_buffer]
+set early_buffers 0
 foreach entry $early {
-  lassign $entry clock net shift
+  lassign $entry clock net shift far
   $clock disconnect
+  if {$far} {
+    set buffer [odb::dbInst_create $block $early_master "clk_early_$early_buffers"]
+    set output [odb::dbNet_create $block "clk_early_$early_buffers"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    lassign [[$clock getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $output
+    incr early_buffers
+  }
   $clock connect $net
   set moved [expr {max($moved, $shift)}]
 }
-stage_report $report [format "flops with an earlier clock: %d, up to %.1f ps" [llength $early] $moved]
+stage_report $report [format "flops with an earlier clock: %d, up to %.1f ps, %d through a buffer beside the flop" \
+  [llength $early] $moved $early_buffers]
 estimate_parasitics -placement
 
 # SETUP AND HOLD
