@@ -167,15 +167,22 @@ band of 80 x 18 um to 58 % at placement and 72 % after the inputs' hold buffers,
 62 % in the base, and the first global route overflowed there by 3,035 (run ``lane-strip-1``). The
 strip's floorplan therefore gives that band a partial blockage at 50 % for global placement, which
 the placement stage removes with the channels' caps. The strip then routes globally without
-overflow (run ``lane-strip-2``).
+overflow (run ``lane-strip-2``). No other band is capped: a partial blockage counts its capped
+share as fixed area, so each cap raises the placer's density everywhere else. With the input band,
+the channels and the north band the placer fills 72.2 % of the area left, against the base's
+61.1 %; with two more bands (east, and over the RAMs' tops) it was 88.0 % (run ``lane-strip-14``).
 
 Scan chains
 ~~~~~~~~~~~
 
 The scan connections are part of the frozen netlist. The strip revision therefore stitches its
-chains after global placement in the order of the base's final database, flop by flop, in place of
-the stitching by location, and keeps them after the tree, where the base stitches again by clock
-arrival. Each hop that the new tree leaves short of hold gets hold buffers from the stage's repair.
+chains in the order of the base's final database, flop by flop, in place of the stitching by
+location, and keeps them after the tree, where the base stitches again by clock arrival. It
+stitches them before its global placement, so that the placer lays each hop with the other nets:
+stitched after it, as the base stitches by location, the hops ran between the places that the
+strip's placer had given the flops without seeing the chains, and the nets with a scan input
+spanned 161,000 um against the base's 89,000 um (run ``lane-strip-14``, 86,000 um since). Each
+hop that the new tree leaves short of hold gets hold buffers from the stage's repair.
 The stage scripts stay the base's: ``strip_stage.tcl`` runs them and replaces only the two
 stitching procedures once a stage has read them.
 

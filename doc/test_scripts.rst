@@ -1,8 +1,9 @@
 Own test scripts
 ================
 
-Both levels carry scan chains that the flow stitches by location after global placement, and
-the Vt swap of timing repair decides how many cells are SLVT. The sign-off run neither traces the
+Both levels carry scan chains that the flow stitches (the base by location after global
+placement, the strip in the base's order before it), and the Vt swap of timing repair decides how
+many cells are SLVT. The sign-off run neither traces the
 chains nor counts Vt flavours, so we check both with two scripts of our own. Each prints a
 ``PASS`` or ``FAIL`` line and exits non-zero on a failure, and each was seen to fail on a damaged
 input.

@@ -532,6 +532,46 @@ from its clock-tree stage and starts from ``lane-base-11``'s databases.
      - 0 (third try)
      - 2,333 after ten passes (stopped)
      - 6,192 um2 at global routing, in 171.7 x 80.2 um
+   * - ``lane-base-17``
+     - ``0a8489f``, flow of ``6a09750`` rebuilt from synthesis; hold round again on ``8cc9676`` (12 ps margin, threshold-voltage round)
+     - final database, GDS and views; first final SIGNOFF FAIL (hold -8.6 ps at FF), second final see its record
+     - 39,774 (final)
+     - +14.1 ps (final report)
+     - 0
+     - +4.9 ps (FF, final report)
+     - 0 (1 edge one track over in the hold round's full route, left to the router)
+     - 0 (eight passes in each routed round)
+     - 6,362 um2 in 171.7 x 85.9 um
+   * - ``top-base-22``
+     - ``0a8489f``, flow of ``6a09750`` (top) at twelve threads, rebuilt from synthesis against ``lane-base-17``'s early views
+     - filled database
+     - 35,434 top cells after global routing
+     - -20.4 ps (global route, after repair)
+     - -672.9 ps
+     - -3.5 ps (FF, global route)
+     - 0
+     - 0 (detailed route)
+     - 4,522.4 um2 of top cells
+   * - ``top-base-23``
+     - ``0a8489f``, flow of ``0c9b356`` (clock tree: no far clock wire at a register); ``top-base-22``'s placement
+     - global route
+     - 35,377 top cells after global routing
+     - -26.9 ps (global route, after repair)
+     - -1,395.6 ps
+     - +3.0 ps (FF, global route)
+     - 0
+     - not reached
+     - 4,520.8 um2 of top cells
+   * - ``lane-strip-14``
+     - ``0a8489f``, flow of ``7f68a94`` at six threads (chains stitched before global placement, east and over-RAM bands uncapped); cut from ``lane-base-17``'s floorplan
+     - first ECO round (third try; the first stopped on overflow after its repair round)
+     - 37,344 after global routing
+     - +44.0 ps (global route)
+     - 0
+     - -3.1 ps (global route)
+     - 0
+     - 0 after eight passes
+     - 6,156 um2 at global routing, in 171.7 x 80.2 um
 Records: :doc:`lane-base-1`, :doc:`lane-base-4`, :doc:`lane-base-5`, :doc:`lane-base-6`, :doc:`top-base-6`,
 :doc:`top-base-7`, :doc:`top-base-8`, :doc:`top-base-9`, :doc:`top-base-10`, :doc:`lane-base-7` (with ``lane-base-8``), :doc:`top-base-11`,
-:doc:`lane-base-9`, :doc:`lane-base-10`, :doc:`top-base-12`, :doc:`top-base-13`, :doc:`lane-base-11`, :doc:`lane-base-12`, :doc:`lane-strip-6`, :doc:`top-base-14`, :doc:`top-base-15`, :doc:`lane-strip-7`, :doc:`lane-strip-8`, :doc:`top-base-16`, :doc:`lane-base-13`, :doc:`top-base-17`, :doc:`lane-strip-9`, :doc:`top-base-18`, :doc:`lane-strip-10`, :doc:`lane-base-14`, :doc:`top-base-19`, :doc:`lane-strip-11`, :doc:`lane-base-15`, :doc:`lane-strip-12`, :doc:`top-base-20`, :doc:`lane-base-16`, :doc:`top-base-21`, :doc:`lane-strip-13`.
+:doc:`lane-base-9`, :doc:`lane-base-10`, :doc:`top-base-12`, :doc:`top-base-13`, :doc:`lane-base-11`, :doc:`lane-base-12`, :doc:`lane-strip-6`, :doc:`top-base-14`, :doc:`top-base-15`, :doc:`lane-strip-7`, :doc:`lane-strip-8`, :doc:`top-base-16`, :doc:`lane-base-13`, :doc:`top-base-17`, :doc:`lane-strip-9`, :doc:`top-base-18`, :doc:`lane-strip-10`, :doc:`lane-base-14`, :doc:`top-base-19`, :doc:`lane-strip-11`, :doc:`lane-base-15`, :doc:`lane-strip-12`, :doc:`top-base-20`, :doc:`lane-base-16`, :doc:`top-base-21`, :doc:`lane-strip-13`, :doc:`lane-base-17`, :doc:`top-base-22`, :doc:`top-base-23`, :doc:`lane-strip-14`.

@@ -8,7 +8,7 @@ cycle through a deskew FIFO. It is hardened once and placed eight times under th
 which holds the mode-switch sequencer, the deskew controller, the lane counters and a register
 port. A mode switch in either direction loses, repeats and corrupts no codeword.
 
-![Partition final database, run lane-base-16 (current RTL, signed off)](runs/lane-base-16.png)
+![Partition final database, run lane-base-17 (current RTL, signed off)](runs/lane-base-17.png)
 
 **Status: the base partition is signed off; the base top and the strip revision are not.** Two
 RTL defects were mended: the deinterleaver let blocks built after a loss of lock through as
@@ -20,50 +20,57 @@ that fails before the mend and passes after it (bench `valid_drop`, new expectat
 sign-off's bench check passes at both levels. Every layout in this README that predates those
 commits is of the RTL before them.
 
-The base partition was laid out again from its floorplan on the current RTL (`lane-base-16`):
-the floorplan now keeps the outline frozen with the RTL, the RAM clock buffers stand on strap
-pairs of their own and the tree stage stops on its drop estimate, and the hold round buffers
-long nets again on its new global route. Its whole sign-off run gives **SIGNOFF PASS** for
-`ifec_lane-base` with 28 checks passed (setup +9.5 ps, hold +8.5 ps, worst slew 0.259 ns, static
-drop 0.561 %, port skew 34.8 ps, clock slew 58.2 ps at TT, die 15,300 um2, power 58.3 mW; record
-`runs/lane-base-16.rst`, commit `21b1af7`). The base top has not been laid out on that partition:
-its new run (`top-base-21`) reached global routing against the partition's early views, and the
-last top final database (`top-base-20`) was made against `lane-base-15`'s views and gave SIGNOFF
-FAIL with 25 checks passed (hold -3.6 ps at FF on two equalizer inputs, 27 pins over their slew
-limit, clock slew 92.8 ps at TT on five pins, and levels on that partition's FAIL). The strip
-partition was laid out again from its floorplan (`lane-strip-13`) and routed globally without
-overflow after two tries that stopped on congestion at the channel mouths below the RAMs' tops;
-its detailed route was stopped unfinished, so it has no routed database, and the strip top is not laid out, so the strip revision is not
-delivered on the current RTL. Release 1.0 is not made. Each miss is listed in `signoff/pending`,
-keyed to the variant and items that its figure is of. The figures below come from the runs named
-in the table (records in `runs/`). `make ci` passed in a clean clone with an empty HOME in 22.5
-minutes (`.ci/run` on commit `21ce0d5`, beside the strip's detailed route; its lock check was not
-applicable there, since that clone had no lock beside it).
+The build folder of the earlier sessions was not on this machine, so both levels were laid out
+again from synthesis. The rebuild of `lane-base-16`'s flow (`lane-base-17`) did not repeat that
+run from its tree stage on, and its first final database missed hold by 8.6 ps at FF in sign-off:
+the hold round's whole reroute had moved hold by 14 ps after a repair that found nothing under its
+5 ps margin. The hold round now repairs to 12 ps at FF and a threshold-voltage round follows it in
+both revisions (commit `8cc9676`). The second final database gives **SIGNOFF PASS** for
+`ifec_lane-base` with 28 checks passed (setup +14.1 ps, hold +4.9 ps, worst slew 0.278 ns, static
+drop 0.542 %, port skew 31.2 ps, clock slew 53.5 ps at TT, die 15,300 um2, power 58.3 mW; record
+`runs/lane-base-17.rst`, commit `0c9b356`). The base top was laid out again against that
+partition's early views to its filled database (`top-base-22`); three changes to its clock tree
+that keep long clock wires away from register clock pins (commit `0c9b356`, `top-base-23`) took it
+back to the tree stage, and it stands at global routing. Its detailed route, its ECO rounds
+against the partition's final views and its sign-off were not run; the last top final database
+(`top-base-20`, against `lane-base-15`'s views) gave SIGNOFF FAIL with 25 checks passed (hold
+-3.6 ps at FF on two equalizer inputs, 27 pins over their slew limit, clock slew 92.8 ps at TT on
+five pins, and levels on that partition's FAIL). The strip partition was laid out again
+(`lane-strip-14`): its chains, in the frozen base's order, are now stitched before its global
+placement rather than after it, and two bands that raised the placer's density elsewhere are no
+longer capped, which took its global route from 547,357 to 441,671 um; its detailed route ended
+without violations after eight passes, where `lane-strip-13`'s had stopped unfinished. Its first
+ECO round was stopped at the end of the session, so it has no final database on the current RTL,
+and the strip top is not laid out. Release 1.0 is not made. Each miss is listed in
+`signoff/pending`, keyed to the variant and items that its figure is of. The figures below come
+from the runs named in the table (records in `runs/`). `make ci` passed in a clean clone with an
+empty HOME in 22 minutes (`.ci/run` on commit `0c9b356`, beside the partition's sign-off; its lock
+check was not applicable there, since that clone had no lock beside it).
 
 ## Targets
 
-Layout figures from runs `lane-base-14` to `lane-base-16`, `lane-strip-12`, `lane-strip-13`,
-`top-base-19` to `top-base-21` are of the current RTL, and those from earlier runs of the RTL before commits
+Layout figures from runs `lane-base-14` to `lane-base-17`, `lane-strip-12` to `lane-strip-14`,
+`top-base-19` to `top-base-23` are of the current RTL, and those from earlier runs of the RTL before commits
 `aef5148` and `0a8489f`; the bench figures are of the current RTL.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Lane clock, setup at SS 0.63 V 100 C, 5 % OCV, 25 ps uncertainty | 0.8462 ns | partition met in sign-off, +9.5 ps; top met in sign-off against the derated models of `lane-base-15`, +4.4 ps; strip partition met in sign-off on the RTL before the mends (+3.2 ps) | lane-base-16, top-base-20, lane-strip-10 | met in the base partition; the top is not laid out on the signed-off partition |
-| Hold at SS and FF, 8 ps uncertainty | no violation | partition met in sign-off, +8.5 ps; top -3.6 ps at FF in sign-off on 2 equalizer inputs against the derated models of `lane-base-15`; flat timing across that hierarchy +4.6 ps at FF; strip partition met on the RTL before the mends (+1.9 ps) | lane-base-16, top-base-20, lane-strip-10 | met in the base partition, open at the top |
+| Lane clock, setup at SS 0.63 V 100 C, 5 % OCV, 25 ps uncertainty | 0.8462 ns | partition met in sign-off, +14.1 ps; top met in sign-off against the derated models of `lane-base-15`, +4.4 ps; strip partition met in sign-off on the RTL before the mends (+3.2 ps) | lane-base-17, top-base-20, lane-strip-10 | met in the base partition; the top is not laid out on the signed-off partition |
+| Hold at SS and FF, 8 ps uncertainty | no violation | partition met in sign-off, +4.9 ps; top -3.6 ps at FF in sign-off on 2 equalizer inputs against the derated models of `lane-base-15`; flat timing across that hierarchy +4.6 ps at FF; strip partition met on the RTL before the mends (+1.9 ps) | lane-base-17, top-base-20, lane-strip-10 | met in the base partition, open at the top |
 | Throughput, eight lanes | at least 1700 Gb/s | 1700.2 Gb/s | bench `workload` | met in RTL and gate simulation of the lane |
 | Lane latency, either mode | at most 127 cycles | 118 cycles | bench `workload` | met in RTL simulation |
 | Lock and switches both ways, all lanes, shortened marker spacing, under 50,000 cycles | pass | pass, 3,139 cycles at G = 1 | bench `switch_back` | met in RTL simulation |
-| Partition cells | about 26,000 | 29,153 after synthesis (`LRP_COUNT` 1) | lane-base-16 | 12 % over the estimate |
+| Partition cells | about 26,000 | 29,153 after synthesis (`LRP_COUNT` 1) | lane-base-17 | 12 % over the estimate |
 | Top cells | about 13,000 | 13,115 after synthesis; port, repair and clock buffers come on top (30,531 at global routing) | top-base-19 | |
 | Partition utilisation | 50 % base, 55 % strip | base 50.0 % of the free area at floorplan; strip 54.8 % of its free area (frozen netlist, placed), 21 rows (5.67 um) less, and 63.0 % with every cell of its final database (sign-off's figure) | lane-base-6, lane-strip-2, lane-strip-10 | met |
-| Partition die area | at most 15,301 um2 (RTL-freeze outline, 173.826 x 88.020 um) | 15,300 um2 (173.826 x 88.020 um: the floorplan keeps the frozen outline) | lane-base-16 | met |
-| SLVT share | at most 32 % | partition 0.1 % (22 cells), top 0.0 % (7 cells), final databases | lane-base-16, top-base-20 | met |
+| Partition die area | at most 15,301 um2 (RTL-freeze outline, 173.826 x 88.020 um) | 15,300 um2 (173.826 x 88.020 um: the floorplan keeps the frozen outline) | lane-base-17 | met |
+| SLVT share | at most 32 % | partition 0.1 % (23 cells), top 0.0 % (7 cells), final databases | lane-base-17, top-base-20 | met |
 | Channels between partitions | at most 10 um | 8.046 um at the floorplan on the frozen partition outline (8.424 um in `top-base-20`) | top-base-21 | met |
-| Static IR drop | 0.75 % lane, 2.25 % top | partition 0.561 % (VSS) and 0.504 % (VDD) in sign-off; top 1.91 % in sign-off | lane-base-16, top-base-20 | met |
-| Power, lane | | 58.3 mW (sign-off, workload activity) | lane-base-16 | estimate: RAM power from the specification |
-| DRC, LVS | no class of error beyond a stock block's | partition: both pass in sign-off; top: both pass in sign-off | lane-base-16, top-base-20 | met |
-| Layers | lane M1-M6, top M7, M8-M9 power | partition routing check passes in sign-off | lane-base-16 | |
-| Port budgets | 300 ps in, 380 ps out, 4 ns register port | partition: met in sign-off, port skew 34.8 ps against 42.3; top: not judged | lane-base-16, top-base-20 | open at the top |
+| Static IR drop | 0.75 % lane, 2.25 % top | partition 0.542 % (VSS) and 0.503 % (VDD) in sign-off; top 1.91 % in sign-off | lane-base-17, top-base-20 | met |
+| Power, lane | | 58.3 mW (sign-off, workload activity) | lane-base-17 | estimate: RAM power from the specification |
+| DRC, LVS | no class of error beyond a stock block's | partition: both pass in sign-off; top: both pass in sign-off | lane-base-17, top-base-20 | met |
+| Layers | lane M1-M6, top M7, M8-M9 power | partition routing check passes in sign-off | lane-base-17 | |
+| Port budgets | 300 ps in, 380 ps out, 4 ns register port | partition: met in sign-off, port skew 31.2 ps against 42.3; top: not judged | lane-base-17, top-base-20 | open at the top |
 
 ## RTL freeze
 
@@ -102,6 +109,10 @@ table or a failing test, written in its commit. Changes since the first full-siz
 | `ifec_top` | top-base-20, final (ECO rounds against `lane-base-15`'s final views, flow of `ec70808`, commit `75956fc`; current RTL) | SIGNOFF FAIL, 25 passed, recorded | levels (the partition's FAIL); slack (hold -3.6 ps at FF on 2 equalizer inputs), electrical (27 pins at SS, worst `u_lane5/seq_cmd_valid` 0.317 ns against 0.2) and clocks (clock slew 92.8 ps at TT on 5 pins), all open on their pending rows |
 | `ifec_lane` | lane-base-16, final (rebuilt from the floorplan on the frozen outline, flow of `506ad34`, commit `21b1af7`; current RTL) | **SIGNOFF PASS**, 28 passed, recorded | none |
 | `ifec_top` | top-base-21 (current RTL, against `lane-base-16`'s early views) | not run: global route only | |
+| `ifec_lane` | lane-base-17, first final (rebuilt from synthesis, flow of `6a09750`, commit `7f68a94`; current RTL) | SIGNOFF FAIL, 27 passed (not recorded) | slack (hold -8.6 ps at FF, 31 endpoints), record (its hold against the recorded figure) |
+| `ifec_lane` | lane-base-17, second final (hold round at 12 ps and threshold-voltage round, flow of `8cc9676`, commit `0c9b356`; current RTL) | **SIGNOFF PASS**, 28 passed, recorded | none |
+| `ifec_top` | top-base-22, top-base-23 (current RTL, against `lane-base-17`'s early views) | not run: filled database and global route only | |
+| `ifec_lane` strip, `ifec_top` strip | lane-strip-14 (current RTL) | not run: the strip partition has no final database | |
 | `ifec_lane` strip, `ifec_top` strip | lane-strip-13 (current RTL) | not run: the strip partition has no final database | |
 | `ifec_top` | top-base-11 | SIGNOFF FAIL, 17 passed, routing not run | slack, electrical, clocks, lvs (two shorts), ir (VSS 20.6 %), levels |
 | `ifec_top` | top-base-12 | not judged: the run was killed for memory after its first checks (size, structure, equiv, design, rtl, bench, gatesim, coverage, mutants and placement passed) | |
@@ -121,17 +132,20 @@ a 20 ps margin, and routes every wire again (`lane-base-10`,
 `lane-base-11` and `lane-base-12` record why). Up to `lane-base-11` a second round repaired
 slew, setup and hold and routed every wire again between the two. A hold round follows on the
 last round's result: it buffers nets over 75 % of the slew limit (90 % in the strip), moves late port registers,
-repairs hold at a 5 ps margin and setup without one, and, in the base, routes every wire again
+repairs hold at a 12 ps margin at FF and setup without one, and, in the base, routes every wire again
 from fresh guides and access points (`lane-base-15`); the strip's routes only the touched nets
 and then the whole block globally. After that whole global route it buffers, the same way, the
 nets over its slew share on the new route's estimate and routes them incrementally (19 buffers in
 `lane-base-16`, whose sign-off then found no pin over the limit); up to 30 edges one track over
 in the whole global route pass to the detailed route. Where a round's incremental global route
 ends with every wire destroyed and a full route follows, it may end with congestion, which the
-full route must then clear.
+full route must then clear. A threshold-voltage round closes both revisions: on the hold round's
+routed result and its extraction it swaps cells between LVT, RVT and SLVT, which share outline
+and pins, so no wire changes (`eco_vt.tcl`; the base's since `lane-base-17`, whose hold round's
+reroute took hold at FF from +5.4 to -8.6 ps).
 
-Own checks on the current RTL: on `lane-base-16`'s final database, scan shift through the 16
-chains of 642 flops (706 bits each, 1,349 cycles) and the SLVT share (0.1 %, 22 cells) pass. On
+Own checks on the current RTL: on `lane-base-17`'s final database, scan shift through the 16
+chains of 642 flops (706 bits each, 1,349 cycles) and the SLVT share (0.1 %, 23 cells) pass. On
 `top-base-20`'s, scan shift through the 20 chains of 5,200 bits (10,337 cycles), the SLVT share
 (0.0 %, 7 cells), the channel and pin-side check (channels of 8.424 um) and flat timing at both
 corners pass. The four-state reset simulation passes (241 samples of 25 control outputs, commit
@@ -152,7 +166,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs
 | `make lane-views` | Abstract and timing models of the partition's final database, one corner a session, each model's input setup and hold arcs then timed again with the constraints' derates and setup at the input's slew budget (80 ps on the equalizer inputs, 200 ps on the others), which each data input carries as its `max_transition` (`flow/ifec_lane/views_checks.tcl`, see `doc/integration.rst`); part of `make lane` |
 | `make lane-views-eco` | Abstract and timing models of the partition's first ECO round, against which `make top` lays out the top (`LANE_VIEWS` names others); these keep `write_timing_model`'s nominal input arcs |
 | `make top-eco`, `make top-eco-hold`, `make top-eco-vt` | ECO of the routed top against its extraction (whole reroute of the touched nets and their neighbours), a hold round on its routed result with only the touched signal nets routed again, and a threshold-voltage round that swaps cells between LVT, RVT and SLVT without touching a wire; part of `make top` |
-| `make lane VARIANT=strip` | The strip revision of the partition to GDS and views, under `build/ifec_lane/strip`: an ECO on the base's databases (which `make lane` builds first) up to global routing (its global-route stage through `strip_grt.tcl`, whose incremental route after the slew repair ends with congestion allowed), the base's stages from detailed routing on (its ECO rounds through `strip_eco.tcl` and `strip_hold.tcl`, which change only how they route globally), then a stage that routes `clk_lane` to its pin again (`strip_pins.tcl`) and a threshold-voltage round (`strip_vt.tcl`, `make lane-strip-vt`) that the base does not run |
+| `make lane VARIANT=strip` | The strip revision of the partition to GDS and views, under `build/ifec_lane/strip`: an ECO on the base's databases (which `make lane` builds first) up to global routing (its global-route stage through `strip_grt.tcl`, whose incremental route after the slew repair ends with congestion allowed), the base's stages from detailed routing on (its ECO rounds through `strip_eco.tcl` and `strip_hold.tcl`, which change only how they route globally), then a stage that routes `clk_lane` to its pin again (`strip_pins.tcl`) before the threshold-voltage round that both revisions run (`eco_vt.tcl`, `make lane-vt`) |
 | `make lane-strip` | The strip revision's first stages alone: floorplan, power grid, placement, clock tree and abstract; `lane-strip-grt` adds the global-route stage, `lane-strip-route-probe` routes its placement globally, `signoff-strip-try` runs sign-off's frozen and equiv checks on its latest stage |
 | `make lane-strip-checks` | Own checks of the strip: north and east pins against the base's abstract (`check-pins-strip`), the frozen netlist's share of its free area (`check-utilisation-strip`), each with its failing case |
 | `make signoff` | Both revisions of both levels to GDS, the whole sign-off run of each of the four configurations (recorded), the own checks and the hand-off views of each revision (`scripts/signoff_all.sh`); a level whose run ends with any verdict but SIGNOFF PASS is listed as not signed off, and the command fails |
@@ -177,29 +191,35 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs
 
 ## Open items
 
-- Base top: not laid out on the signed-off partition. `top-base-21` reached global routing
-  against `lane-base-16`'s early views (setup -4.9 ps at SS and hold -11.2 ps at FF after its
-  repair there, no pin over its slew limit, since those views now carry the input slew budgets);
-  its detailed route (about 75 minutes, 23 GB) could not run beside the partitions' routes on this
-  machine, and its ECO rounds need the partition's final views, which now exist. The last top
-  final database (`top-base-20`, against `lane-base-15`) missed hold by 3.6 ps at FF on two
-  equalizer inputs against the partition models' derated hold arcs (flat timing read +4.6 ps), 27
-  pins' slew at SS (22 control inputs of the partitions over their 200 ps budget on east-pin nets
-  that the ECO rounds hold, which the early views' new budgets now let the repair before routing
-  see) and clock slew at TT on five pins (92.8 ps, `u_row_lane2.inward_strobe`). The equalizer
-  inputs' window is narrow: on `top-base-20`, `eq1_soft[87]` had +4.4 ps of setup at SS behind a
-  hold buffer that costs 99.9 ps at SS and 44 ps at FF, so a hold repair there has to add delay
-  at FF without adding the same at SS.
-- Strip revision (`lane-strip-13`): on the frozen outline the strip's global route overflowed
-  twice at the mouths of the channels just below the RAMs' tops (273 edges after the repair round
-  with the band over the east RAMs uncapped, six at the next channel with it capped from x =
-  100 um); with a band 8 um over every RAM's top capped at 50 % it routed globally without
-  overflow after 21 extra iterations. Its detailed route converged slowly (38,325 violations
-  after the first pass, 2,333 after the tenth, against the base's 10 passes to none) and was
-  stopped unfinished in its eleventh pass, after about two hours at six threads, so the strip has no routed database.
-  Its ECO, hold and threshold-voltage rounds, final database and sign-off, and the strip top,
-  are not done.
-- Bench time: in sign-off of `lane-base-16` and `top-base-20` the lane's runs took 51 s and the
+- Base top: not laid out on the signed-off partition. `top-base-23` stands at global routing
+  against `lane-base-17`'s early views (setup -26.9 ps at SS on equalizer inputs and hold +3.0 ps
+  at FF after its repair there), with the clock tree changed so that no register clock pin lies
+  over 66 ps at SS on the placement's estimate (`top-base-22`'s filled database had six, up to
+  238 ps, each at the end of a long clock wire). Its detailed route (about 75 minutes, 23 GB), its
+  ECO, hold and threshold-voltage rounds against `lane-base-17`'s final views (about two hours)
+  and its whole sign-off (about three hours) remain. The last top final database (`top-base-20`,
+  against `lane-base-15`) missed hold by 3.6 ps at FF on two equalizer inputs against the
+  partition models' derated hold arcs (flat timing read +4.6 ps), 27 pins' slew at SS (22 control
+  inputs of the partitions over their 200 ps budget on east-pin nets that the ECO rounds hold,
+  which the early views' budgets now let the repair before routing see) and clock slew at TT on
+  five pins (92.8 ps, `u_row_lane2.inward_strobe`, the leaf behind the wire buffer that the tree
+  stage now moves). The equalizer inputs' window is narrow: on `top-base-20`, `eq1_soft[87]` had
+  +4.4 ps of setup at SS behind a hold buffer that costs 99.9 ps at SS and 44 ps at FF, so a hold
+  repair there has to add delay at FF without adding the same at SS.
+- Strip revision (`lane-strip-14`): stitched before global placement, its chains' nets span
+  86,282 um (161,000 um when stitched after it), and with only the input band capped the placer
+  fills 72.2 % of the area that the partial blockages leave (88.0 % with the east band and the
+  band over the RAMs' tops, which `lane-strip-13` had added against overflow at the channel
+  mouths). It routes globally without overflow (43.58 % of the derated resources; setup +44.0 ps,
+  hold -3.1 ps after one repair round) and in detail without violations after eight passes. Its
+  first ECO round was stopped in its detailed route at the end of the session; the ECO, hold and
+  threshold-voltage rounds, the final database and sign-off, and the strip top, are not done.
+  The last strip final database (`lane-strip-10`) is of the RTL before both mends.
+- Reproducibility: the rebuild `lane-base-17` of `lane-base-16`'s flow at the same thread count
+  did not repeat it from the tree stage on (the cause was not traced), and the strip's global
+  route of `lane-strip-13`'s try c, run again as `lane-strip-14`'s try a, ended with 406 edges
+  over where the first had none. A run record's figures hold for the run that it names.
+- Bench time: in sign-off of `lane-base-17` and `top-base-20` the lane's runs took 51 s and the
   top's 48 s, over the 40 s that the sign-off command's gate-level and mutant checks prefer. Both
   checks pass at both levels (gate-level 22 and 24 items, mutants with two survivors each).
 - Top runs: each top route works over the whole die (52 minutes and 24.4 GB for the ECO round of
@@ -251,15 +271,16 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs
   allowed, every port net loses its wire, and the whole block is routed globally again; three
   edges one track over, under the west north inputs, are left to the detailed route, which
   routed without violations. The routed result then read setup -39.1 ps at SS and hold -6.5 ps at
-  FF on the flow's extraction, which a threshold-voltage round (`strip_vt.tcl`, 105 swaps) took
+  FF on the flow's extraction, which a threshold-voltage round (now `eco_vt.tcl`, 105 swaps) took
   to +3.2 and -1.2 ps. Sign-off of that final database passed slack and failed lvs: the hold
   round's route had left `clk_lane`'s wire short of its pin without a router error. A stage of
   its own (`strip_pins.tcl`) routes that net again, naming it from sign-off's report, since
   OpenROAD's Tcl gives no walk over a wire's shapes to find such nets itself; the second whole
   run (SIGNOFF OPEN, 26 passed) leaves slew on 63 pins (nets that the hold round laid anew after
   its slew buffers), port skew on the five status registers that it moved to a later leaf, clock
-  slew at TT and the IR drop of the base's grid open. The strip's threshold-voltage
-  round repeats the procedures of the top's (`eco_vt.tcl`), which should become one shared file.
+  slew at TT and the IR drop of the base's grid open. The partition's threshold-voltage
+  round (`flow/ifec_lane/eco_vt.tcl`) repeats the procedures of the top's
+  (`flow/ifec_top/eco_vt.tcl`), which should become one shared file.
   The top's strip revision reached global routing (`top-strip-1`, setup -45.0 ps at SS on a 700
   um path from lane 7's south stage to the register file, 16 % more top cells than the base's).
   `make signoff` of both revisions from one checkout takes longer than one working session at
