@@ -67,3 +67,14 @@ Try c's detailed route (six threads, beside the partition's hold round and the t
 24383 5795 4307 302 8 1 1 0 violations by pass: none after eight passes, in 64 minutes at
 14.3 GB, where ``lane-strip-13``'s had left 2,333 after ten. The first ECO round followed on the
 filled database.
+
+First ECO round
+---------------
+
+On the flow's extraction of the filled database: setup +33.6 ps at SS, hold +2.8 ps at FF; 122
+of 794 port registers moved to another leaf; 163 changed cells, 38,933 nets routed again. Its
+detailed route of every signal wire left 24695 5593 4587 violations after its first three passes
+(the strip's own detailed route had left 24383 5795 4307) and was stopped in its fourth pass, at
+the end of the session, about 55 minutes in. The strip has routed and filled databases
+(``7_drt.odb``, ``8_fill.odb``) in the build folder of this machine; its ECO, hold and
+threshold-voltage rounds, final database and sign-off, and the strip top, were not run.
