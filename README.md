@@ -212,7 +212,8 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs
   band over the RAMs' tops, which `lane-strip-13` had added against overflow at the channel
   mouths). It routes globally without overflow (43.58 % of the derated resources; setup +44.0 ps,
   hold -3.1 ps after one repair round) and in detail without violations after eight passes. Its
-  first ECO round was stopped in its detailed route at the end of the session; the ECO, hold and
+  first ECO round was stopped in its detailed route at the end of the session (4,587 violations
+  after three passes, against the strip's own route's 4,307); the ECO, hold and
   threshold-voltage rounds, the final database and sign-off, and the strip top, are not done.
   The last strip final database (`lane-strip-10`) is of the RTL before both mends.
 - Reproducibility: the rebuild `lane-base-17` of `lane-base-16`'s flow at the same thread count
