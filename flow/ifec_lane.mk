@@ -145,7 +145,7 @@ $(LANE_DIR)/8_fill.odb: $(LANE_KEYS)/fill
 # and routes every signal wire again. final.odb comes from it.
 lane-eco: $(LANE_DIR)/9_eco.odb
 LANE_ECO_SCRIPTS = flow/ifec_lane/eco.tcl flow/ifec_lane/eco_parasitics.tcl flow/ifec_lane/func.sdc flow/common/scan.tcl \
-  $(LANE_STRIP_ECO)
+  flow/common/repair_retry.tcl $(LANE_STRIP_ECO)
 # The strip revision runs the two full-reroute rounds through flow/ifec_lane/strip_eco.tcl, which
 # lets their incremental global route end on congestion (see there); the base runs them directly.
 ifeq ($(VARIANT),strip)
@@ -173,7 +173,8 @@ lane-eco-last: $(LANE_DIR)/11_eco.odb
 
 $(LANE_KEYS)/eco_last: $(LANE_DIR)/9_eco.odb FORCE
 	@$(call lane_settings,SYNTHESIS|PLACEMENT|CLOCK TREE|GLOBAL ROUTE|DETAILED ROUTE|FILL|ECO|LAST ECO$(LANE_STRIP_LAST)) | $(STAMP) $@ - \
-	  $(LANE_DIR)/9_eco.odb flow/ifec_lane/eco_last.tcl flow/ifec_lane/func.sdc $(LANE_COMMON) $(LANE_STRIP_ECO)
+	  $(LANE_DIR)/9_eco.odb flow/ifec_lane/eco_last.tcl flow/ifec_lane/func.sdc flow/common/repair_retry.tcl $(LANE_COMMON) \
+	  $(LANE_STRIP_ECO)
 
 # The first round's extraction, in a session of its own, which the last round and the early views
 # read.
@@ -203,7 +204,7 @@ endif
 $(LANE_KEYS)/eco_hold: $(LANE_DIR)/11_eco.odb FORCE
 	@$(call lane_settings,SYNTHESIS|PLACEMENT|CLOCK TREE|GLOBAL ROUTE|DETAILED ROUTE|FILL|ECO|LAST ECO|HOLD ECO) | $(STAMP) $@ - \
 	  $(LANE_DIR)/11_eco.odb flow/ifec_lane/eco_hold.tcl flow/ifec_lane/port_moves.tcl flow/common/scan.tcl \
-	  flow/ifec_lane/func.sdc $(LANE_COMMON) $(LANE_STRIP_HOLD)
+	  flow/ifec_lane/func.sdc flow/common/repair_retry.tcl $(LANE_COMMON) $(LANE_STRIP_HOLD)
 
 $(LANE_DIR)/eco_parasitics/11_eco.spef: $(LANE_DIR)/11_eco.odb $(LANE_KEYS)/eco_hold
 	ECO_HOLD_STEP=extract $(LANE_OPENROAD) flow/ifec_lane/eco_hold.tcl > $(LANE_DIR)/logs/eco_hold_parasitics.log 2>&1 \

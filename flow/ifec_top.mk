@@ -177,7 +177,7 @@ TOP_ECO_SPEF = $(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/*.spef))
 $(TOP_KEYS)/eco: $(TOP_DIR)/8_fill.odb $(LANE_FINAL_LIBS) FORCE
 	@$(call top_settings,LANE PARTITION|SYNTHESIS|PLACEMENT|REPAIR|DETAILED ROUTE|FILL|ECO) | $(STAMP) $@ - \
 	  $(TOP_DIR)/8_fill.odb flow/ifec_top/eco.tcl flow/ifec_top/eco_parasitics.tcl flow/ifec_top/eco_route.tcl flow/ifec_top/net_names.tcl \
-	  $(TOP_ECO_SPEF) $(TOP_FINAL_TIMING) $(TOP_COMMON)
+	  flow/common/repair_retry.tcl $(TOP_ECO_SPEF) $(TOP_FINAL_TIMING) $(TOP_COMMON)
 
 $(TOP_DIR)/9_eco.odb: $(TOP_KEYS)/eco
 	$(TOP_FINAL_OPENROAD) flow/ifec_top/eco_parasitics.tcl > $(TOP_DIR)/logs/eco_parasitics.log 2>&1 \
@@ -195,7 +195,8 @@ top-eco-hold: $(TOP_DIR)/10_eco.odb
 
 $(TOP_KEYS)/eco_hold: $(TOP_DIR)/9_eco.odb $(LANE_FINAL_LIBS) FORCE
 	@$(call top_settings,LANE PARTITION|SYNTHESIS|PLACEMENT|REPAIR|DETAILED ROUTE|FILL|ECO|HOLD ECO) | $(STAMP) $@ - \
-	  $(TOP_DIR)/9_eco.odb flow/ifec_top/eco_hold.tcl flow/ifec_top/net_names.tcl $(TOP_FINAL_TIMING) $(TOP_COMMON)
+	  $(TOP_DIR)/9_eco.odb flow/ifec_top/eco_hold.tcl flow/ifec_top/net_names.tcl flow/common/repair_retry.tcl \
+	  $(TOP_FINAL_TIMING) $(TOP_COMMON)
 
 $(TOP_DIR)/eco_parasitics/9_eco.spef: $(TOP_DIR)/9_eco.odb $(TOP_KEYS)/eco_hold
 	ECO_HOLD_STEP=extract $(TOP_FINAL_OPENROAD) flow/ifec_top/eco_hold.tcl > $(TOP_DIR)/logs/eco_hold_parasitics.log 2>&1 \

@@ -1,4 +1,5 @@
 source flow/common/views.tcl
+source flow/common/repair_retry.tcl
 source flow/common/scan.tcl
 source flow/ifec_lane/config.tcl
 set_thread_count $threads
@@ -272,9 +273,10 @@ dict for {clock insts} $far_sinks {
 stage_report $report "leaf buffers added for the rest: $split"
 
 # REPAIR
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
+repair_retrying $report repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_retrying $report repair_timing -setup -setup_margin $eco_setup_margin
+repair_retrying $report repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
+repair_retry_release $report
 
 # Unchanged cells stay where they are, so that only new and resized ones move.
 set changed {}

@@ -8,6 +8,7 @@
 # ECO_HOLD_STEP=extract writes the extraction in a session of its own, since extraction drops the
 # router's patches from the database it reads.
 source flow/common/views.tcl
+source flow/common/repair_retry.tcl
 source flow/common/scan.tcl
 source flow/ifec_lane/config.tcl
 source flow/ifec_lane/port_moves.tcl
@@ -153,9 +154,10 @@ set moved_clock_nets [port_register_moves $block clk_lane ss [expr {$eco_port_sk
 # REPAIR
 # Hold at a small margin; setup is then checked again without a margin.
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $eco_hold_fix_margin -max_buffer_percent 1
+repair_retrying $report repair_timing -hold -hold_margin $eco_hold_fix_margin -max_buffer_percent 1
 set_dont_use $hold_cells
-repair_timing -setup -setup_margin 0
+repair_retrying $report repair_timing -setup -setup_margin 0
+repair_retry_release $report
 
 # Unchanged cells stay where they are, so that only new and resized ones move.
 set changed {}

@@ -5,6 +5,7 @@
 # ECO_LAST_STEP=extract writes the extraction in a session of its own, since extraction drops the
 # router's patches from the database it reads.
 source flow/common/views.tcl
+source flow/common/repair_retry.tcl
 source flow/ifec_lane/config.tcl
 set_thread_count $threads
 set source_db 9_eco
@@ -242,9 +243,10 @@ stage_report $report "slew buffers added: $added"
 # TIMING
 # No repair_design here: its buffering stops on the held port cells (RSZ-3006 on the port buffer
 # output4344 in lane-base-12's first try of this round), and the buffers above take the slew.
-repair_timing -setup -setup_margin $eco_last_setup_margin
-repair_timing -hold -hold_margin $eco_last_hold_margin -max_buffer_percent $eco_last_buffer_percent
-repair_timing -setup -setup_margin 0
+repair_retrying $report repair_timing -setup -setup_margin $eco_last_setup_margin
+repair_retrying $report repair_timing -hold -hold_margin $eco_last_hold_margin -max_buffer_percent $eco_last_buffer_percent
+repair_retrying $report repair_timing -setup -setup_margin 0
+repair_retry_release $report
 
 # Unchanged cells stay where they are, so that only new and resized ones move.
 set changed {}

@@ -1,4 +1,5 @@
 source flow/common/views.tcl
+source flow/common/repair_retry.tcl
 source flow/ifec_top/config.tcl
 source flow/ifec_top/timing.tcl
 set_thread_count $threads
@@ -47,11 +48,12 @@ foreach net $east_nets {
 remove_fillers
 global_route -start_incremental
 set_max_fanout $max_fanout [current_design]
-repair_design -max_wire_length $max_wire_length -slew_margin $eco_slew_margin
-repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+repair_retrying $report repair_design -max_wire_length $max_wire_length -slew_margin $eco_slew_margin
+repair_retrying $report repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
+repair_retrying $report repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
 set_dont_use $hold_cells
+repair_retry_release $report
 
 # Unchanged cells stay where they are, so that only new and resized ones move.
 set changed {}

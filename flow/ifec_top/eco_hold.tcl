@@ -9,6 +9,7 @@
 # and writes 10_eco-repaired.odb; route routes it into 10_eco.odb, in a session without the
 # parasitics, which took 32 GB beside the router in the ECO. try stops the repair before writing.
 source flow/common/views.tcl
+source flow/common/repair_retry.tcl
 source flow/ifec_top/config.tcl
 source flow/ifec_top/timing.tcl
 set_thread_count $threads
@@ -68,15 +69,16 @@ if {$step ne "route"} {
   remove_fillers
   global_route -start_incremental
   set_max_fanout $max_fanout [current_design]
-  repair_design -max_wire_length $max_wire_length -slew_margin $eco_slew_margin
+  repair_retrying $report repair_design -max_wire_length $max_wire_length -slew_margin $eco_slew_margin
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $eco_hold_fix_margin -max_buffer_percent $eco_hold_buffer_percent
+  repair_retrying $report repair_timing -hold -hold_margin $eco_hold_fix_margin -max_buffer_percent $eco_hold_buffer_percent
   set_dont_use $hold_cells
-  repair_timing -setup -setup_margin 0 -skip_buffer_removal
+  repair_retrying $report repair_timing -setup -setup_margin 0 -skip_buffer_removal
 
   # Hold buffers went in after the slew repair, and two of their inputs broke the slew limit in
   # sign-off of run top-base-16: repair slew once more on their nets.
-  repair_design -max_wire_length $max_wire_length -slew_margin $eco_slew_margin
+  repair_retrying $report repair_design -max_wire_length $max_wire_length -slew_margin $eco_slew_margin
+  repair_retry_release $report
 
   # Unchanged cells stay where they are, so that only new and resized ones move.
   set changed {}
