@@ -33,7 +33,7 @@ $(STRIP_DIR)/2_floorplan.odb: $(STRIP_KEYS)/floorplan
 # POWER GRID
 $(STRIP_KEYS)/pdn: $(STRIP_DIR)/2_floorplan.odb FORCE
 	@$(call lane_settings,SYNTHESIS|FLOORPLAN|POWER GRID|STRIP) | $(STAMP) $@ - $(STRIP_DIR)/2_floorplan.odb \
-	  flow/ifec_lane/pdn.tcl $(LANE_COMMON)
+	  flow/ifec_lane/pdn.tcl flow/ifec_lane/channel_straps.tcl $(LANE_COMMON)
 
 $(STRIP_DIR)/3_pdn.odb: $(STRIP_KEYS)/pdn
 	$(STRIP_OPENROAD) flow/ifec_lane/pdn.tcl > $(STRIP_DIR)/logs/pdn.log 2>&1 \

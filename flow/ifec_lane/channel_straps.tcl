@@ -4,6 +4,8 @@
 # gets a pair of its own: a copy of the nearest pair's straps and via stacks over the macro row,
 # moved by a whole number of track steps. Denser straps over the whole core doubled the router's
 # work in lane-base-7.
+# A channel's rows reach past the RAMs' outline into their halo, above and below, so the copied
+# pair spans the halo's rows too, within the core.
 lassign $macro_halo halo_x halo_y
 set macro_boxes {}
 foreach inst [$block getInsts] {
@@ -46,6 +48,7 @@ lassign $m5_strap strap_width strap_spacing
 set pair_west [ord::microns_to_dbu [expr {$strap_width * 1.5 + $strap_spacing}]]
 set pair_east [ord::microns_to_dbu [expr {$strap_width / 2}]]
 set reach [ord::microns_to_dbu $channel_strap_reach]
+set halo_rows [ord::microns_to_dbu $halo_y]
 set step [ord::microns_to_dbu $channel_strap_step]
 
 proc copy_pair {source shift y0 y1} {
@@ -76,6 +79,8 @@ proc copy_pair {source shift y0 y1} {
 set added 0
 foreach span $spans {
   lassign $span a b y0 y1
+  set y0 [expr {max($y0 - $halo_rows, [$core yMin])}]
+  set y1 [expr {min($y1 + $halo_rows, [$core yMax])}]
   set inside {}
   foreach strap $vdd_straps {
     if {$strap - $pair_west >= $a && $strap + $pair_east <= $b} {
