@@ -160,7 +160,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs
 | Command | What it does |
 |---|---|
 | `make ci` | The test command, which `.ci/run` calls: lock, design, bench, coverage and mutant checks of both levels, the lane from synthesis through placement with its floorplan check, and the early sign-off runs of both levels |
-| `make test` | Lock, design, bench, coverage and mutant checks of both levels, and the register port's sweep of lane resets against reads (`tests/unit/run_reg_reset.sh`) |
+| `make test` | Lock, design, bench, coverage and mutant checks of both levels, the register port's sweep of lane resets against reads (`tests/unit/run_reg_reset.sh`), and the test of the ECO rounds' repair wrapper with stand-in commands (`tests/unit/run_repair_retry.sh`) |
 | `make lane`, `make top` | Each level through the flow stages in `flow/` to GDS (`VARIANT=base`); the top is laid out up to its filled database against the abstract and timing models of the partition's first ECO round (`make lane-views-eco`), and its ECO rounds and final database take the partition's final views, against which sign-off judges it; it merges the partition's final GDS |
 | `make lane-eco`, `make lane-eco-last` | The first ECO round of the routed partition against the flow's extraction (or sign-off's, where `ECO_SPEF_DIR` names its parasitics), and the last round on its result for the clock slew, slew and hold that its routes left; part of `make lane` |
 | `make lane-views` | Abstract and timing models of the partition's final database, one corner a session, each model's input setup and hold arcs then timed again with the constraints' derates and setup at the input's slew budget (80 ps on the equalizer inputs, 200 ps on the others), which each data input carries as its `max_transition` (`flow/ifec_lane/views_checks.tcl`, see `doc/integration.rst`); part of `make lane` |
@@ -169,7 +169,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs
 | `make lane VARIANT=strip` | The strip revision of the partition to GDS and views, under `build/ifec_lane/strip`: an ECO on the base's databases (which `make lane` builds first) up to global routing (its global-route stage through `strip_grt.tcl`, whose incremental route after the slew repair ends with congestion allowed), the base's stages from detailed routing on (its ECO rounds through `strip_eco.tcl` and `strip_hold.tcl`, which change only how they route globally), then a stage that routes `clk_lane` to its pin again (`strip_pins.tcl`) before the threshold-voltage round that both revisions run (`eco_vt.tcl`, `make lane-vt`) |
 | `make lane-strip` | The strip revision's first stages alone: floorplan, power grid, placement, clock tree and abstract; `lane-strip-grt` adds the global-route stage, `lane-strip-route-probe` routes its placement globally, `signoff-strip-try` runs sign-off's frozen and equiv checks on its latest stage |
 | `make lane-strip-checks` | Own checks of the strip: north and east pins against the base's abstract (`check-pins-strip`), the frozen netlist's share of its free area (`check-utilisation-strip`), each with its failing case |
-| `make signoff` | Both revisions of both levels to GDS, the whole sign-off run of each of the four configurations (recorded), the own checks and the hand-off views of each revision (`scripts/signoff_all.sh`); a level whose run ends with any verdict but SIGNOFF PASS is listed as not signed off, and the command fails |
+| `make signoff` | Both revisions of both levels to GDS, the whole sign-off run of each of the four configurations (recorded), the own checks and the hand-off views of each revision (`scripts/signoff_all.sh`). A failing build stops only what depends on it (the base partition's clock tree feeds every other build, each top needs its own revision's partition, each sign-off run, own check and hand-off needs its level's build); what it leaves out is listed at the end with its cause. A level whose run ends with any verdict but SIGNOFF PASS is listed as not signed off; the command fails if any build, run or check failed, anything was left out or any level is not signed off |
 | `make handoff VARIANT=base`, `make handoff VARIANT=strip` | The hand-off views of one revision into `build/handoff/VARIANT`: both levels' GDS, databases, netlists, SPEF of each corner and SDC of each mode, the partition's abstract and Liberty models at three corners, pin lists of both levels, and a manifest with the commit and hashes (see `doc/integration.rst`) |
 | `make top VARIANT=strip` | The strip revision of the top against the strip partition's views: the base's row with the die cut by 24 rows at the south, bumps into `signoff/ifec_top_power_strip.toml` |
 | `make model` | Murphi models of the mode switch |
