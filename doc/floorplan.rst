@@ -262,15 +262,21 @@ Power grid
   no via on either supply, or if any supply pin is left unconnected.
 - The RAMs cut the rails of the rows in the channels, which then draw only on the strap pairs that
   cross the channel. Where a channel's rows end more than 2 um from a pair, the channel gets a pair
-  of its own near that end, over the macro row only (seven pairs in the base). Straps every 2.7 um
-  over the whole core doubled the router's work (``lane-base-7``).
+  of its own near that end (seven pairs in each revision), over the macro row and the rows in the
+  RAMs' halo above and below it, within the core: those rows belong to the channel too. Straps
+  every 2.7 um over the whole core doubled the router's work (``lane-base-7``).
 - The tree's buffers, the largest currents, stand on strap pairs: each one is moved onto the nearest
   pair after the tree, and each RAM clock buffer goes to the first whole row above its RAM.
 
 The drop is estimated after the tree (``ir_estimate.tcl``, default activity, the M6 pins as
 sources). On the tree of ``lane-base-9`` the channel pairs and the moved buffers took the estimate
 from 0.71 % to 0.57 % on VDD and from 0.66 % to 0.58 % on VSS. Sign-off read about 1.2 times the
-estimate in ``lane-base-6``.
+estimate in ``lane-base-6``, and 0.88 to 0.93 times it in ``lane-base-17``. The stage stops on an
+estimate over the partition's share. On the strip's tree (``lane-strip-15``) the channel pairs'
+span over the halo rows took the estimate from 0.672 % to 0.567 % on VDD, where the worst pin had
+been the east end of a channel's top row (the estimate on one placed tree with the grid rebuilt
+both ways in a scratch session); the strip's tree built with it reads 0.607 % on VDD and 0.650 %
+on VSS, and the base's 0.571 % and 0.585 % (``lane-base-18``).
 
 Signal routing uses M2 to M6, clocks M4 to M6. The partition's share of the static IR drop is
 0.75 %. Sign-off feeds each supply at the M6 pins, where the top joins them, so the lane needs no

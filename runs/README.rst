@@ -572,6 +572,26 @@ from its clock-tree stage and starts from ``lane-base-11``'s databases.
      - 0
      - 0 after eight passes
      - 6,156 um2 at global routing, in 171.7 x 80.2 um
+   * - ``lane-base-18``
+     - ``0a8489f``, flow of ``b4414af`` at nine threads (channel pairs over the halo rows, RSZ-0074 wrapper), rebuilt from synthesis
+     - first ECO round and early views (build lost in the last ECO round)
+     - 37,425 after global routing
+     - -11.8 ps (SS, before the first ECO round)
+     - not read
+     - +0.2 ps (FF, before the first ECO round)
+     - 0
+     - 0 (eight passes in the first ECO round)
+     - not read
+   * - ``lane-strip-15``
+     - ``0a8489f``, flow of ``b4414af`` at six threads (channel pairs over the halo rows); cut from ``lane-base-18``'s floorplan
+     - filled database (stopped in the first ECO round's extraction)
+     - 38,881 after global routing
+     - +42.8 ps (global route)
+     - 0
+     - -32.3 ps (global route)
+     - 0
+     - 0 after nine passes
+     - not read
 Records: :doc:`lane-base-1`, :doc:`lane-base-4`, :doc:`lane-base-5`, :doc:`lane-base-6`, :doc:`top-base-6`,
 :doc:`top-base-7`, :doc:`top-base-8`, :doc:`top-base-9`, :doc:`top-base-10`, :doc:`lane-base-7` (with ``lane-base-8``), :doc:`top-base-11`,
-:doc:`lane-base-9`, :doc:`lane-base-10`, :doc:`top-base-12`, :doc:`top-base-13`, :doc:`lane-base-11`, :doc:`lane-base-12`, :doc:`lane-strip-6`, :doc:`top-base-14`, :doc:`top-base-15`, :doc:`lane-strip-7`, :doc:`lane-strip-8`, :doc:`top-base-16`, :doc:`lane-base-13`, :doc:`top-base-17`, :doc:`lane-strip-9`, :doc:`top-base-18`, :doc:`lane-strip-10`, :doc:`lane-base-14`, :doc:`top-base-19`, :doc:`lane-strip-11`, :doc:`lane-base-15`, :doc:`lane-strip-12`, :doc:`top-base-20`, :doc:`lane-base-16`, :doc:`top-base-21`, :doc:`lane-strip-13`, :doc:`lane-base-17`, :doc:`top-base-22`, :doc:`top-base-23`, :doc:`lane-strip-14`.
+:doc:`lane-base-9`, :doc:`lane-base-10`, :doc:`top-base-12`, :doc:`top-base-13`, :doc:`lane-base-11`, :doc:`lane-base-12`, :doc:`lane-strip-6`, :doc:`top-base-14`, :doc:`top-base-15`, :doc:`lane-strip-7`, :doc:`lane-strip-8`, :doc:`top-base-16`, :doc:`lane-base-13`, :doc:`top-base-17`, :doc:`lane-strip-9`, :doc:`top-base-18`, :doc:`lane-strip-10`, :doc:`lane-base-14`, :doc:`top-base-19`, :doc:`lane-strip-11`, :doc:`lane-base-15`, :doc:`lane-strip-12`, :doc:`top-base-20`, :doc:`lane-base-16`, :doc:`top-base-21`, :doc:`lane-strip-13`, :doc:`lane-base-17`, :doc:`top-base-22`, :doc:`top-base-23`, :doc:`lane-strip-14`, :doc:`lane-base-18`, :doc:`lane-strip-15`.
