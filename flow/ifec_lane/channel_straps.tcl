@@ -6,6 +6,10 @@
 # work in lane-base-7.
 # A channel's rows reach past the RAMs' outline into their halo, above and below, so the copied
 # pair spans the halo's rows too, within the core.
+# The core's east and west edges follow the same reach: where the rows beyond the outermost strap
+# pair end further from it than channel_strap_reach, they get a copy of that pair near the edge,
+# over every row that no RAM (with its halo) cuts there. The copy leaves out the rows within
+# edge_strap_pin_margin of the edge's signal pins, so that their M4 wires meet no via stack.
 lassign $macro_halo halo_x halo_y
 set macro_boxes {}
 foreach inst [$block getInsts] {
@@ -102,3 +106,50 @@ foreach span $spans {
   }
 }
 stage_report $report "channel strap pairs added: $added"
+
+# CORE EDGES
+set pin_margin [ord::microns_to_dbu $edge_strap_pin_margin]
+set edge_pieces 0
+foreach side {east west} {
+  if {$side eq "east"} {
+    set source [lindex $vdd_straps end]
+    set gap [expr {[$core xMax] - ($source + $pair_east)}]
+    set shift [expr {$gap > $reach ? ($gap - $step) / $step * $step : 0}]
+  } else {
+    set source [lindex $vdd_straps 0]
+    set gap [expr {($source - $pair_west) - [$core xMin]}]
+    set shift [expr {$gap > $reach ? -(($gap - $step) / $step * $step) : 0}]
+  }
+  if {$shift == 0} continue
+  set x0 [expr {min($source - $pair_west, $source - $pair_west + $shift)}]
+  set x1 [expr {max($source + $pair_east, $source + $pair_east + $shift)}]
+  set cuts {}
+  foreach box $macro_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$bx1 + $halo > $x0 && $bx0 - $halo < $x1} {
+      lappend cuts [list [expr {$by0 - $halo_rows}] [expr {$by1 + $halo_rows}]]
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {($side eq "east" && [$box xMax] > [$core xMax]) || ($side eq "west" && [$box xMin] < [$core xMin])} {
+          lappend cuts [list [expr {[$box yMin] - $pin_margin}] [expr {[$box yMax] + $pin_margin}]]
+        }
+      }
+    }
+  }
+  set y [$core yMin]
+  foreach cut [concat [lsort -integer -index 0 $cuts] [list [list [$core yMax] [$core yMax]]]] {
+    lassign $cut c0 c1
+    if {$c0 - $y >= 2 * $halo_rows} {
+      copy_pair $source $shift $y $c0
+      stage_report $report [format "%s edge strap pair %.3f um from the outermost pair, rows %.3f to %.3f um" \
+        $side [ord::dbu_to_microns $shift] [ord::dbu_to_microns $y] [ord::dbu_to_microns $c0]]
+      incr edge_pieces
+    }
+    set y [expr {max($y, $c1)}]
+  }
+}
+stage_report $report "edge strap pairs added: $edge_pieces"

@@ -59,6 +59,7 @@ set m5_strap {0.120 0.072 5.400 0.300}  ;# width spacing pitch offset
 set m6_strap {0.288 0.096 5.400 0.513}
 set channel_strap_reach 2.0           ;# um from a channel's end to its nearest strap pair
 set channel_strap_step 0.144           ;# um, three M5 and four M3 tracks
+set edge_strap_pin_margin 2.0          ;# um of rows left bare around a core edge's signal pins
 set supply_volts 0.7
 set ir_limit_pct 0.75                  ;# the partition's share of the static drop
 
