@@ -265,6 +265,11 @@ Power grid
   of its own near that end (seven pairs in each revision), over the macro row and the rows in the
   RAMs' halo above and below it, within the core: those rows belong to the channel too. Straps
   every 2.7 um over the whole core doubled the router's work (``lane-base-7``).
+- The core's edges follow the same 2 um reach. The last pair of the 5.4 um pitch stands 3.97 um
+  short of the core's east edge, so the east edge gets a copy of that pair near it, over every row
+  that no RAM and its halo cut there, less 2 um of rows either side of the east signal pins (their
+  M4 wires meet no via stack): three pieces in the base, two in the strip. The west edge's rows
+  end 0.3 um from the first pair and get none.
 - The tree's buffers, the largest currents, stand on strap pairs: each one is moved onto the nearest
   pair after the tree, and each RAM clock buffer goes to the first whole row above its RAM.
 
@@ -276,7 +281,12 @@ estimate over the partition's share. On the strip's tree (``lane-strip-15``) the
 span over the halo rows took the estimate from 0.672 % to 0.567 % on VDD, where the worst pin had
 been the east end of a channel's top row (the estimate on one placed tree with the grid rebuilt
 both ways in a scratch session); the strip's tree built with it reads 0.607 % on VDD and 0.650 %
-on VSS, and the base's 0.571 % and 0.585 % (``lane-base-18``).
+on VSS, and the base's 0.571 % and 0.585 % (``lane-base-18``). The same flow's strip tree on
+another machine read 0.668 % on VDD and 0.702 % on VSS, the latter at the core's north-east
+corner, beyond the last pair; with the edge pair (the grid rebuilt on that tree in a scratch
+session) it reads 0.665 % on VSS, and the base's tree 0.505 % where it read 0.583 %. The worst
+pins that remain on the strip's tree are a cluster of fourteen BUFx5 placement buffers in the rows
+just above the bypass RAMs (x 21 to 26 um, y 42 um), under a regular grid.
 
 Signal routing uses M2 to M6, clocks M4 to M6. The partition's share of the static IR drop is
 0.75 %. Sign-off feeds each supply at the M6 pins, where the top joins them, so the lane needs no
