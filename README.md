@@ -8,44 +8,54 @@ cycle through a deskew FIFO. It is hardened once and placed eight times under th
 which holds the mode-switch sequencer, the deskew controller, the lane counters and a register
 port. A mode switch in either direction loses, repeats and corrupts no codeword.
 
-![Partition final database, run lane-base-17 (current RTL, signed off)](runs/lane-base-17.png)
+![Partition final database, run lane-base-17 (current RTL, signed off on the flow of commit 0c9b356)](runs/lane-base-17.png)
 
-**Status: the base partition is signed off; the base top and the strip revision are not.** Two
-RTL defects were mended: the deinterleaver let blocks built after a loss of lock through as
+**Status: no level is signed off on the current flow.** The base partition was signed off on the
+flow of commit `0c9b356` (`lane-base-17`: **SIGNOFF PASS**, 28 checks passed; setup +14.1 ps, hold
++4.9 ps, worst slew 0.278 ns, static drop 0.542 %, port skew 31.2 ps, clock slew 53.5 ps at TT,
+die 15,300 um2, power 58.3 mW). Since then the partition's power grid has changed twice, which
+changes every stage from the grid on in both revisions: the channel strap pairs span the rows in
+the RAMs' halo (commit `badadba`), and the core's east edge, whose rows ended 3.97 um beyond the
+last strap pair, gets a pair of its own (commit `ef08894`). The base top, the strip partition and
+the strip top have not been signed off on the current RTL.
+
+Two RTL defects were mended: the deinterleaver let blocks built after a loss of lock through as
 valid, so their decoder events were counted (commit `aef5148`), and a short lane reset let the
 register port's lane half repeat a held read under the `clk_reg` load of its data (commit
-`0a8489f`; the lane half now waits for the `clk_reg` half to answer a reset note). Each has a test
-that fails before the mend and passes after it (bench `valid_drop`, new expectations in
-`registers`, `quick_relock` and `quick_relock_plain`, and `tests/unit/run_reg_reset.sh`), and
-sign-off's bench check passes at both levels. Every layout in this README that predates those
-commits is of the RTL before them.
+`0a8489f`). Each has a test that fails before the mend and passes after it (bench `valid_drop`,
+new expectations in `registers`, `quick_relock` and `quick_relock_plain`, and
+`tests/unit/run_reg_reset.sh`).
 
-The build folder of the earlier sessions was not on this machine, so both levels were laid out
-again from synthesis. The rebuild of `lane-base-16`'s flow (`lane-base-17`) did not repeat that
-run from its tree stage on, and its first final database missed hold by 8.6 ps at FF in sign-off:
-the hold round's whole reroute had moved hold by 14 ps after a repair that found nothing under its
-5 ps margin. The hold round now repairs to 12 ps at FF and a threshold-voltage round follows it in
-both revisions (commit `8cc9676`). The second final database gives **SIGNOFF PASS** for
-`ifec_lane-base` with 28 checks passed (setup +14.1 ps, hold +4.9 ps, worst slew 0.278 ns, static
-drop 0.542 %, port skew 31.2 ps, clock slew 53.5 ps at TT, die 15,300 um2, power 58.3 mW; record
-`runs/lane-base-17.rst`, commit `0c9b356`). The base top was laid out again against that
-partition's early views to its filled database (`top-base-22`); three changes to its clock tree
-that keep long clock wires away from register clock pins (commit `0c9b356`, `top-base-23`) took it
-back to the tree stage, and it stands at global routing. Its detailed route, its ECO rounds
-against the partition's final views and its sign-off were not run; the last top final database
-(`top-base-20`, against `lane-base-15`'s views) gave SIGNOFF FAIL with 25 checks passed (hold
--3.6 ps at FF on two equalizer inputs, 27 pins over their slew limit, clock slew 92.8 ps at TT on
-five pins, and levels on that partition's FAIL). The strip partition was laid out again
-(`lane-strip-14`): its chains, in the frozen base's order, are now stitched before its global
-placement rather than after it, and two bands that raised the placer's density elsewhere are no
-longer capped, which took its global route from 547,357 to 441,671 um; its detailed route ended
-without violations after eight passes, where `lane-strip-13`'s had stopped unfinished. Its first
-ECO round was stopped at the end of the session, so it has no final database on the current RTL,
-and the strip top is not laid out. Release 1.0 is not made. Each miss is listed in
-`signoff/pending`, keyed to the variant and items that its figure is of. The figures below come
-from the runs named in the table (records in `runs/`). `make ci` passed in a clean clone with an
-empty HOME in 22 minutes (`.ci/run` on commit `0c9b356`, beside the partition's sign-off; its lock
-check was not applicable there, since that clone had no lock beside it).
+A clean build of commit `a79b074` stopped on two other machines: the strip's tree stage on its
+drop estimate (over 0.75 % on VDD at the east end of a channel's top row, whose rows drew on a
+pair 5 um away), and the base top's hold round on the resizer's RSZ-0074 (a fanout buffer's net
+whose global routes reached one of its 16 pins); `make signoff` then signed nothing off, since one
+failing build stopped every later one. What stands now:
+
+- Strip drop estimate: with both grid changes the worst pin of the strip's tree is in the rows
+  above the bypass RAMs, 0.668 % on VDD and 0.665 % on VSS on this machine's tree (grid rebuilt on
+  it in a scratch session; 0.702 % on VSS at the north-east corner before the edge pair); another
+  machine's tree read 0.607 % and 0.650 % with the first change alone (`lane-strip-15`). The
+  estimate moves with the tree, which differs between machines, by 0.06 points here, so the 0.08
+  points of margin left are not a guarantee for every machine.
+- RSZ-0074: every repair in the ECO rounds of both levels runs under a wrapper
+  (`flow/common/repair_retry.tcl`) that, on that error, destroys the named net's wires, holds the
+  net, reports it and runs the repair again; any other error still stops the stage. It is tested
+  with stand-in commands (`tests/unit/run_repair_retry.sh`, in `make test`) and ran in
+  `lane-base-18`'s first ECO round with no net held, but the error has not occurred on this
+  machine, so the recovery has not been seen on a real database, and the top's hold round has not
+  been run since the change.
+- `make signoff` now stops only what depends on a failing build, runs the rest, and lists each
+  item it left out with its cause; it fails if anything failed, was left out or is not SIGNOFF
+  PASS. A whole `make signoff` from a clean checkout takes longer than one working session here
+  (the top's detailed route, ECO round, hold round and sign-off run alone took 73, 52 and 41
+  minutes and 2 h 48 min in earlier runs, after the partition's own stages), and none has ended
+  yet.
+
+Each miss is listed in `signoff/pending`, keyed to the variant and items that its figure is of.
+Release 1.0 is not made. The figures below come from the runs named in the table (records in
+`runs/`). `make ci` passed in a clean clone with an empty HOME (`.ci/run` on commit `26f43e9`, the
+flow of `b4414af`).
 
 ## Targets
 
