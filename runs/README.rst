@@ -592,6 +592,26 @@ from its clock-tree stage and starts from ``lane-base-11``'s databases.
      - 0
      - 0 after nine passes
      - not read
+   * - ``lane-base-19``
+     - ``0a8489f``, flow of ``ef08894`` at nine threads (edge strap pairs), rebuilt from synthesis on a new machine
+     - final database, GDS and views
+     - 39,730 (final)
+     - +10.9 ps (final report)
+     - 0
+     - +3.7 ps (FF, final report)
+     - 0
+     - 0 (every routed round)
+     - 6,355 um2 in 171.7 x 85.9 um
+   * - ``top-base-24``
+     - ``0a8489f``, flow of ``ef08894`` (top) at twelve threads, against ``lane-base-19``'s early views
+     - global route (detailed route stopped for memory)
+     - 36,333 top cells after global routing
+     - -18.3 ps (global route, after repair)
+     - -3,352.5 ps
+     - -37.9 ps (FF, global route)
+     - 0
+     - not reached
+     - 4,572.1 um2 of top cells
 Records: :doc:`lane-base-1`, :doc:`lane-base-4`, :doc:`lane-base-5`, :doc:`lane-base-6`, :doc:`top-base-6`,
 :doc:`top-base-7`, :doc:`top-base-8`, :doc:`top-base-9`, :doc:`top-base-10`, :doc:`lane-base-7` (with ``lane-base-8``), :doc:`top-base-11`,
-:doc:`lane-base-9`, :doc:`lane-base-10`, :doc:`top-base-12`, :doc:`top-base-13`, :doc:`lane-base-11`, :doc:`lane-base-12`, :doc:`lane-strip-6`, :doc:`top-base-14`, :doc:`top-base-15`, :doc:`lane-strip-7`, :doc:`lane-strip-8`, :doc:`top-base-16`, :doc:`lane-base-13`, :doc:`top-base-17`, :doc:`lane-strip-9`, :doc:`top-base-18`, :doc:`lane-strip-10`, :doc:`lane-base-14`, :doc:`top-base-19`, :doc:`lane-strip-11`, :doc:`lane-base-15`, :doc:`lane-strip-12`, :doc:`top-base-20`, :doc:`lane-base-16`, :doc:`top-base-21`, :doc:`lane-strip-13`, :doc:`lane-base-17`, :doc:`top-base-22`, :doc:`top-base-23`, :doc:`lane-strip-14`, :doc:`lane-base-18`, :doc:`lane-strip-15`.
+:doc:`lane-base-9`, :doc:`lane-base-10`, :doc:`top-base-12`, :doc:`top-base-13`, :doc:`lane-base-11`, :doc:`lane-base-12`, :doc:`lane-strip-6`, :doc:`top-base-14`, :doc:`top-base-15`, :doc:`lane-strip-7`, :doc:`lane-strip-8`, :doc:`top-base-16`, :doc:`lane-base-13`, :doc:`top-base-17`, :doc:`lane-strip-9`, :doc:`top-base-18`, :doc:`lane-strip-10`, :doc:`lane-base-14`, :doc:`top-base-19`, :doc:`lane-strip-11`, :doc:`lane-base-15`, :doc:`lane-strip-12`, :doc:`top-base-20`, :doc:`lane-base-16`, :doc:`top-base-21`, :doc:`lane-strip-13`, :doc:`lane-base-17`, :doc:`top-base-22`, :doc:`top-base-23`, :doc:`lane-strip-14`, :doc:`lane-base-18`, :doc:`lane-strip-15`, :doc:`lane-base-19`, :doc:`top-base-24`.
