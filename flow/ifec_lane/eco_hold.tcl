@@ -154,7 +154,7 @@ set moved_clock_nets [port_register_moves $block clk_lane ss [expr {$eco_port_sk
 # REPAIR
 # Hold at a small margin; setup is then checked again without a margin.
 unset_dont_use $hold_cells
-repair_retrying $report repair_timing -hold -hold_margin $eco_hold_fix_margin -max_buffer_percent 1
+repair_retrying $report repair_timing -hold -hold_margin $eco_hold_fix_margin -max_buffer_percent $eco_hold_buffer_percent
 set_dont_use $hold_cells
 repair_retrying $report repair_timing -setup -setup_margin 0
 repair_retry_release $report
