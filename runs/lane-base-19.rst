@@ -38,3 +38,44 @@ Stages
        39,030 nets routed again; 23499 5525 5075 363 42 2 2 0 violations by pass: none,
        35 minutes, 18.0 GB. Early views: largest derated increase ``scan_in[0]``, -112.26 to
        -39.95 ps; 577 equalizer inputs at 80 ps, 32 others at 200 ps
+   * - Last ECO round
+     - before it setup +3.6 ps (SS), hold -4.9 ps (FF); six flops over 66 ps of clock slew moved to
+       two copies of their leaf's driver; 138 long nets buffered; no net held after RSZ-0074;
+       2,179 cells changed, 39,027 nets routed again; 23879 5289 4958 391 65 14 14 0 violations
+       by pass: none, 44 minutes, 18.1 GB
+   * - Hold round
+     - before it setup +10.8 ps (SS), hold +8.7 ps (FF), below its 12 ps margin; no port register
+       moved; no net held after RSZ-0074; 61 cells changed; two edges one track over after the
+       whole global route, left to the detailed route; hold +2.2 ps at FF on the global route's
+       estimate; 23643 5526 5008 416 62 39 39 0 violations by pass: none, 47 minutes, 18.3 GB
+   * - Threshold-voltage round
+     - before it hold +0.6 ps at FF on the flow's extraction, under its 3 ps margin; one flop
+       swapped from LVT to RVT; hold +3.7 ps at FF
+   * - Final database
+     - setup +10.9 ps at SS, hold +3.7 ps at FF, +22.0 ps at SS; 39,730 cells, 6,355.3 um2,
+       SLVT 17 cells; GDS and views at three corners (largest derated increase of an input
+       check: ``cfg_lane_id[2]``, 61.73 to 110.92 ps)
+
+The build was made with the hold round's buffer cap at 1 % of the cells (``0304fd2`` made it a
+setting at 2 % after the strip's round stopped on it); this round had changed 61 cells.
+
+Sign-off
+--------
+
+Whole run, ``signoff run signoff/ifec_lane.toml -j 4 --record --out
+build/signoff-manual/ifec_lane-base -D variant=base`` on commit ``a475b6d``, 30 minutes beside
+the strip's last ECO round: **SIGNOFF FAIL**, 27 checks passed, failed: clocks.
+
+- clocks: clock slew 65.583 ps at TT (at most 60) on 23 of 10,272 clock pins, worst
+  ``in_soft[70]$_DFF_P_/CLK``, in both modes; port skew 34.6 ps at SS (at most 42.3), passes.
+  Listed in ``signoff/pending``; its cause was not traced.
+- slack: setup +10.9 ps at SS (``in_soft[93]`` to the aligner's lock count), hold +3.7 ps at FF
+  and +22.0 ps at SS.
+- electrical: no pin over its limit (worst slew 0.266 ns at SS against 0.32).
+- ir: 0.503 % on VDD and 0.554 % on VSS (at most 0.75), both at input registers by the core's
+  north edge (52.3, 86.1 um).
+- power 58.3 mW at TT on the workload; die 15,300 um2 (at most 15,301); drc, lvs, routing,
+  equivalence, bench (54 s of runs), gate-level simulation (22 items) and mutants (two survivors,
+  as listed in the README) pass.
+
+Layout picture: ``lane-base-19.png`` (the final database).
