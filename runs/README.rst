@@ -612,6 +612,16 @@ from its clock-tree stage and starts from ``lane-base-11``'s databases.
      - 0
      - not reached
      - 4,572.1 um2 of top cells
+   * - ``lane-strip-16``
+     - ``0a8489f``, flow of ``ef08894`` at six threads (edge strap pairs); cut from ``lane-base-19``'s floorplan
+     - hold round (first try stopped on RSZ-0060)
+     - 37,235 after global routing
+     - +40.5 ps (global route)
+     - 0
+     - +2.5 ps (global route)
+     - 0
+     - 0 (detailed route and both ECO rounds)
+     - 6,086 um2 at global routing, in 171.7 x 80.2 um
 Records: :doc:`lane-base-1`, :doc:`lane-base-4`, :doc:`lane-base-5`, :doc:`lane-base-6`, :doc:`top-base-6`,
 :doc:`top-base-7`, :doc:`top-base-8`, :doc:`top-base-9`, :doc:`top-base-10`, :doc:`lane-base-7` (with ``lane-base-8``), :doc:`top-base-11`,
-:doc:`lane-base-9`, :doc:`lane-base-10`, :doc:`top-base-12`, :doc:`top-base-13`, :doc:`lane-base-11`, :doc:`lane-base-12`, :doc:`lane-strip-6`, :doc:`top-base-14`, :doc:`top-base-15`, :doc:`lane-strip-7`, :doc:`lane-strip-8`, :doc:`top-base-16`, :doc:`lane-base-13`, :doc:`top-base-17`, :doc:`lane-strip-9`, :doc:`top-base-18`, :doc:`lane-strip-10`, :doc:`lane-base-14`, :doc:`top-base-19`, :doc:`lane-strip-11`, :doc:`lane-base-15`, :doc:`lane-strip-12`, :doc:`top-base-20`, :doc:`lane-base-16`, :doc:`top-base-21`, :doc:`lane-strip-13`, :doc:`lane-base-17`, :doc:`top-base-22`, :doc:`top-base-23`, :doc:`lane-strip-14`, :doc:`lane-base-18`, :doc:`lane-strip-15`, :doc:`lane-base-19`, :doc:`top-base-24`.
+:doc:`lane-base-9`, :doc:`lane-base-10`, :doc:`top-base-12`, :doc:`top-base-13`, :doc:`lane-base-11`, :doc:`lane-base-12`, :doc:`lane-strip-6`, :doc:`top-base-14`, :doc:`top-base-15`, :doc:`lane-strip-7`, :doc:`lane-strip-8`, :doc:`top-base-16`, :doc:`lane-base-13`, :doc:`top-base-17`, :doc:`lane-strip-9`, :doc:`top-base-18`, :doc:`lane-strip-10`, :doc:`lane-base-14`, :doc:`top-base-19`, :doc:`lane-strip-11`, :doc:`lane-base-15`, :doc:`lane-strip-12`, :doc:`top-base-20`, :doc:`lane-base-16`, :doc:`top-base-21`, :doc:`lane-strip-13`, :doc:`lane-base-17`, :doc:`top-base-22`, :doc:`top-base-23`, :doc:`lane-strip-14`, :doc:`lane-base-18`, :doc:`lane-strip-15`, :doc:`lane-base-19`, :doc:`top-base-24`, :doc:`lane-strip-16`.

@@ -1,0 +1,75 @@
+lane-strip-16: the strip revision with strap pairs at the core's east edge
+========================================================================
+
+The strip revision of the partition (``make lane VARIANT=strip``, six threads) on a new machine,
+flow of ``ef08894``, cut from ``lane-base-19``'s floorplan and tree. ``make signoff`` started it;
+after that run was ended by hand (see ``lane-base-19``) its make went on alone.
+
+Before the edge pairs
+---------------------
+
+The first build of this session, on the flow of ``26f43e9`` (channel pairs over the halo rows,
+no edge pair), estimated the drop of its tree at 0.668 % on VDD (``place2761``, 21.65, 42.39 um,
+one of fourteen BUFx5 placement buffers in the rows just above the bypass RAMs) and 0.702 % on
+VSS (``_28150_``, 172.56, 85.86 um, the core's north-east corner). The last strap pair stood at
+168.8 um, 3.97 um short of the core's east edge, so the corner's rows ran that far on their M1 and
+M2 rails. The grid rebuilt on that tree in a scratch session (outside the repository: the
+power-grid stage's commands on the placed database with its supply wires removed, then the
+estimate) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+   * - as built (the rebuild repeats the stage)
+     - 0.668 %
+     - 0.702 % at the north-east corner
+   * - an east edge pair over the rows above the RAMs, less 2 um around the east pins
+     - 0.668 %
+     - 0.665 % at ``place2741`` (26.24, 42.12 um)
+   * - the same, 0.5 um around the east pins
+     - 0.668 %
+     - 0.665 %
+
+The base's tree (``lane-base-19``'s first build) read 0.583 % on VSS as built and 0.505 % with the
+edge pair. That build was then stopped and both revisions started again with the edge pairs
+(commit ``ef08894``).
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - Floorplan and grid
+     - 54.8 % of the free area (core 171.666 x 80.190 um); seven channel pairs, two east edge
+       pairs (rows 40.908 to 50.836 and 61.004 to 86.940 um)
+   * - Placement
+     - 56.8 % of the free area; setup +107.0 ps, hold -14.4 ps, 34,342 cells
+   * - Tree
+     - setup +72.2 ps, hold +3.8 ps, 36,793 cells; drop estimate 0.645 % on VDD
+       (``clkbuf_ram_2``, 36.02, 41.31 um), 0.632 % on VSS (``place3101``, 30.73, 42.66 um), both
+       under 0.75 %
+   * - Global route
+     - no overflow (43.44 % of the derated resources, 440,493 um); before repair setup +38.5 ps,
+       hold -0.4 ps; after one repair round setup +40.5 ps, hold +2.5 ps, 37,235 cells
+   * - Detailed route and fill
+     - 25419 5545 4258 238 20 11 11 0 violations by pass: none, 49 minutes, 14.2 GB
+   * - First ECO round
+     - before it setup +29.5 ps (SS), hold +4.0 ps (FF); 171 of 805 port registers moved, 42
+       clock sinks over 66 ps moved to a nearer leaf; no net held after RSZ-0074; 249 cells
+       changed; 25032 5220 4199 272 38 9 9 0 violations by pass: none, 60 minutes, 16.1 GB
+   * - Last ECO round
+     - first try killed at 06:44 by a memory guard script (1 GB free beside the base's hold round
+       and the top's detailed route), in its detailed route's first pass; second try: before it
+       setup +51.9 ps, hold -22.7 ps; four clock leaf copies, 140 long nets buffered; no net held
+       after RSZ-0074; 895 cells changed; 26093 5732 3917 234 11 2 1 1 0 violations by pass:
+       none, 66 minutes, 16.4 GB
+   * - Hold round, first try
+     - before it setup +55.9 ps (SS), hold -2.2 ps (FF), 965 endpoints under the 12 ps margin;
+       stopped with RSZ-0060 (maximum buffer count) after 409 hold buffers, at 1 % of the cells,
+       with hold at +10.5 ps

@@ -16,8 +16,11 @@ flow of commit `0c9b356` (`lane-base-17`: **SIGNOFF PASS**, 28 checks passed; se
 die 15,300 um2, power 58.3 mW). Since then the partition's power grid has changed twice, which
 changes every stage from the grid on in both revisions: the channel strap pairs span the rows in
 the RAMs' halo (commit `badadba`), and the core's east edge, whose rows ended 3.97 um beyond the
-last strap pair, gets a pair of its own (commit `ef08894`). The base top, the strip partition and
-the strip top have not been signed off on the current RTL.
+last strap pair, gets a pair of its own (commit `ef08894`). The base partition rebuilt on that
+flow (`lane-base-19`) gives **SIGNOFF FAIL** with 27 checks passed: clock slew 65.6 ps at TT
+(at most 60) on 23 of 10,272 clock pins; setup +10.9 ps, hold +3.7 ps, static drop 0.554 %, power
+58.3 mW pass. The base top, the strip partition and the strip top have not been signed off on the
+current RTL.
 
 Two RTL defects were mended: the deinterleaver let blocks built after a loss of lock through as
 valid, so their decoder events were counted (commit `aef5148`), and a short lane reset let the
@@ -32,25 +35,30 @@ pair 5 um away), and the base top's hold round on the resizer's RSZ-0074 (a fano
 whose global routes reached one of its 16 pins); `make signoff` then signed nothing off, since one
 failing build stopped every later one. What stands now:
 
-- Strip drop estimate: with both grid changes the worst pin of the strip's tree is in the rows
-  above the bypass RAMs, 0.668 % on VDD and 0.665 % on VSS on this machine's tree (grid rebuilt on
-  it in a scratch session; 0.702 % on VSS at the north-east corner before the edge pair); another
-  machine's tree read 0.607 % and 0.650 % with the first change alone (`lane-strip-15`). The
-  estimate moves with the tree, which differs between machines, by 0.06 points here, so the 0.08
-  points of margin left are not a guarantee for every machine.
+- Strip drop estimate: the strip's tree built with both grid changes (`lane-strip-16`) reads
+  0.645 % on VDD (`clkbuf_ram_2`, a RAM clock buffer just above the RAMs) and 0.632 % on VSS,
+  both under 0.75 %. The same flow's tree with the first change alone read 0.668 % and 0.702 %
+  (the latter at the core's north-east corner, which the edge pair feeds) on this machine and
+  0.607 % and 0.650 % on another (`lane-strip-15`): the estimate moves with the tree, which
+  differs between machines, by about 0.06 points, so the 0.1 points of margin left are no
+  guarantee for every machine.
 - RSZ-0074: every repair in the ECO rounds of both levels runs under a wrapper
   (`flow/common/repair_retry.tcl`) that, on that error, destroys the named net's wires, holds the
   net, reports it and runs the repair again; any other error still stops the stage. It is tested
   with stand-in commands (`tests/unit/run_repair_retry.sh`, in `make test`) and ran in
-  `lane-base-18`'s first ECO round with no net held, but the error has not occurred on this
-  machine, so the recovery has not been seen on a real database, and the top's hold round has not
-  been run since the change.
+  every ECO round of `lane-base-18`, `lane-base-19` and `lane-strip-16` with no net held, but
+  the error has not occurred on this machine, so the recovery has not been seen on a real
+  database, and the top's hold round has not been run since the change.
 - `make signoff` now stops only what depends on a failing build, runs the rest, and lists each
   item it left out with its cause; it fails if anything failed, was left out or is not SIGNOFF
   PASS. A whole `make signoff` from a clean checkout takes longer than one working session here
   (the top's detailed route, ECO round, hold round and sign-off run alone took 73, 52 and 41
   minutes and 2 h 48 min in earlier runs, after the partition's own stages), and none has ended
-  yet.
+  yet. The one started in this session found two more stops: its base partition and base top
+  stamped the same stage key at once and the top's build failed on the other's temporary file
+  (each stamp now writes a file of its own, commit `a475b6d`), and the strip's hold round stopped
+  with RSZ-0060 after 409 hold buffers, the cap of 1 % of the cells, at +10.5 ps of its 12 ps
+  margin (the cap is now a setting at 2 %, commit `0304fd2`; the round run again with it had not ended when this was written).
 
 Each miss is listed in `signoff/pending`, keyed to the variant and items that its figure is of.
 Release 1.0 is not made. The figures below come from the runs named in the table (records in
@@ -59,8 +67,8 @@ flow of `b4414af`).
 
 ## Targets
 
-Layout figures from runs `lane-base-14` to `lane-base-17`, `lane-strip-12` to `lane-strip-14`,
-`top-base-19` to `top-base-23` are of the current RTL, and those from earlier runs of the RTL before commits
+Layout figures from runs `lane-base-14` to `lane-base-19`, `lane-strip-12` to `lane-strip-16`,
+`top-base-19` to `top-base-24` are of the current RTL, and those from earlier runs of the RTL before commits
 `aef5148` and `0a8489f`; the bench figures are of the current RTL.
 
 | Target | Specification | Measured | Run | State |
@@ -122,6 +130,8 @@ table or a failing test, written in its commit. Changes since the first full-siz
 | `ifec_lane` | lane-base-17, first final (rebuilt from synthesis, flow of `6a09750`, commit `7f68a94`; current RTL) | SIGNOFF FAIL, 27 passed (not recorded) | slack (hold -8.6 ps at FF, 31 endpoints), record (its hold against the recorded figure) |
 | `ifec_lane` | lane-base-17, second final (hold round at 12 ps and threshold-voltage round, flow of `8cc9676`, commit `0c9b356`; current RTL) | **SIGNOFF PASS**, 28 passed, recorded | none |
 | `ifec_top` | top-base-22, top-base-23 (current RTL, against `lane-base-17`'s early views) | not run: filled database and global route only | |
+| `ifec_lane` | lane-base-19, final (edge strap pairs, flow of `ef08894`, commit `a475b6d`; current RTL) | SIGNOFF FAIL, 27 passed, recorded | clocks (clock slew 65.6 ps at TT on 23 pins, worst `in_soft[70]`), listed in `signoff/pending` |
+| `ifec_top` | top-base-24 (current RTL, against `lane-base-19`'s early views) | not run: global route only | |
 | `ifec_lane` strip, `ifec_top` strip | lane-strip-14 (current RTL) | not run: the strip partition has no final database | |
 | `ifec_lane` strip, `ifec_top` strip | lane-strip-13 (current RTL) | not run: the strip partition has no final database | |
 | `ifec_top` | top-base-11 | SIGNOFF FAIL, 17 passed, routing not run | slack, electrical, clocks, lvs (two shorts), ir (VSS 20.6 %), levels |
@@ -201,31 +211,28 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs
 
 ## Open items
 
-- Base top: not laid out on the signed-off partition. `top-base-23` stands at global routing
-  against `lane-base-17`'s early views (setup -26.9 ps at SS on equalizer inputs and hold +3.0 ps
-  at FF after its repair there), with the clock tree changed so that no register clock pin lies
-  over 66 ps at SS on the placement's estimate (`top-base-22`'s filled database had six, up to
-  238 ps, each at the end of a long clock wire). Its detailed route (about 75 minutes, 23 GB), its
-  ECO, hold and threshold-voltage rounds against `lane-base-17`'s final views (about two hours)
-  and its whole sign-off (about three hours) remain. The last top final database (`top-base-20`,
-  against `lane-base-15`) missed hold by 3.6 ps at FF on two equalizer inputs against the
-  partition models' derated hold arcs (flat timing read +4.6 ps), 27 pins' slew at SS (22 control
-  inputs of the partitions over their 200 ps budget on east-pin nets that the ECO rounds hold,
-  which the early views' budgets now let the repair before routing see) and clock slew at TT on
-  five pins (92.8 ps, `u_row_lane2.inward_strobe`, the leaf behind the wire buffer that the tree
-  stage now moves). The equalizer inputs' window is narrow: on `top-base-20`, `eq1_soft[87]` had
-  +4.4 ps of setup at SS behind a hold buffer that costs 99.9 ps at SS and 44 ps at FF, so a hold
-  repair there has to add delay at FF without adding the same at SS.
-- Strip revision (`lane-strip-14`): stitched before global placement, its chains' nets span
-  86,282 um (161,000 um when stitched after it), and with only the input band capped the placer
-  fills 72.2 % of the area that the partial blockages leave (88.0 % with the east band and the
-  band over the RAMs' tops, which `lane-strip-13` had added against overflow at the channel
-  mouths). It routes globally without overflow (43.58 % of the derated resources; setup +44.0 ps,
-  hold -3.1 ps after one repair round) and in detail without violations after eight passes. Its
-  first ECO round was stopped in its detailed route at the end of the session (4,587 violations
-  after three passes, against the strip's own route's 4,307); the ECO, hold and
-  threshold-voltage rounds, the final database and sign-off, and the strip top, are not done.
-  The last strip final database (`lane-strip-10`) is of the RTL before both mends.
+- Base top: not laid out past global routing on a partition of the current flow. `top-base-24`,
+  against `lane-base-19`'s early views, routes globally without overflow (setup -18.3 ps at SS,
+  hold -37.9 ps at FF after its repair there, 34 ps worse in hold than `top-base-22`, cause not
+  traced); its detailed route was stopped for memory beside the partitions' last rounds. Its
+  detailed route (about 75 minutes, 23 GB), its ECO, hold and threshold-voltage rounds against
+  `lane-base-19`'s final views (about two hours; the hold round is the stage that stopped on
+  RSZ-0074 elsewhere) and its whole sign-off (about three hours) remain. The last top final
+  database (`top-base-20`, against `lane-base-15`) missed hold by 3.6 ps at FF on two equalizer
+  inputs against the partition models' derated hold arcs (flat timing read +4.6 ps), 27 pins'
+  slew at SS (22 control inputs of the partitions over their 200 ps budget on east-pin nets that
+  the ECO rounds hold) and clock slew at TT on five pins (92.8 ps, `u_row_lane2.inward_strobe`).
+  The equalizer inputs' window is narrow: on `top-base-20`, `eq1_soft[87]` had +4.4 ps of setup
+  at SS behind a hold buffer that costs 99.9 ps at SS and 44 ps at FF, so a hold repair there has
+  to add delay at FF without adding the same at SS.
+- Strip revision (`lane-strip-16`, flow of `ef08894`): its chains are stitched before global
+  placement (86,282 um of chain nets in `lane-strip-14`, against 161,000 um when stitched after
+  it). It routes globally without overflow (43.44 % of the derated resources; setup +40.5 ps,
+  hold +2.5 ps after one repair round) and in detail without violations after eight passes (49
+  minutes); its first and last ECO rounds routed without violations (the last after a restart,
+  since a memory guard killed its first try beside the base's hold round and the top's detailed
+  route). Its hold round is reported above. The final database, sign-off and the strip top are
+  not done; the last strip final database (`lane-strip-10`) is of the RTL before both mends.
 - Reproducibility: the rebuild `lane-base-17` of `lane-base-16`'s flow at the same thread count
   did not repeat it from the tree stage on (the cause was not traced), and the strip's global
   route of `lane-strip-13`'s try c, run again as `lane-strip-14`'s try a, ended with 406 edges
