@@ -149,9 +149,11 @@ set eco_last_wire_slew_share 0.5
 # repairs the 57 endpoints that lay below that there; the threshold-voltage round after it takes
 # what the reroute leaves (eco_vt.tcl).
 set eco_hold_fix_margin 12             ;# ps
-# At 1 % of the cells the strip's round stopped with RSZ-0060 after 409 buffers, at +10.5 ps of
-# its 12 ps (lane-strip-16); the base's had needed 61 cells.
-set eco_hold_buffer_percent 2
+# The repair's buffer cap. The strip's round (lane-strip-16) reached the cap with hold at +10.5 ps
+# of its 12 ps at 1 % of the cells (409 buffers) and at +10.1 ps at 2 % (817): more buffers did not
+# reach the margin. The round keeps what the repair placed when it stops at the cap (RSZ-0060) and
+# goes on; the base's round had needed 61 cells.
+set eco_hold_buffer_percent 1
 set eco_hold_leaf_reach_um 30.0        ;# from a port register to the leaf it may move to
 set eco_hold_leaf_added 8              ;# moved registers a leaf may take
 # In lane-base-14 the local reroute of the round's touched nets ended with 187 violations that no

@@ -154,7 +154,13 @@ set moved_clock_nets [port_register_moves $block clk_lane ss [expr {$eco_port_sk
 # REPAIR
 # Hold at a small margin; setup is then checked again without a margin.
 unset_dont_use $hold_cells
-repair_retrying $report repair_timing -hold -hold_margin $eco_hold_fix_margin -max_buffer_percent $eco_hold_buffer_percent
+if {[catch {repair_retrying $report repair_timing -hold -hold_margin $eco_hold_fix_margin \
+              -max_buffer_percent $eco_hold_buffer_percent} message options]} {
+  if {![string match *RSZ-0060* $message]} {
+    error $message [dict get $options -errorinfo]
+  }
+  stage_report $report "hold repair stopped at its cap of $eco_hold_buffer_percent % of the cells (RSZ-0060); its buffers are kept"
+}
 set_dont_use $hold_cells
 repair_retrying $report repair_timing -setup -setup_margin 0
 repair_retry_release $report
