@@ -73,3 +73,10 @@ Stages
      - before it setup +55.9 ps (SS), hold -2.2 ps (FF), 965 endpoints under the 12 ps margin;
        stopped with RSZ-0060 (maximum buffer count) after 409 hold buffers, at 1 % of the cells,
        with hold at +10.5 ps
+   * - Hold round, second try
+     - cap at 2 % of the cells (commit ``0304fd2``): stopped with RSZ-0060 again after 817 hold
+       buffers, with hold at +10.1 ps
+   * - Hold round, third try
+     - cap at 1 %, the repair's buffers kept at the cap (commit ``5e65be7``): 409 buffers, 412
+       cells changed, 22,884 nets routed again; the whole global route without overflow; on its
+       estimate setup +64.8 ps at SS, hold +2.6 ps at SS and -9.4 ps at FF

@@ -57,8 +57,11 @@ failing build stopped every later one. What stands now:
   yet. The one started in this session found two more stops: its base partition and base top
   stamped the same stage key at once and the top's build failed on the other's temporary file
   (each stamp now writes a file of its own, commit `a475b6d`), and the strip's hold round stopped
-  with RSZ-0060 after 409 hold buffers, the cap of 1 % of the cells, at +10.5 ps of its 12 ps
-  margin (the cap is now a setting at 2 %, commit `0304fd2`; the round run again with it had not ended when this was written).
+  with RSZ-0060 when its repair reached its buffer cap of 1 % of the cells (409 buffers) at
+  +10.5 ps of its 12 ps margin at FF; at 2 % it stopped again after 817 buffers at +10.1 ps. The
+  round now keeps what the repair placed at the cap, reports it and goes on (commit `5e65be7`);
+  run so, its whole global route read hold -9.4 ps at FF on its estimate, which the
+  threshold-voltage round after it has to take up; its detailed route had not ended when this was written.
 
 Each miss is listed in `signoff/pending`, keyed to the variant and items that its figure is of.
 Release 1.0 is not made. The figures below come from the runs named in the table (records in
