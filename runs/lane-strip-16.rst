@@ -80,3 +80,7 @@ Stages
      - cap at 1 %, the repair's buffers kept at the cap (commit ``5e65be7``): 409 buffers, 412
        cells changed, 22,884 nets routed again; the whole global route without overflow; on its
        estimate setup +64.8 ps at SS, hold +2.6 ps at SS and -9.4 ps at FF
+
+The third try's detailed route was still running when this record was written (08:50); its
+threshold-voltage round, final database, views and sign-off, and the strip top, were not run in
+this session.

@@ -65,8 +65,8 @@ failing build stopped every later one. What stands now:
 
 Each miss is listed in `signoff/pending`, keyed to the variant and items that its figure is of.
 Release 1.0 is not made. The figures below come from the runs named in the table (records in
-`runs/`). `make ci` passed in a clean clone with an empty HOME (`.ci/run` on commit `26f43e9`, the
-flow of `b4414af`).
+`runs/`). `make ci` passed in a clean clone with an empty HOME in 24 minutes (`.ci/run` on commit
+`fc093f7`; the commits after it change the hold round, which CI does not run, and documents).
 
 ## Targets
 
