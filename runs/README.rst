@@ -614,7 +614,7 @@ from its clock-tree stage and starts from ``lane-base-11``'s databases.
      - 4,572.1 um2 of top cells
    * - ``lane-strip-16``
      - ``0a8489f``, flow of ``ef08894`` at six threads (edge strap pairs); cut from ``lane-base-19``'s floorplan
-     - hold round, third try, in its detailed route (the first two stopped on RSZ-0060)
+     - hold round, third try, detailed route stopped unfinished (the first two stopped on RSZ-0060)
      - 37,235 after global routing
      - +40.5 ps (global route)
      - 0

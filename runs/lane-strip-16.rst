@@ -81,6 +81,6 @@ Stages
        cells changed, 22,884 nets routed again; the whole global route without overflow; on its
        estimate setup +64.8 ps at SS, hold +2.6 ps at SS and -9.4 ps at FF
 
-The third try's detailed route was still running when this record was written (08:50); its
-threshold-voltage round, final database, views and sign-off, and the strip top, were not run in
-this session.
+The third try's detailed route was stopped by hand at 09:11, at the end of the session, in its
+second pass (29,482 violations after the first); its threshold-voltage round, final database,
+views and sign-off, and the strip top, were not run in this session.

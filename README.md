@@ -61,7 +61,8 @@ failing build stopped every later one. What stands now:
   +10.5 ps of its 12 ps margin at FF; at 2 % it stopped again after 817 buffers at +10.1 ps. The
   round now keeps what the repair placed at the cap, reports it and goes on (commit `5e65be7`);
   run so, its whole global route read hold -9.4 ps at FF on its estimate, which the
-  threshold-voltage round after it has to take up; its detailed route had not ended when this was written.
+  threshold-voltage round after it has to take up; its detailed route was stopped unfinished
+  at the end of the session, so the strip has no final database on this flow.
 
 Each miss is listed in `signoff/pending`, keyed to the variant and items that its figure is of.
 Release 1.0 is not made. The figures below come from the runs named in the table (records in
