@@ -142,7 +142,7 @@ $(LANE_DIR)/8_fill.odb: $(LANE_KEYS)/fill
 # folder) moves port registers and crowded sinks between clock leaves, repairs, and routes every
 # signal wire again. The last (eco_last.tcl) splits leaves over the clock slew bound, buffers
 # nets over the slew limit and long nets, repairs setup and hold with a margin for the reroute,
-# and routes every signal wire again. final.odb comes from it.
+# and routes every wire again, clock wires too.
 lane-eco: $(LANE_DIR)/9_eco.odb
 LANE_ECO_SCRIPTS = flow/ifec_lane/eco.tcl flow/ifec_lane/eco_parasitics.tcl flow/ifec_lane/func.sdc flow/common/scan.tcl \
   flow/common/repair_retry.tcl $(LANE_STRIP_ECO)
@@ -173,8 +173,8 @@ lane-eco-last: $(LANE_DIR)/11_eco.odb
 
 $(LANE_KEYS)/eco_last: $(LANE_DIR)/9_eco.odb FORCE
 	@$(call lane_settings,SYNTHESIS|PLACEMENT|CLOCK TREE|GLOBAL ROUTE|DETAILED ROUTE|FILL|ECO|LAST ECO$(LANE_STRIP_LAST)) | $(STAMP) $@ - \
-	  $(LANE_DIR)/9_eco.odb flow/ifec_lane/eco_last.tcl flow/ifec_lane/func.sdc flow/common/repair_retry.tcl $(LANE_COMMON) \
-	  $(LANE_STRIP_ECO)
+	  $(LANE_DIR)/9_eco.odb flow/ifec_lane/eco_last.tcl flow/ifec_lane/clock_split.tcl flow/ifec_lane/port_moves.tcl \
+	  flow/ifec_lane/func.sdc flow/common/repair_retry.tcl $(LANE_COMMON) $(LANE_STRIP_ECO)
 
 # The first round's extraction, in a session of its own, which the last round and the early views
 # read.
@@ -188,8 +188,9 @@ $(LANE_DIR)/11_eco.odb: $(LANE_KEYS)/eco_last | $(LANE_DIR)/eco_parasitics/9_eco
 	@cat $(LANE_DIR)/reports/eco_last.txt
 
 # HOLD ECO
-# Slew buffers and hold repair on the last round's routed result, against its extraction (made in
-# a session of its own), with only the touched nets routed again.
+# Clock leaf copies, slew buffers and hold repair on the last round's routed result, against its
+# extraction (made in a session of its own). The clock wires stay but for the leaves it changes;
+# the base routes every signal wire again, the strip only the touched nets.
 lane-eco-hold: $(LANE_DIR)/12_eco.odb
 
 # The strip revision runs it through flow/ifec_lane/strip_hold.tcl, which lets its incremental
@@ -203,7 +204,8 @@ endif
 
 $(LANE_KEYS)/eco_hold: $(LANE_DIR)/11_eco.odb FORCE
 	@$(call lane_settings,SYNTHESIS|PLACEMENT|CLOCK TREE|GLOBAL ROUTE|DETAILED ROUTE|FILL|ECO|LAST ECO|HOLD ECO) | $(STAMP) $@ - \
-	  $(LANE_DIR)/11_eco.odb flow/ifec_lane/eco_hold.tcl flow/ifec_lane/port_moves.tcl flow/common/scan.tcl \
+	  $(LANE_DIR)/11_eco.odb flow/ifec_lane/eco_hold.tcl flow/ifec_lane/port_moves.tcl flow/ifec_lane/clock_split.tcl \
+	  flow/common/scan.tcl \
 	  flow/ifec_lane/func.sdc flow/common/repair_retry.tcl $(LANE_COMMON) $(LANE_STRIP_HOLD)
 
 $(LANE_DIR)/eco_parasitics/11_eco.spef: $(LANE_DIR)/11_eco.odb $(LANE_KEYS)/eco_hold

@@ -139,6 +139,12 @@ set eco_last_buffer_percent 8
 set eco_last_wire_um 70.0
 set eco_last_wire_loads 4
 set eco_last_wire_slew_share 0.5
+# Clock pins over this slew at SS go to copies of their leaf's driver, in this round and the hold
+# round. Sign-off's bound is 60 ps at TT, and a pin's slew at SS is never below its slew at TT;
+# the ratio between them differs from leaf to leaf (1.05 to 1.15 in lane-base-19), so the first
+# round's 66 ps (eco_sink_slew_ps, for its moves to nearer leaves) is no bound at TT
+# (clock_split.tcl).
+set eco_clock_slew_ps 60
 
 # HOLD ECO
 # Hold alone on the last round's routed result, against its extraction, with only the touched nets
@@ -159,8 +165,9 @@ set eco_hold_leaf_added 8              ;# moved registers a leaf may take
 # In lane-base-14 the local reroute of the round's touched nets ended with 187 violations that no
 # reroute of signal wires on the incremental guides removed, while the last round's whole reroute
 # of the same placement, from fresh guides and access points, had ended with none. The base's round
-# therefore routes every wire again, as the last round does, and buffers slew at a lower share of
-# the limit, since the new routes of untouched nets can be longer.
+# therefore routes every signal wire again, and buffers slew at a lower share of the limit, since
+# the new routes of untouched nets can be longer. Clock wires stay in both revisions, but for the
+# leaves that the round changes (eco_hold.tcl, CLOCK SLEW).
 set eco_hold_whole_route [expr {$variant ne "strip"}]
 set eco_hold_slew_share 0.75
 set eco_hold_overflow_edges 30         ;# edges one track over that the whole route may leave to the router

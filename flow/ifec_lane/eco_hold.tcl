@@ -1,10 +1,11 @@
 # Hold ECO on the last round's result (11_eco.odb): the whole reroute of the last round moves the
 # clock wires too, and in lane-base-12 it left two endpoints short of hold at FF on the flow's
 # extraction (-12.2 ps on a scan hop, -1.3 ps behind rx_valid), after the round's repair had seen
-# them over its 15 ps margin, and two pins over the slew limit. This round buffers the nets over
-# the slew limit and repairs hold against the extraction of the routed database. The strip routes
-# only the nets it touches, so its clock wires stay as routed; the base routes every wire again
-# (eco_hold_whole_route, config.tcl).
+# them over its 15 ps margin, and two pins over the slew limit. This round copies clock leaves over
+# the clock slew bound, buffers the nets over the slew limit and repairs hold against the
+# extraction of the routed database. Clock wires stay as routed, but for the leaves that it
+# changes. The strip routes only the signal nets it touches; the base routes every signal wire
+# again (eco_hold_whole_route, config.tcl).
 # ECO_HOLD_STEP=extract writes the extraction in a session of its own, since extraction drops the
 # router's patches from the database it reads.
 source flow/common/views.tcl
@@ -12,6 +13,7 @@ source flow/common/repair_retry.tcl
 source flow/common/scan.tcl
 source flow/ifec_lane/config.tcl
 source flow/ifec_lane/port_moves.tcl
+source flow/ifec_lane/clock_split.tcl
 set_thread_count $threads
 set source_db 11_eco
 set target_db 12_eco
@@ -144,6 +146,17 @@ proc slew_buffers {limit_ps prefix} {
 set added [slew_buffers $limit_ps eco_hold_slew]
 stage_report $report "slew buffers added: $added"
 
+# CLOCK SLEW
+# The last round's whole reroute lays every clock wire anew after its leaf copies were judged, and
+# the base's hold round used to do so again: on lane-base-19's last round's result the cw_gearbox
+# tail leaf read 61.4 ps at TT, and after the hold round's reroute the north input leaf
+# clknet_leaf_77 read 65.6 ps at TT where it had read 58.3 ps (sign-off: 65.6 ps on 23 pins).
+# This round keeps the clock wires, so the leaves that it leaves alone keep the slew that this
+# extraction reads; the flops of those over the bound go to copies of their leaf's driver
+# (clock_split.tcl), and only those leaves are routed again.
+set split_clock_nets [clock_leaf_split $block $eco_clock_slew_ps $clock_cluster_size \
+  [port_registers {clk_lane scan_en test_mode}] clkbuf_eco_hold $report]
+
 # PORT REGISTERS
 # The last round's reroute left 22 port registers of lane-base-13 beyond sign-off's skew bound
 # at SS (up to 44.6 ps against 42.3). Those beyond the first round's share of it move to a leaf
@@ -187,7 +200,7 @@ stage_report $report "after, on the placement's estimate of the changed nets: [h
 # ROUTING
 # The signal nets of every changed cell are routed again, and those of the cells beside it, since a
 # new cell can take the access point of a neighbour's pin (DRT-1231). Clock nets stay, but for
-# the leaves that port registers moved between.
+# the leaves copied above and those that port registers moved between.
 set reach [ord::microns_to_dbu $eco_reroute_um]
 set boxes {}
 foreach inst $changed {
@@ -215,14 +228,14 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach net $moved_clock_nets {
+foreach net [concat $moved_clock_nets $split_clock_nets] {
   dict set nets $net 1
 }
 if {$eco_hold_whole_route} {
-  # Every wire, clock wires too, is routed again from fresh guides and access points, as in the
-  # last round.
+  # Every signal wire is routed again from fresh guides and access points, as in the last round;
+  # the clock wires stay, but for the leaves changed above.
   foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
       dict set nets $net 1
     }
   }

@@ -1,12 +1,14 @@
 # Last ECO round, on the first round's result (9_eco.odb): copies of clock leaves over the clock
 # slew bound, buffers on nets that the extraction shows over the slew limit and on long nets of few
 # loads, then setup and hold repair with margins for the reroute, and every signal wire routed
-# again from fresh global routes.
+# again, clock wires too, from fresh global routes.
 # ECO_LAST_STEP=extract writes the extraction in a session of its own, since extraction drops the
 # router's patches from the database it reads.
 source flow/common/views.tcl
 source flow/common/repair_retry.tcl
 source flow/ifec_lane/config.tcl
+source flow/ifec_lane/port_moves.tcl
+source flow/ifec_lane/clock_split.tcl
 set_thread_count $threads
 set source_db 9_eco
 set target_db 11_eco
@@ -78,68 +80,11 @@ global_route -start_incremental
 # CLOCK SLEW
 # The first round's port-register move can crowd a leaf, and its whole reroute lays the leaf nets
 # anew: in lane-base-11 a BUFx8 leaf took 71 sinks, the output registers rsd_data among them,
-# and 107 ps of clock slew at SS on the extraction (60 ps is the bound at TT), which the second
-# round, moving no clocks, kept. The flops of a leaf over the bound go, in at least two groups, to
-# copies of the leaf's driver on the same input net. The copies stand
-# beside the driver, so that the input net keeps its length and the flops their arrival: at the
-# groups' centres (lane-base-11) the copies lengthened the input net and clocked the output
-# registers rsd_data 48 ps after the registers' mean, over the port-skew bound.
-set clock_splits 0
-set far_sinks {}
-foreach inst [$block getInsts] {
-  set clock_pin [$inst findITerm CLK]
-  if {[$inst findITerm SI] eq "NULL" || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-  if {[get_property [get_pins "[$inst getName]/CLK"] slew_max] < $eco_sink_slew_ps} continue
-  dict lappend far_sinks [$clock_pin getNet] $inst
-}
-dict for {clock insts} $far_sinks {
-  set driver ""
-  foreach iterm [$clock getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-    stage_report $report "clock slew on [$clock getName]: its driver is no buffer, left as it is"
-    continue
-  }
-  # The flops over the bound go in at least two groups of at most half a leaf's cluster size, west
-  # to east, each group to its own copy, placed on the driver and legalised beside it. A single
-  # copy beside the driver that took every sink would only replace the leaf.
-  set insts [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $insts]
-  set half [expr {max(1, $clock_cluster_size / 2)}]
-  set groups [expr {max(2, ([llength $insts] + $half - 1) / $half)}]
-  set per [expr {max(1, ([llength $insts] + $groups - 1) / $groups)}]
-  set groups [expr {([llength $insts] + $per - 1) / $per}]
-  set sinks [expr {[llength [$clock getITerms]] - 1}]
-  for {set first 0} {$first < [llength $insts]} {incr first $per} {
-    set group [lrange $insts $first [expr {$first + $per - 1}]]
-    lassign [$driver getLocation] x y
-    set buffer [odb::dbInst_create $block [$driver getMaster] "clkbuf_eco_last_$clock_splits"]
-    set net [odb::dbNet_create $block "clknet_eco_last_$clock_splits"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    foreach inst $group {
-      set iterm [$inst findITerm CLK]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    incr clock_splits
-  }
-  stage_report $report [format "clock slew on %s (%s, %d sinks): %d flops over %.0f ps moved to %d copies of its driver" \
-    [$clock getName] [[$driver getMaster] getName] $sinks [llength $insts] $eco_sink_slew_ps $groups]
-  # A leaf left without sinks goes, with its net.
-  if {[llength [$clock getITerms]] == 1} {
-    set name [$driver getName]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $clock
-    stage_report $report "clock leaf $name left without sinks, removed"
-  }
-}
-stage_report $report "leaf copies added: $clock_splits"
+# and 107 ps of clock slew at SS on the extraction. The flops of a leaf over the bound go to copies
+# of its driver (clock_split.tcl). This round's own whole reroute lays the clock wires anew too,
+# so the hold round after it does the same on this round's extraction.
+set clock_nets_split [clock_leaf_split $block $eco_clock_slew_ps $clock_cluster_size \
+  [port_registers {clk_lane scan_en test_mode}] clkbuf_eco_last $report]
 
 # SLEW
 # Signal load pins over the share of the limit at SS on the extraction. Pins of held cells take
@@ -268,10 +213,11 @@ check_placement -verbose
 stage_report $report "after, on the placement's estimate: [last_eco_slack]"
 
 # ROUTING
-# Every signal wire is routed again from fresh global routes, as in the first round. The local
-# reroute on the incremental global route's guides failed here: in this round's trial (flow of
-# commit b1fc822, 170 changed cells, 10,474 nets) the router stopped twice on DRT-1231 and then on
-# DRT-0206 with 26 port nets broken that it had ripped up itself, none of them destroyed here.
+# Every wire, clock wires too, is routed again from fresh global routes, as in the first round.
+# The local reroute on the incremental global route's guides failed here: in this round's trial
+# (flow of commit b1fc822, 170 changed cells, 10,474 nets) the router stopped twice on DRT-1231 and
+# then on DRT-0206 with 26 port nets broken that it had ripped up itself, none of them destroyed
+# here.
 set nets 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
