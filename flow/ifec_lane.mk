@@ -190,7 +190,7 @@ $(LANE_DIR)/11_eco.odb: $(LANE_KEYS)/eco_last | $(LANE_DIR)/eco_parasitics/9_eco
 # HOLD ECO
 # Clock leaf copies, slew buffers and hold repair on the last round's routed result, against its
 # extraction (made in a session of its own). The clock wires stay but for the leaves it changes;
-# the base routes every signal wire again, the strip only the touched nets.
+# every signal wire is routed again.
 lane-eco-hold: $(LANE_DIR)/12_eco.odb
 
 # The strip revision runs it through flow/ifec_lane/strip_hold.tcl, which lets its incremental

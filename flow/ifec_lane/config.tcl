@@ -166,9 +166,11 @@ set eco_hold_leaf_added 8              ;# moved registers a leaf may take
 # reroute of signal wires on the incremental guides removed, while the last round's whole reroute
 # of the same placement, from fresh guides and access points, had ended with none. The base's round
 # therefore routes every signal wire again, and buffers slew at a lower share of the limit, since
-# the new routes of untouched nets can be longer. Clock wires stay in both revisions, but for the
-# leaves that the round changes (eco_hold.tcl, CLOCK SLEW).
-set eco_hold_whole_route [expr {$variant ne "strip"}]
+# the new routes of untouched nets can be longer. The strip's round did the same after its local
+# reroute of 23,907 nets stopped at 2,514 violations, unchanged from the fifth pass on, mostly
+# against the supply rails under its west north inputs (lane-strip-16, second try of the round).
+# Clock wires stay, but for the leaves that the round changes (eco_hold.tcl, CLOCK SLEW).
+set eco_hold_whole_route 1
 set eco_hold_slew_share 0.75
 set eco_hold_overflow_edges 30         ;# edges one track over that the whole route may leave to the router
 

@@ -4,8 +4,7 @@
 # them over its 15 ps margin, and two pins over the slew limit. This round copies clock leaves over
 # the clock slew bound, buffers the nets over the slew limit and repairs hold against the
 # extraction of the routed database. Clock wires stay as routed, but for the leaves that it
-# changes. The strip routes only the signal nets it touches; the base routes every signal wire
-# again (eco_hold_whole_route, config.tcl).
+# changes. Every signal wire is routed again in both revisions (eco_hold_whole_route, config.tcl).
 # ECO_HOLD_STEP=extract writes the extraction in a session of its own, since extraction drops the
 # router's patches from the database it reads.
 source flow/common/views.tcl
