@@ -593,15 +593,15 @@ from its clock-tree stage and starts from ``lane-base-11``'s databases.
      - 0 after nine passes
      - not read
    * - ``lane-base-19``
-     - ``0a8489f``, flow of ``ef08894`` at nine threads (edge strap pairs), rebuilt from synthesis on a new machine
-     - final database, GDS and views
-     - 39,730 (final)
-     - +10.9 ps (final report)
+     - ``0a8489f``, flow of ``ef08894`` at nine threads (edge strap pairs), rebuilt from synthesis on a new machine; second final from the last ECO round on, flow of ``2a695c3`` (clock leaf copies)
+     - final database, GDS and views (first final: SIGNOFF FAIL on clock slew; second: SIGNOFF PASS)
+     - 39,730 (first final), 39,783 (second)
+     - +10.9 ps (first final), +5.7 ps (second, sign-off)
      - 0
-     - +3.7 ps (FF, final report)
+     - +3.7 ps (FF, first final), +5.1 ps (FF, second, sign-off)
      - 0
      - 0 (every routed round)
-     - 6,355 um2 in 171.7 x 85.9 um
+     - 6,355 um2 (first), 6,360 um2 (second) in 171.7 x 85.9 um
    * - ``top-base-24``
      - ``0a8489f``, flow of ``ef08894`` (top) at twelve threads, against ``lane-base-19``'s early views
      - global route (detailed route stopped for memory)

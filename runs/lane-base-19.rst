@@ -1,6 +1,9 @@
 lane-base-19: the base partition with strap pairs at the core's east edge
 =======================================================================
 
+The first final database below failed sign-off on clock slew at TT. A second final database was
+built from the same first ECO round on the flow of ``2a695c3`` (see "Second final" at the end).
+
 The base revision of the partition from synthesis on a new machine, flow of ``ef08894`` (the
 channel pairs span the RAMs' halo rows, and the core's east edge gets a strap pair of its own),
 nine threads, started by ``make signoff``. That run of ``make signoff`` stopped its base top on a
@@ -79,3 +82,103 @@ the strip's last ECO round: **SIGNOFF FAIL**, 27 checks passed, failed: clocks.
   as listed in the README) pass.
 
 Layout picture: ``lane-base-19.png`` (the final database).
+
+Clock slew, traced
+------------------
+
+Each stage's database was timed at TT (``lane-base-19-clock-slew-probe.tcl`` in this folder) with
+the flow's own extraction of it, which on the final database gives sign-off's TT figures exactly
+(65.58 ps on ``in_soft[70]$_DFF_P_/CLK`` in both), and before routing with the placement and
+global-route estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Clock pins over 60 ps at TT
+     - ``clknet_leaf_77`` (30 sinks, BUFx8)
+     - cw_gearbox tail leaf (19 sinks, BUFx12f)
+   * - tree (placement estimate)
+     - 13
+     - not among the 40 slowest pins
+     - 67.1 ps
+   * - global route (estimate)
+     - 12
+     - not among the 40 slowest pins
+     - 65.3 ps
+   * - filled database (extraction)
+     - 0
+     - not among the 40 slowest pins
+     - 59.5 ps
+   * - first ECO round (extraction)
+     - 0
+     - 56.2 ps
+     - 58.5 ps
+   * - last ECO round
+     - 7
+     - 58.3 ps
+     - 61.4 ps
+   * - hold round (and final)
+     - 23
+     - 65.6 ps
+     - 61.9 ps
+
+The leaf ``clknet_leaf_77`` of north input registers, which the first round's port-register moves
+had filled to 30 sinks, rose by 7.3 ps in the hold round, whose whole reroute laid every clock
+wire anew (its driver's output slew stayed at 31 to 32 ps; the wire's resistance grew from 2.90
+to 3.03 kOhm). The last round had judged leaves at 66 ps at SS as the 60 ps bound at TT, but the
+ratio of SS to TT slew is 1.15 on that leaf and 1.05 on the tail leaf (64.5 ps at SS, 61.4 ps at
+TT after the last round), so the tail leaf was never copied. A swap of either leaf's driver to
+SLVT would have gained 1 to 2 ps only.
+
+Second final
+------------
+
+Flow of ``2a695c3`` from the first ECO round's result (unchanged), nine threads: the last round
+and the hold round copy the leaves whose pins read over 60 ps at SS (no pin's slew at TT is
+above its slew at SS with one extraction), and the hold round keeps the clock wires but for the
+leaves that it changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - Last ECO round
+     - before it setup +3.6 ps (SS), hold -4.9 ps (FF); four leaves copied (41 flops to eight
+       copies, two of them at their group's centre: ``clknet_leaf_95``, ``clknet_leaf_77``,
+       ``clknet_leaf_94`` and the tail leaf); 138 long nets buffered; no net held after
+       RSZ-0074; 2,206 cells changed, 39,027 nets routed again; 23505 5216 4837 385 57 37 36 36
+       0 violations by pass: none. Its result reads 0 clock pins over 60 ps at TT on its
+       extraction (worst 52.2 ps, ``plain_data[95]``)
+   * - Hold round
+     - before it setup +8.8 ps (SS), hold +0.5 ps (FF); no leaf over the bound, no port register
+       moved, no net held after RSZ-0074; 84 cells changed, 40,632 signal nets routed again with
+       the clock wires kept; six edges one track over after the whole global route, left to the
+       detailed route; hold -3.0 ps at FF on the global route's estimate; 22552 3741 2681 241 29
+       21 21 0 violations by pass: none
+   * - Threshold-voltage round
+     - hold +5.1 ps at FF on the flow's extraction, over its 3 ps margin: no cell swapped
+   * - Final database
+     - setup +5.7 ps at SS, hold +5.1 ps at FF, +23.7 ps at SS; 39,783 cells, 6,359.5 um2, SLVT
+       17 cells; GDS and views at three corners
+
+Sign-off of the second final database: a first whole run on commit ``7f10e00`` passed every
+clock item and failed clocks only on the stale pending row of the first final's clock slew, and
+was stopped after that check. The row went (commit ``8417eac``), and the second whole run,
+``signoff run signoff/ifec_lane.toml -j 4 --record --out build/signoff-manual/ifec_lane-base -D
+variant=base`` on that commit beside the strip's hold round, gave **SIGNOFF PASS**, 28 checks
+passed (N/A: frozen, antenna, rebuilt, levels, faults, record):
+
+- clocks: clock slew 52.7 ps at TT (at most 60), worst ``plain_data[95]$_DFF_P_/CLK``, no pin over,
+  in both modes; port skew 33.3 ps at SS (at most 42.3).
+- slack: setup +5.65 ps at SS, hold +5.06 ps at FF and +28.4 ps at SS.
+- electrical: no pin over its limit (worst slew 0.260 ns at SS against 0.32).
+- ir: 0.483 % on VDD and 0.534 % on VSS (at most 0.75).
+- power 58.3 mW at TT on the workload; die 15,300 um2; 39,783 cells; drc, lvs, routing,
+  equivalence, bench, gate-level simulation (22 items) and mutants pass.
+
+Layout picture of the second final database: ``lane-base-19-second.png``. The flow's hold-round
+key changed afterwards with the text of its setting (commit ``7f10e00``, which makes the strip's
+round route every signal wire, as the base's already did); the base's round behaves as in this
+run, but ``make lane`` runs it again.

@@ -2,18 +2,18 @@ name,figure,value
 ifec_lane-base,bench_cycles,9639
 ifec_lane-base,bench_latency_cycles,118
 ifec_lane-base,bench_throughput_gbps,1700.2
-ifec_lane-base,cell_area_um2,6355.26
+ifec_lane-base,cell_area_um2,6359.55
 ifec_lane-base,core_area_um2,14739.2
 ifec_lane-base,die_area_um2,15300.2
 ifec_lane-base,excepted_endpoints,0
 ifec_lane-base,exceptions,4
-ifec_lane-base,hold_slack_ns,0.003719
+ifec_lane-base,hold_slack_ns,0.00506
 ifec_lane-base,period_ns,0.8462
-ifec_lane-base,power_mw,58.3007
-ifec_lane-base,setup_slack_ns,0.0109
+ifec_lane-base,power_mw,58.3153
+ifec_lane-base,setup_slack_ns,0.00565
 ifec_lane-base,synth_cells,29137
 ifec_lane-base,timed_endpoints,43912
-ifec_lane-base,wire_length_um,413519
+ifec_lane-base,wire_length_um,412901
 ifec_lane_strip-final,bench_cycles,9639
 ifec_lane_strip-final,bench_latency_cycles,118
 ifec_lane_strip-final,bench_throughput_gbps,1700.2

@@ -8,19 +8,20 @@ cycle through a deskew FIFO. It is hardened once and placed eight times under th
 which holds the mode-switch sequencer, the deskew controller, the lane counters and a register
 port. A mode switch in either direction loses, repeats and corrupts no codeword.
 
-![Partition final database, run lane-base-17 (current RTL, signed off on the flow of commit 0c9b356)](runs/lane-base-17.png)
+![Partition final database, run lane-base-19, second final (current RTL, signed off on the flow of commit 2a695c3)](runs/lane-base-19-second.png)
 
-**Status: no level is signed off on the current flow.** The base partition was signed off on the
-flow of commit `0c9b356` (`lane-base-17`: **SIGNOFF PASS**, 28 checks passed; setup +14.1 ps, hold
-+4.9 ps, worst slew 0.278 ns, static drop 0.542 %, port skew 31.2 ps, clock slew 53.5 ps at TT,
-die 15,300 um2, power 58.3 mW). Since then the partition's power grid has changed twice, which
-changes every stage from the grid on in both revisions: the channel strap pairs span the rows in
-the RAMs' halo (commit `badadba`), and the core's east edge, whose rows ended 3.97 um beyond the
-last strap pair, gets a pair of its own (commit `ef08894`). The base partition rebuilt on that
-flow (`lane-base-19`) gives **SIGNOFF FAIL** with 27 checks passed: clock slew 65.6 ps at TT
-(at most 60) on 23 of 10,272 clock pins; setup +10.9 ps, hold +3.7 ps, static drop 0.554 %, power
-58.3 mW pass. The base top, the strip partition and the strip top have not been signed off on the
-current RTL.
+**Status: the base partition is signed off on the current RTL; the base top, the strip partition
+and the strip top are not.** The base partition's second final database of `lane-base-19` (flow
+of commit `2a695c3`, sign-off on commit `8417eac`) gives **SIGNOFF PASS**, 28 checks passed:
+setup +5.7 ps, hold +5.1 ps, worst slew 0.260 ns, static drop 0.534 %, port skew 33.3 ps, clock
+slew 52.7 ps at TT, die 15,300 um2, power 58.3 mW. Its first final database on the flow of
+`ef08894` had failed on clock slew at TT (65.6 ps on 23 pins): the hold round's whole reroute had
+laid the clock wires anew and taken a leaf of 30 north input registers from 58.3 to 65.6 ps, and
+the last round had judged leaves at 66 ps at SS, which bounds TT only on some leaves. The last and
+hold rounds now copy the leaves over 60 ps at SS, and the hold round keeps the clock wires but for
+the leaves that it changes (the run record of `lane-base-19`, section "Clock slew, traced"). The flow's hold-round key
+changed after that build with the text of its setting (commit `7f10e00`), so `make lane` runs the
+base's hold round again, with the same behaviour.
 
 Two RTL defects were mended: the deinterleaver let blocks built after a loss of lock through as
 valid, so their decoder events were counted (commit `aef5148`), and a short lane reset let the
@@ -77,22 +78,22 @@ Layout figures from runs `lane-base-14` to `lane-base-19`, `lane-strip-12` to `l
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Lane clock, setup at SS 0.63 V 100 C, 5 % OCV, 25 ps uncertainty | 0.8462 ns | partition met in sign-off, +14.1 ps; top met in sign-off against the derated models of `lane-base-15`, +4.4 ps; strip partition met in sign-off on the RTL before the mends (+3.2 ps) | lane-base-17, top-base-20, lane-strip-10 | met in the base partition; the top is not laid out on the signed-off partition |
-| Hold at SS and FF, 8 ps uncertainty | no violation | partition met in sign-off, +4.9 ps; top -3.6 ps at FF in sign-off on 2 equalizer inputs against the derated models of `lane-base-15`; flat timing across that hierarchy +4.6 ps at FF; strip partition met on the RTL before the mends (+1.9 ps) | lane-base-17, top-base-20, lane-strip-10 | met in the base partition, open at the top |
+| Lane clock, setup at SS 0.63 V 100 C, 5 % OCV, 25 ps uncertainty | 0.8462 ns | partition met in sign-off, +5.7 ps; top met in sign-off against the derated models of `lane-base-15`, +4.4 ps; strip partition met in sign-off on the RTL before the mends (+3.2 ps) | lane-base-19 (second final), top-base-20, lane-strip-10 | met in the base partition; the top is not laid out on the signed-off partition |
+| Hold at SS and FF, 8 ps uncertainty | no violation | partition met in sign-off, +5.1 ps; top -3.6 ps at FF in sign-off on 2 equalizer inputs against the derated models of `lane-base-15`; flat timing across that hierarchy +4.6 ps at FF; strip partition met on the RTL before the mends (+1.9 ps) | lane-base-19 (second final), top-base-20, lane-strip-10 | met in the base partition, open at the top |
 | Throughput, eight lanes | at least 1700 Gb/s | 1700.2 Gb/s | bench `workload` | met in RTL and gate simulation of the lane |
 | Lane latency, either mode | at most 127 cycles | 118 cycles | bench `workload` | met in RTL simulation |
 | Lock and switches both ways, all lanes, shortened marker spacing, under 50,000 cycles | pass | pass, 3,139 cycles at G = 1 | bench `switch_back` | met in RTL simulation |
 | Partition cells | about 26,000 | 29,153 after synthesis (`LRP_COUNT` 1) | lane-base-17 | 12 % over the estimate |
 | Top cells | about 13,000 | 13,115 after synthesis; port, repair and clock buffers come on top (30,531 at global routing) | top-base-19 | |
 | Partition utilisation | 50 % base, 55 % strip | base 50.0 % of the free area at floorplan; strip 54.8 % of its free area (frozen netlist, placed), 21 rows (5.67 um) less, and 63.0 % with every cell of its final database (sign-off's figure) | lane-base-6, lane-strip-2, lane-strip-10 | met |
-| Partition die area | at most 15,301 um2 (RTL-freeze outline, 173.826 x 88.020 um) | 15,300 um2 (173.826 x 88.020 um: the floorplan keeps the frozen outline) | lane-base-17 | met |
-| SLVT share | at most 32 % | partition 0.1 % (23 cells), top 0.0 % (7 cells), final databases | lane-base-17, top-base-20 | met |
+| Partition die area | at most 15,301 um2 (RTL-freeze outline, 173.826 x 88.020 um) | 15,300 um2 (173.826 x 88.020 um: the floorplan keeps the frozen outline) | lane-base-19 (second final) | met |
+| SLVT share | at most 32 % | partition 0.04 % (17 cells), top 0.0 % (7 cells), final databases | lane-base-19 (second final), top-base-20 | met |
 | Channels between partitions | at most 10 um | 8.046 um at the floorplan on the frozen partition outline (8.424 um in `top-base-20`) | top-base-21 | met |
-| Static IR drop | 0.75 % lane, 2.25 % top | partition 0.542 % (VSS) and 0.503 % (VDD) in sign-off; top 1.91 % in sign-off | lane-base-17, top-base-20 | met |
-| Power, lane | | 58.3 mW (sign-off, workload activity) | lane-base-17 | estimate: RAM power from the specification |
-| DRC, LVS | no class of error beyond a stock block's | partition: both pass in sign-off; top: both pass in sign-off | lane-base-17, top-base-20 | met |
-| Layers | lane M1-M6, top M7, M8-M9 power | partition routing check passes in sign-off | lane-base-17 | |
-| Port budgets | 300 ps in, 380 ps out, 4 ns register port | partition: met in sign-off, port skew 31.2 ps against 42.3; top: not judged | lane-base-17, top-base-20 | open at the top |
+| Static IR drop | 0.75 % lane, 2.25 % top | partition 0.534 % (VSS) and 0.483 % (VDD) in sign-off; top 1.91 % in sign-off | lane-base-19 (second final), top-base-20 | met |
+| Power, lane | | 58.3 mW (sign-off, workload activity) | lane-base-19 (second final) | estimate: RAM power from the specification |
+| DRC, LVS | no class of error beyond a stock block's | partition: both pass in sign-off; top: both pass in sign-off | lane-base-19 (second final), top-base-20 | met |
+| Layers | lane M1-M6, top M7, M8-M9 power | partition routing check passes in sign-off | lane-base-19 (second final) | |
+| Port budgets | 300 ps in, 380 ps out, 4 ns register port | partition: met in sign-off, port skew 33.3 ps against 42.3; top: not judged | lane-base-19 (second final), top-base-20 | open at the top |
 
 ## RTL freeze
 
@@ -134,7 +135,9 @@ table or a failing test, written in its commit. Changes since the first full-siz
 | `ifec_lane` | lane-base-17, first final (rebuilt from synthesis, flow of `6a09750`, commit `7f68a94`; current RTL) | SIGNOFF FAIL, 27 passed (not recorded) | slack (hold -8.6 ps at FF, 31 endpoints), record (its hold against the recorded figure) |
 | `ifec_lane` | lane-base-17, second final (hold round at 12 ps and threshold-voltage round, flow of `8cc9676`, commit `0c9b356`; current RTL) | **SIGNOFF PASS**, 28 passed, recorded | none |
 | `ifec_top` | top-base-22, top-base-23 (current RTL, against `lane-base-17`'s early views) | not run: filled database and global route only | |
-| `ifec_lane` | lane-base-19, final (edge strap pairs, flow of `ef08894`, commit `a475b6d`; current RTL) | SIGNOFF FAIL, 27 passed, recorded | clocks (clock slew 65.6 ps at TT on 23 pins, worst `in_soft[70]`), listed in `signoff/pending` |
+| `ifec_lane` | lane-base-19, final (edge strap pairs, flow of `ef08894`, commit `a475b6d`; current RTL) | SIGNOFF FAIL, 27 passed, recorded | clocks (clock slew 65.6 ps at TT on 23 pins, worst `in_soft[70]`), listed in `signoff/pending` until the second final passed |
+| `ifec_lane` | lane-base-19, second final (clock leaf copies at 60 ps at SS, clock wires kept in the hold round, flow of `2a695c3`) | SIGNOFF FAIL, 27 passed (commit `7f10e00`, stopped after clocks) | clocks, only on the stale pending row of the first final's clock slew, since removed |
+| `ifec_lane` | lane-base-19, second final, second run (commit `8417eac`) | **SIGNOFF PASS**, 28 passed, recorded | none |
 | `ifec_top` | top-base-24 (current RTL, against `lane-base-19`'s early views) | not run: global route only | |
 | `ifec_lane` strip, `ifec_top` strip | lane-strip-14 (current RTL) | not run: the strip partition has no final database | |
 | `ifec_lane` strip, `ifec_top` strip | lane-strip-13 (current RTL) | not run: the strip partition has no final database | |
@@ -149,19 +152,24 @@ first moves port registers towards the registers' mean clock arrival (only onto 
 than 30 sinks) and far clock sinks to nearer leaves, always within their own clock gate, repairs
 slew, setup and hold, and routes every signal wire again from fresh global routes (a local
 reroute on the incremental guides stopped on port nets, DRT-0206, in every trial). The last
-splits clock leaves whose flops are over the clock slew bound onto copies of the leaf's driver
-beside it, buffers each net over 90 % of the slew limit, and each net of at most four loads over
-70 um long and over half the limit, halfway to its far load, repairs setup at a 10 ps and hold at
-a 20 ps margin, and routes every wire again (`lane-base-10`,
-`lane-base-11` and `lane-base-12` record why). Up to `lane-base-11` a second round repaired
-slew, setup and hold and routed every wire again between the two. A hold round follows on the
-last round's result: it buffers nets over 75 % of the slew limit (90 % in the strip), moves late port registers,
-repairs hold at a 12 ps margin at FF and setup without one, and, in the base, routes every wire again
-from fresh guides and access points (`lane-base-15`); the strip's routes only the touched nets
-and then the whole block globally. After that whole global route it buffers, the same way, the
-nets over its slew share on the new route's estimate and routes them incrementally (19 buffers in
-`lane-base-16`, whose sign-off then found no pin over the limit); up to 30 edges one track over
-in the whole global route pass to the detailed route. Where a round's incremental global route
+moves the flops of each clock leaf whose pins read over 60 ps of clock slew at SS to copies of
+the leaf's driver (beside it where a group holds a port register, otherwise at the group's
+centre; a pin's slew at SS is never below its slew at TT, against which sign-off bounds it),
+buffers each net over 90 % of the slew limit, and each net of at most four loads over 70 um long
+and over half the limit, halfway to its far load, repairs setup at a 10 ps and hold at a 15 ps
+margin, and routes every wire again (`lane-base-10`, `lane-base-11` and `lane-base-12` record
+why). Up to `lane-base-11` a second round repaired slew, setup and hold and routed every wire
+again between the two. A hold round follows on the last round's result: it copies the leaves
+over the same clock slew bound on its input's extraction, buffers nets over 75 % of the slew
+limit, moves late port registers, repairs hold at a 12 ps margin at FF and setup without one,
+and routes every signal wire again from fresh guides and access points (`lane-base-15`; the
+strip's since `lane-strip-16`, whose local reroute stopped at 2,514 violations), keeping the
+clock wires but for the leaves that it changed, so that the leaves it leaves alone keep the
+slew that its input's extraction reads (`lane-base-19`: the hold round's reroute of the clock
+wires took a leaf from 58.3 to 65.6 ps at TT). After that whole global route it buffers, the
+same way, the nets over its slew share on the new route's estimate and routes them
+incrementally (19 buffers in `lane-base-16`, whose sign-off then found no pin over the limit);
+up to 30 edges one track over in the whole global route pass to the detailed route. Where a round's incremental global route
 ends with every wire destroyed and a full route follows, it may end with congestion, which the
 full route must then clear. A threshold-voltage round closes both revisions: on the hold round's
 routed result and its extraction it swaps cells between LVT, RVT and SLVT, which share outline
@@ -313,9 +321,12 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs
 - The hold repair did not use the `HB*xp67` delay cells that it was given (`lane-base-9`).
 - The partition is 12 % over its cell estimate: about 8,500 of its cells are the inverters that
   the kit's inverting scan flops need.
-- Each whole reroute of the partition lays the clock wires anew and moves hold by up to 27 ps
-  against the repair's estimate (`lane-base-12`), so the flow closes with a local hold round; the
-  slew buffering of that round repeats the last round's code (`eco_hold.tcl`, `eco_last.tcl`).
+- The last round's whole reroute lays the clock wires anew and moves hold by up to 27 ps
+  against the repair's estimate (`lane-base-12`), so the flow closes with a hold round that keeps
+  the clock wires; the slew buffering of that round repeats the last round's code
+  (`eco_hold.tcl`, `eco_last.tcl`). The first round still moves clock sinks to nearer leaves at
+  66 ps at SS (`eco_sink_slew_ps`), a threshold that does not bound the slew at TT; the two
+  rounds after it do.
 - Stage keys stamped again without a rerun, where only a check or a comment had changed: the
   top's ECO key in `top-base-15` (a blank line that closed the ECO section, removed again),
   the global-route and first ECO round keys of `lane-base-12`, and earlier of `lane-base-10` and
