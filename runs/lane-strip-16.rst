@@ -84,3 +84,37 @@ Stages
 The third try's detailed route was stopped by hand at 09:11, at the end of the session, in its
 second pass (29,482 violations after the first); its threshold-voltage round, final database,
 views and sign-off, and the strip top, were not run in this session.
+
+Continued on the clock-leaf flow
+--------------------------------
+
+The third try's database was left, and the run went on from the first ECO round's result (the
+strip's stages up to it unchanged) on the flow of ``2a695c3`` and then ``7f10e00``, six threads,
+beside the base's second final and its sign-off (``lane-base-19``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - Last ECO round (flow of ``2a695c3``)
+     - before it setup +51.9 ps (SS), hold -22.7 ps (FF); four leaves copied at 60 ps at SS (53
+       flops to nine copies, eight of them at their group's centre: ``clknet_leaf_175`` and the
+       ``clk_plain`` leaves 4_12, 4_10 and 4_13); 140 long nets buffered; no net held after
+       RSZ-0074; 913 cells changed, 38,823 nets routed again; 25948 5465 4437 315 14 2 2 0
+       violations by pass: none
+   * - Hold round, fourth try (flow of ``2a695c3``, local route)
+     - before it setup +47.4 ps (SS), hold -2.5 ps (FF); two ``clk_plain`` leaves that the last
+       round's reroute had left over the bound copied (14 flops to four copies at their groups'
+       centres, one leaf left without sinks and removed); no port register moved; the repair
+       stopped at its cap of 1 % (RSZ-0060) and kept its buffers; 415 cells changed, 23,907 nets
+       routed again; whole global route without overflow, hold -12.2 ps at FF on its estimate; the
+       detailed route stopped once on DRT-1231 (``rsd_data[54]``) and, routed again, ended with
+       2,514 violations, unchanged from its fifth pass on (1,047 Lef58EolKeepOut, 482 metal
+       spacing, 319 shorts; 442 of them against VDD and VSS, under the west north inputs), so the
+       stage stopped
+   * - Hold round, fifth try (flow of ``7f10e00``: every signal wire routed again)
+     - the same copies and repair; 427 cells changed, 39,493 nets routed again with the clock
+       wires kept; whole global route without overflow; on its estimate setup +57.0 ps at SS, hold
+       +15.3 ps at SS and +1.4 ps at FF; STRIP_HOLD_RESULT
+STRIP_REST
