@@ -38,7 +38,38 @@ if {[llength $open] > 0} {
     odb::dbWire_destroy [$net getWire]
   }
   global_route -end_incremental -allow_congestion
-  detailed_route -output_drc $build_dir/reports/pins_violations.rpt -droute_end_iter $drt_end_iteration -verbose 1
+  # The router can stop on a pin without access point (DRT-1231) on a cell that was not touched
+  # (b_hard[44]'s scan enable in lane-strip-16): the wires of every signal net on that cell are
+  # destroyed too and the route runs again, as in the ECO rounds. Any other stop ends the stage.
+  set log_file $build_dir/logs/pins.log
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $build_dir/reports/pins_violations.rpt \
+        -droute_end_iter $drt_end_iteration -verbose 1} message]} {
+      break
+    }
+    set channel [open $log_file]
+    set text [read $channel]
+    close $channel
+    if {$attempt >= $eco_route_attempts || ![string match *DRT-1231* $message]
+        || ![regexp {.*DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+      error $message
+    }
+    set cell_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $cell_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $cell_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "DRT-1231 on $pin, whose cell is not in the database"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    stage_report $report "route attempt $attempt stopped on $pin; the wires of its cell are routed again"
+  }
   set violations 0
   if {[file exists $build_dir/reports/pins_violations.rpt]} {
     set channel [open $build_dir/reports/pins_violations.rpt]

@@ -67,8 +67,8 @@ failing build stopped every later one. What stands now:
 
 Each miss is listed in `signoff/pending`, keyed to the variant and items that its figure is of.
 Release 1.0 is not made. The figures below come from the runs named in the table (records in
-`runs/`). `make ci` passed in a clean clone with an empty HOME in 24 minutes (`.ci/run` on commit
-`fc093f7`; the commits after it change the hold round, which CI does not run, and documents).
+`runs/`). `make ci` passed in a clean clone with an empty HOME in 21 minutes (`.ci/run` on commit
+`d9a9c77`; the commits after it change the pending list and documents).
 
 ## Targets
 
@@ -228,8 +228,10 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs
   hold -37.9 ps at FF after its repair there, 34 ps worse in hold than `top-base-22`, cause not
   traced); its detailed route was stopped for memory beside the partitions' last rounds. Its
   detailed route (about 75 minutes, 23 GB), its ECO, hold and threshold-voltage rounds against
-  `lane-base-19`'s final views (about two hours; the hold round is the stage that stopped on
-  RSZ-0074 elsewhere) and its whole sign-off (about three hours) remain. The last top final
+  the signed-off partition's final views (`lane-base-19`'s second final; about two hours; the
+  hold round is the stage that stopped on RSZ-0074 elsewhere) and its whole sign-off (about three
+  hours) remain; the early views that it was placed and routed on are unchanged by the second
+  final, which began after the first ECO round. The last top final
   database (`top-base-20`, against `lane-base-15`) missed hold by 3.6 ps at FF on two equalizer
   inputs against the partition models' derated hold arcs (flat timing read +4.6 ps), 27 pins'
   slew at SS (22 control inputs of the partitions over their 200 ps budget on east-pin nets that
