@@ -614,13 +614,13 @@ from its clock-tree stage and starts from ``lane-base-11``'s databases.
      - 4,572.1 um2 of top cells
    * - ``lane-strip-16``
      - ``0a8489f``, flow of ``ef08894`` at six threads (edge strap pairs); cut from ``lane-base-19``'s floorplan
-     - hold round, third try, detailed route stopped unfinished (the first two stopped on RSZ-0060)
+     - hold round without violations (fifth try, flow of ``7f10e00``, after a last round again on the flow of ``2a695c3``); the clock pin stage's second attempt stopped unfinished
      - 37,235 after global routing
      - +40.5 ps (global route)
      - 0
      - +2.5 ps (global route)
      - 0
-     - 0 (detailed route and both ECO rounds)
+     - 0 (detailed route, ECO rounds and the hold round's fifth try; 2,514 in its fourth)
      - 6,086 um2 at global routing, in 171.7 x 80.2 um
 Records: :doc:`lane-base-1`, :doc:`lane-base-4`, :doc:`lane-base-5`, :doc:`lane-base-6`, :doc:`top-base-6`,
 :doc:`top-base-7`, :doc:`top-base-8`, :doc:`top-base-9`, :doc:`top-base-10`, :doc:`lane-base-7` (with ``lane-base-8``), :doc:`top-base-11`,

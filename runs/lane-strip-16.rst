@@ -116,5 +116,22 @@ beside the base's second final and its sign-off (``lane-base-19``).
    * - Hold round, fifth try (flow of ``7f10e00``: every signal wire routed again)
      - the same copies and repair; 427 cells changed, 39,493 nets routed again with the clock
        wires kept; whole global route without overflow; on its estimate setup +57.0 ps at SS, hold
-       +15.3 ps at SS and +1.4 ps at FF; STRIP_HOLD_RESULT
-STRIP_REST
+       +15.3 ps at SS and +1.4 ps at FF; 24187 3783 2658 196 20 2 1 1 0
+       violations by pass: none
+   * - Clock pin route (``strip_pins.tcl``)
+     - first attempt stopped on DRT-1231 (``b_hard[44]$_DFF_P_/SE`` has no access point), a cell
+       that the stage had not touched; the stage now routes that cell's nets again and retries
+       (commit ``4923280``); the second attempt got past pin access, and its detailed route
+       read 79, 51 and 51 violations after its first three passes when it was stopped at the end of
+       the session (20:37); whether it would have ended without violations is not known
+
+Clock slew at TT on the hold round's result (the flow's extraction rules, run by hand, and
+``lane-base-19-clock-slew-probe.tcl``): no clock pin over 60 ps, worst 49.1 ps
+(``plain_data[89]``). On the third try's input, the previous last round's result, 25 pins had
+read over 60 ps (worst 68.9 ps on ``plain_data[32]``), and sign-off of ``lane-strip-10`` had
+read 86.7 ps on 18 pins.
+
+The threshold-voltage round, final database, views and sign-off of the strip, and the strip top,
+were not run in this session. Whether the hold round's route, which kept the clock wires, still
+needs the clock pin stage (it was written for ``lane-strip-10``, whose hold round's local route
+had left ``clk_lane`` open at its pin) was not checked.

@@ -60,10 +60,17 @@ failing build stopped every later one. What stands now:
   (each stamp now writes a file of its own, commit `a475b6d`), and the strip's hold round stopped
   with RSZ-0060 when its repair reached its buffer cap of 1 % of the cells (409 buffers) at
   +10.5 ps of its 12 ps margin at FF; at 2 % it stopped again after 817 buffers at +10.1 ps. The
-  round now keeps what the repair placed at the cap, reports it and goes on (commit `5e65be7`);
-  run so, its whole global route read hold -9.4 ps at FF on its estimate, which the
-  threshold-voltage round after it has to take up; its detailed route was stopped unfinished
-  at the end of the session, so the strip has no final database on this flow.
+  round now keeps what the repair placed at the cap, reports it and goes on (commit `5e65be7`).
+  On the clock-leaf flow its local reroute stopped at 2,514 router violations, and since commit
+  `7f10e00` the strip's round routes every signal wire again, as the base's does: so run, it
+  ended without violations (`lane-strip-16`, fifth try), and the stage after it, which routes
+  `clk_lane` to its pin again, stopped on a pin without access point (DRT-1231), which it now
+  handles as the ECO rounds do (commit `4923280`). The clock slew at TT of the
+  hold round's result reads no pin over 60 ps (worst 49.1 ps). The second attempt of that
+  clock pin stage got past pin access and was stopped in its detailed route at the end of the
+  session (79, 51 and 51 violations after three passes), so the strip partition has
+  no final database on the current flow and has not been signed off; its threshold-voltage
+  round, final database, sign-off and the strip top remain.
 
 Each miss is listed in `signoff/pending`, keyed to the variant and items that its figure is of.
 Release 1.0 is not made. The figures below come from the runs named in the table (records in
@@ -243,10 +250,10 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs
   placement (86,282 um of chain nets in `lane-strip-14`, against 161,000 um when stitched after
   it). It routes globally without overflow (43.44 % of the derated resources; setup +40.5 ps,
   hold +2.5 ps after one repair round) and in detail without violations after eight passes (49
-  minutes); its first and last ECO rounds routed without violations (the last after a restart,
-  since a memory guard killed its first try beside the base's hold round and the top's detailed
-  route). Its hold round is reported above. The final database, sign-off and the strip top are
-  not done; the last strip final database (`lane-strip-10`) is of the RTL before both mends.
+  minutes); its first ECO round and, on the clock-leaf flow, its last ECO round and hold round
+  routed without violations. Its clock pin stage, final database, sign-off and the strip top
+  are not done; the last strip final database (`lane-strip-10`) is of the RTL before both mends,
+  and its pending rows were removed, so that the new final database is judged against none.
 - Reproducibility: the rebuild `lane-base-17` of `lane-base-16`'s flow at the same thread count
   did not repeat it from the tree stage on (the cause was not traced), and the strip's global
   route of `lane-strip-13`'s try c, run again as `lane-strip-14`'s try a, ended with 406 edges
@@ -298,11 +305,11 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs
   its proof, so this stays an argument, not a proof. In `lane-base-13` the aligner's sync compare
   with one constant bit inverted (`bit_aligner.sv` line 118) also survived, and is caught by
   `offset_sweep`, which moves every lane through all 96 symbol offsets.
-- Strip revision: the partition's hold round (`lane-strip-10`) needed four tries. It now runs
-  through `flow/ifec_lane/strip_hold.tcl`: its incremental global route ends with congestion
-  allowed, every port net loses its wire, and the whole block is routed globally again; three
-  edges one track over, under the west north inputs, are left to the detailed route, which
-  routed without violations. The routed result then read setup -39.1 ps at SS and hold -6.5 ps at
+- Strip revision: the partition's hold round (`lane-strip-10`) needed four tries. It runs
+  through `flow/ifec_lane/strip_hold.tcl`, whose incremental global route ends with congestion
+  allowed and whose whole global route may leave up to ten edges one track over to the detailed
+  route; since `lane-strip-16` it routes every signal wire again, as the base's does. In
+  `lane-strip-10` the round still routed only its touched nets and routed without violations. The routed result then read setup -39.1 ps at SS and hold -6.5 ps at
   FF on the flow's extraction, which a threshold-voltage round (now `eco_vt.tcl`, 105 swaps) took
   to +3.2 and -1.2 ps. Sign-off of that final database passed slack and failed lvs: the hold
   round's route had left `clk_lane`'s wire short of its pin without a router error. A stage of
@@ -312,7 +319,9 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs
   its slew buffers), port skew on the five status registers that it moved to a later leaf, clock
   slew at TT and the IR drop of the base's grid open. The partition's threshold-voltage
   round (`flow/ifec_lane/eco_vt.tcl`) repeats the procedures of the top's
-  (`flow/ifec_top/eco_vt.tcl`), which should become one shared file.
+  (`flow/ifec_top/eco_vt.tcl`), which should become one shared file, and the router's retry on a
+  pin without access point is written out in four stages (`eco.tcl`, `eco_last.tcl`,
+  `eco_hold.tcl`, `strip_pins.tcl`).
   The top's strip revision reached global routing (`top-strip-1`, setup -45.0 ps at SS on a 700
   um path from lane 7's south stage to the register file, 16 % more top cells than the base's).
   `make signoff` of both revisions from one checkout takes longer than one working session at
