@@ -75,7 +75,8 @@ failing build stopped every later one. What stands now:
 Each miss is listed in `signoff/pending`, keyed to the variant and items that its figure is of.
 Release 1.0 is not made. The figures below come from the runs named in the table (records in
 `runs/`). `make ci` passed in a clean clone with an empty HOME in 21 minutes (`.ci/run` on commit
-`d9a9c77`; the commits after it change the pending list and documents).
+`d9a9c77`; the commits after it change the pending list, the strip's clock pin stage, which CI
+does not run, and documents).
 
 ## Targets
 
